@@ -1,0 +1,170 @@
+Bridle-DSC specification
+========================
+
+Bridle-DSC is the volume scan converter of a matrix-probe 4D ultrasound SoC. It takes log-detected beam data, 64 x 64 lines of up to 1,024 16-bit range samples a volume, and writes a Cartesian volume of up to 256 x 256 x 256 16-bit voxels to the memory fabric. It is built on ASAP7 with the approved cell list, at a core clock of 1.4 GHz (0.714 ns), as a top level ``dsc_top`` that holds six identical hardened lane partitions ``dsc_lane`` (instances ``u_lane0`` to ``u_lane5``). Each lane holds 32 fakeram7_128x64 macros and the top holds two fakeram7_256x32, 194 macros in all.
+
+Each lane resamples one elevation slab in three separable passes (range, beam, elevation), each a 4-tap, 32-phase polyphase interpolator, with a corner-turn buffer between passes. The top splits the input stream over the lanes, plans the slabs, writes the voxels that fall outside the sector, packs the lanes' output into 192-bit writes and decodes the register port.
+
+The sizing parameter ``SAMPLES_PER_CYCLE`` (P) is 2. Every pass yields two samples a cycle, so six lanes give at most 12 voxels a cycle.
+
+Number formats
+--------------
+
+Samples, intermediate values and voxels are unsigned 16-bit numbers. Positions are signed 24-bit fixed-point numbers with 13 integer bits (sign included) and 11 fraction bits (Q13.11). For a position ``P`` (the raw 24-bit integer), the integer part is ``f = P >>> 11`` (floor) and the phase is ``k = P[10:6]``, the top five fraction bits.
+
+Geometry fields use two formats:
+
+============ ======================= ======================= ==========================
+field        format                  range                   position of element ``i``
+============ ======================= ======================= ==========================
+start        signed Q12.6, 18 bits   -2048.0 to 2047.984     ``(start << 5) + i * step``
+step         unsigned Q3.11, 14 bits 0 to 7.9995             (as above)
+range start  signed Q11.6, 17 bits   -1024.0 to 1023.984     ``(range_start << 5) + z * range_step``
+range step   unsigned Q4.11, 15 bits 0 to 11.9995 (legal)    (as above)
+============ ======================= ======================= ==========================
+
+With ``i`` and ``z`` at most 255, a position stays within 2048 + 255 x 8 = 4088 (tables) and 1024 + 255 x 12 = 4084 (range) in magnitude, inside the 4096 that Q13.11 holds. Every accumulator therefore keeps all 24 bits, and no legal combination of fields overflows. A range step of 12.0 or more is refused by the register block. Steps are never negative, so positions never decrease along a pass.
+
+Interpolator
+------------
+
+Every pass computes an output at position ``P`` from the four inputs ``s_t`` at indices ``n_t = f - 1 + t`` (``t`` = 0 to 3):
+
+``y = c_0(k) s_0 + c_1(k) s_1 + c_2(k) s_2 + c_3(k) s_3``, and the output is ``(y + 512) >>> 10``, saturated to 0 to 65,535.
+
+The coefficients are the Catmull-Rom cubic (Keys, a = -0.5) at ``u = k / 32``, scaled by 1,024 and held as signed 12-bit numbers. With integer arithmetic:
+
+* ``c_0 = rnd((-k^3 + 64 k^2 - 1024 k) / 64)``
+* ``c_2 = rnd((-3 k^3 + 128 k^2 + 1024 k) / 64)``
+* ``c_3 = rnd((k^3 - 32 k^2) / 64)``
+* ``c_1 = 1024 - c_0 - c_2 - c_3``
+
+where ``rnd`` rounds half away from zero. Each phase's four coefficients sum to exactly 1,024, so a flat input passes unchanged. The table runs from (0, 1024, 0, 0) at ``k`` = 0 through (-64, 576, 576, -64) at ``k`` = 16 to (0, 17, 1022, -15) at ``k`` = 31.
+
+An input index outside the pass's data (samples 0 to NS - 1, beams 0 to 63, lines 0 to 63) reads the background value (register BACKGROUND) in place of a sample. An output whose integer part ``f`` lies outside the same range is the background value itself, whatever its taps.
+
+No datapath width is trimmed. The products are 28 bits and the sum 30 bits, which hold every value that the formats allow. The reference model checks these ranges by interval analysis over all phases and sample values (Gort and Anderson, "Range and Bitmask Analysis for Hardware Optimization in High-Level Synthesis", section on range analysis).
+
+Volume and configuration
+------------------------
+
+A volume is described by the configuration registers (see the interface specification): the output width X (even, 2 to 256), height Y (1 to 256) and depth Z (a multiple of 4, 4 to 256), the samples a line NS (a multiple of 8, 40 to 1,024), the window length W (3 to 5 beats), the range start and step, and the background value. The geometry tables give, for each output depth row ``z``, the beam start and step along x (beam table word ``z``) and the elevation start and step along y (elevation table word ``z``).
+
+The voxel at (x, y, z) has the index ``z * 65536 + y * 256 + x`` whatever the sizes. Voxels with ``x >= X`` or ``y >= Y`` are not written.
+
+The configuration is captured when the first beat of a volume is accepted. That copy, with the volume's parity bit, travels with the volume's plans to every lane pass, to the background writer and to the output logic, so a register write during a volume takes effect at the next volume in every unit at once. Tables are read only by the slab planner. A table write while a volume is in flight is acknowledged, not performed, and sets ERROR.TABLE.
+
+Output values
+-------------
+
+The voxel values depend only on the input samples, the configuration and the tables, never on how the lanes share the work. For row ``z`` the passes compute:
+
+#. Range pass, for every line (``e``, ``b``) with elevation line ``e`` and beam ``b``: ``a(z, e, b)`` at position ``(range_start << 5) + z * range_step`` over the line's samples.
+#. Beam pass, for every line ``e`` and ``x < X``: ``c(z, e, x)`` at position ``(beam_start[z] << 5) + x * beam_step[z]`` over ``a(z, e, 0..63)``.
+#. Elevation pass, for ``y < Y`` and ``x < X``: the voxel at position ``q = (elev_start[z] << 5) + y * elev_step[z]`` over ``c(z, 0..63, x)``.
+
+A value of y whose elevation position has ``0 <= floor(q) <= 63`` is inside the sector at row ``z``. Inside values are computed by the lanes. Every voxel of an outside value of y is the background value, written by the background writer. Because steps are not negative, the inside values of each row form one contiguous run of y.
+
+In the range pass a sample is also taken as background if it lies outside the window of W beats that the sender delivers for the line (see below). The sender's rule keeps every tap inside the window for legal settings.
+
+Input data order
+----------------
+
+The input stream is read from the volume store in depth groups of four output rows. A volume of depth Z has Z / 4 groups. For group ``g`` the sender delivers every line of the volume in elevation-major, beam-minor order (line ``e * 64 + b``), W consecutive 128-bit beats a line, so a group is 4,096 W beats. Beat ``j`` of a line holds samples ``8 (w + j)`` to ``8 (w + j) + 7``, sample ``8 (w + j) + i`` in bits ``16 i + 15`` to ``16 i`` of ``bf_tdata``, where
+
+``w = clamp(floor((floor(r(4g)) - 1) / 8), 0, NS / 8 - W)``
+
+and ``r(z)`` is the range position of row ``z``. Floors round toward minus infinity. The window then holds every tap of the group's four rows when ``3 * range_step + 12 <= 8 * W``: W = 3 serves range steps up to 4.0, W = 4 up to 6.66 and W = 5 up to 9.33. ``bf_tuser[0]`` marks the first beat of a volume and ``bf_tlast`` its last beat.
+
+Framing. The block counts beats and trusts the count. A beat that arrives while no volume is open and has ``bf_tuser[0]`` low is accepted, dropped, and sets ERROR.FRAME. A ``bf_tuser[0]`` inside a volume, a ``bf_tlast`` on any beat but the last, and a last beat without ``bf_tlast`` each set ERROR.FRAME, and the beat is used as its count says.
+
+Volume admission. At most two volumes are in flight. The first beat of a new volume is held (``bf_tready`` low) while two volumes are in flight, so a volume's writes never meet those of the volume two after it, which carries the same parity. A volume is in flight from the acceptance of its first beat to the transfer of its write with ``fo_tlast``.
+
+Slab planner
+------------
+
+The planner in the top reads both table words of each row, once per row, and computes for each depth group ``g`` (rows ``4g`` to ``4g + 3``):
+
+#. For each row, the first and last inside values of y, ``y_lo(z)`` and ``y_hi(z)``, found by stepping the elevation position along y.
+#. The group's span: ``q_lo`` is the smallest position ``q(y_lo(z))`` and ``q_hi`` the largest ``q(y_hi(z))`` over the rows that have inside values (raw 24-bit positions).
+#. Six equal position intervals: ``B_k = q_lo + floor(k * (q_hi - q_lo) / 6)`` for ``k`` = 0 to 6.
+#. For each row and lane ``l``, the share: the inside values of y whose position ``q`` has exactly ``l`` of ``B_1`` to ``B_5`` at or below it. A share is a contiguous run of y (first value and count, possibly empty).
+#. For each lane, the window base ``base_l = (B_l >>> 11) - 1``. Lane ``l`` holds window lines ``base_l`` to ``base_l + 15``.
+
+A group in which no row has an inside value gets ``B_k = 0``, ``base_l = -1`` and empty shares.
+
+A share's positions lie in ``[B_l, B_(l+1)]``, an interval shorter than 64 / 6 + 1 lines, so the integer parts of its positions lie between ``base_l + 1`` and ``base_l + 12``, and every tap line, ``floor(q) - 1`` to ``floor(q) + 2``, lies in the window. No group is refused. In a full-sector geometry every row spans the whole volume and the shares are 42 or 43 values of y. Near the apex of a pyramid the shares of a row can be unequal, because the rows of a group differ, but every lane's window still holds its taps.
+
+The planner sends one plan a row to each lane, in row order, and one group record to the splitter and the background writer. A plan carries the row, the volume's parity, both table words, the lane's share and window base, and the volume's captured range start and step, W, NS, X and background value.
+
+Splitter and lane input
+-----------------------
+
+The splitter passes each beat of line ``e`` to every lane whose window holds ``e``, in the same cycle, tagged with the window line ``e - base_l`` (``in_line``), the beam (``in_beam``), the beat within the line (``in_beat``) and ``in_last`` on the lane's last beat of the group (line ``min(base_l + 15, 63)``, beam 63, beat W - 1). A line in no window is dropped. The splitter starts a group only after the planner has given its windows, and sends a beat only when every lane that takes it holds a credit.
+
+Each lane has an input FIFO of 16 beats. The top keeps a credit counter for each lane, 16 after reset, takes one for each beat sent and adds one for each ``in_credit`` pulse, which the lane gives for every beat that leaves its FIFO. The broadcast bus runs east along the spine with a register stage at each lane column, and credits return the same way, so no stall crosses the spine within a cycle.
+
+Lane
+----
+
+Buffers. Buffer 1 holds, for one depth group, 64 rows (16 window lines by 4 depth rows, row ``4 * line + d`` for row ``4g + d``) of 64 beams. A 64-bit word holds four adjacent beams of one row, beam ``b`` in bits ``16 (b mod 4) + 15`` to ``16 (b mod 4)``, in bank ``(b / 4) mod 8`` at address ``2 * row + b / 32``. Buffer 2 holds, for one depth row, 16 window lines by 256 values of x. A word holds four adjacent x of one line, x in bits ``16 (x mod 4)`` upward, in bank ``line mod 8`` at address ``64 * (line / 8) + x / 4``. Each buffer is eight banks by two halves, one fakeram7_128x64 each. Buffer 1's halves alternate by depth group (half ``g mod 2``) and buffer 2's by depth row (half ``z mod 2``).
+
+Ownership. Lane control keeps a full flag for each half. The range pass fills buffer 1 half ``g mod 2`` once it is empty and sets it full after the group's last write. The beam pass reads a full half of buffer 1, fills buffer 2 half ``z mod 2`` once it is empty, sets that full after the row, and empties the buffer 1 half after its fourth row. The elevation pass reads a full buffer 2 half and empties it after the row. A writer and a reader therefore never share a macro.
+
+Range pass. It reads the lane's input FIFO one beat a cycle and collects a line's W beats. For each complete line it computes the four rows of the group, two a cycle, and gathers four beams into a word for each row, which it writes to buffer 1 in four cycles. Lines outside 0 to 63 never arrive, and their buffer rows are never read.
+
+Beam pass. For each row of the group (``d`` = 0 to 3) and each window line whose volume line lies in 0 to 63, it issues X / 2 pairs of positions ``p`` and ``p + step``, one pair a cycle. The two outputs need at most ``step + 4`` adjacent beams, at most 12 beams or four words, which always lie in distinct banks, so the pass reads all eight banks in one cycle and never stalls on a bank. A bank-steering mux, with one-hot selects registered a cycle ahead, loads the eight tap registers in the cycle of the read. The pass writes one buffer 2 word every second cycle.
+
+Elevation pass. For each value of y in the lane's share, in order, and each pair of x, it reads the four window lines of ``floor(q) - 1`` to ``floor(q) + 2``, which lie in four distinct banks, and sends the voxel pair (x, x + 1) with its index, parity and ``vox_end`` on the last pair of the share. A tap line outside the lane's window gives the background value and sets ``stat_window_error`` for one cycle, which the top records in ERROR.WINDOW. The planner's windows make that impossible for legal tables, so it indicates a fault. After each row, empty shares included, the pass pulses ``stat_row_done``.
+
+Pipeline bound. Each pass takes at most nine cycles from an issued position to its output sample: position, bank address, read and steer into the tap registers, two multiply stages, two sum stages, round and saturate, output register.
+
+Plans. The lane keeps up to eight plans, which cover every row that its passes can hold at once (the range pass at most a group ahead of the beam pass, which is at most a row ahead of the elevation pass). ``plan_ready`` is a registered signal that is high while the queue has room for four more plans, and the top sends a plan only in a cycle in which its registered copy of ``plan_ready`` is high. ``vox_ready`` works the same way from the top's gather slice to the lane.
+
+Gather, merge and output
+------------------------
+
+Gather slice. Beside each lane port, a slice packs voxel pairs into 12-voxel words. A word starts at a pair's index and takes the following pairs while their indices continue it, their parity matches, and it holds fewer than six. It is closed early by a pair that does not continue it and by ``vox_end``. Voxel ``i`` of a word, at index ``I0 + i``, lies in ``fo_tdata[16 i + 15 : 16 i]``, with ``fo_tkeep`` bit ``i`` set where it is written, and ``fo_tuser`` holds ``{parity, I0}``.
+
+Merge chain. A pipelined 192-bit chain runs east along the spine with one stage at each lane (in the order lane 0, 3, 1, 4, 2, 5 by column), then the background writer, then the output FIFO of 16 words. Its head issues one slot a cycle while it holds a credit of the output FIFO. A stage with a closed word fills the first empty slot that is not reserved. A slot that reaches the tail empty returns its credit, and the FIFO returns one for each word that leaves on ``fo_``.
+
+Background writer. For each row of each volume it writes the values of y below ``y_lo(z)`` and above ``y_hi(z)`` (every y when the row has no inside value), all x below X, as words of up to 12 voxels of consecutive index. It fills empty slots. While it is more than four rows behind the slowest lane (rows counted by ``stat_row_done`` and by its own finished rows), the head reserves every slot for it, so it never falls further behind.
+
+Volume end. The output stage counts the voxels written for each parity. The word that completes a volume's X * Y * Z voxels carries ``fo_tlast``, and its transfer ends the volume's flight.
+
+Registers, clocks and resets
+----------------------------
+
+Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured on ``reg_clk``. The request crosses to ``clk`` as a level through a two-flop synchronizer, with address and data held stable (a qualified crossing). The core performs the access and returns a level through another synchronizer, with the read data held. ``reg_ack`` then rises, stays high until ``reg_req`` falls, and falls after the return level has dropped. An access takes about four ``reg_clk`` cycles. Configuration, status and counters live in the core domain.
+
+Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously and deasserts through a synchronizer of its own domain (``dsc_reset_sync``). The top passes the core reset to the lanes through two register stages. Functional registers take a synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset, and only control registers are reset. Every clock gate is forced on while its domain's reset is asserted.
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running: two for the synchronizer, two for the reset pipeline, one for the gate latency, two clock edges, with margin. ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles.
+
+A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
+
+Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
+
+Scan. Every flop but the synchronizers is a scan flop, stitched by location after a first global placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. Shift runs at 100 MHz on both clocks.
+
+Floorplan
+---------
+
+The die is about 520 x 480 um. A horizontal spine about 55 um tall crosses it from the west edge (``bf_``) to the east edge (``fo_``). Lanes 0 to 2 stand north of the spine at R0 and lanes 3 to 5 south of it at MX, west to east, so that every lane's ports face the spine, with 12 um channels between lanes. The register port sits on the north edge over the two channels between the northern lanes, the clock and resets at the west end of the spine, and scan on the south edge over the southern channels. The spine holds the splitter at the west end, the tables, planner and register block in the middle, the gather slices beside each lane port, and the output FIFO at the east end. The core clock enters at the west end of the spine and runs along it to its centre, where it branches to the six lane clock pins and the spine's registers.
+
+A lane is about 160 x 206 um. Its 32 macros stand in four columns of eight: buffer 1 half 0 (MY), a channel of about 27 um, buffer 1 half 1 (R0), a centre of about 39 um, buffer 2 half 0 (MY), a channel, buffer 2 half 1 (R0). The macro pins face the two channels, which hold the writers, the steering muxes and the tap registers. A strip of rows along the spine edge holds the port registers. The outline is set so that all instance area, standard cells with scan and macros, is 62% of the core area as the placer reports it.
+
+Power grid
+----------
+
+The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The top has rails, M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
+
+Timing budgets
+--------------
+
+The steering read is the budget that sets the lane's pipeline. SRAM clock-to-output is 0.218 ns, 0.240 ns with the 10% derate of a view that is typical only, then about 0.06 ns of pin wire, a one-hot AND-OR steering mux of about 0.2 ns and the tap register's setup, against 0.714 ns less 0.021 ns of uncertainty and 5% OCV. The position accumulator is one 24-bit add with a registered step. The merge chain and the broadcast bus travel one lane column, about 150 um, a cycle. Lane boundary paths run register to register and each side keeps 40% of the period. Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (no worse than -0.036 ns) before a floorplan is taken to routing.
+
+Rates
+-----
+
+With X = Y = 256 and a full sector, a lane with 43 values of y needs 43 * 128 = 5,504 cycles a row. The beam pass needs 16 * 128 = 2,048 cycles a row and the range pass about 3,072 a group, against 22,016 for the group's four rows of the elevation pass. The input port carries a group in 4,096 W cycles (12,288 with W = 3), 56% of the group's time. Six lanes give 12 voxels a cycle at most, exactly one 192-bit word a cycle, so the merge chain runs at its capacity and the measured rate is expected just under 12 voxels a cycle. The input bounds smaller outputs: at most X * Y / (1,024 W) voxels a cycle.
