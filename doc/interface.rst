@@ -21,7 +21,7 @@ port                   dir    width clock      function
 ``fo_tvalid``          out    1     ``clk``    output write valid (AXI4-Stream)
 ``fo_tready``          in     1     ``clk``    write accepted in a cycle with ``fo_tvalid``
 ``fo_tdata``           out    192   ``clk``    twelve voxels, voxel ``i`` (index ``I0 + i``) in bits ``16 i + 15 : 16 i``
-``fo_tkeep``           out    24    ``clk``    bit ``i`` set: voxel ``i`` is written (one bit a voxel, not a byte)
+``fo_tkeep``           out    24    ``clk``    byte qualifiers: bits ``2 i`` and ``2 i + 1`` set where voxel ``i`` is written
 ``fo_tuser``           out    25    ``clk``    bits 23:0: voxel index ``I0`` of voxel 0; bit 24: volume parity
 ``fo_tlast``           out    1     ``clk``    last write of a volume
 ``reg_req``            in     1     ``reg_clk`` request, four-phase
@@ -35,7 +35,7 @@ port                   dir    width clock      function
 ``scan_out``           out    56               scan chain outputs, in the same order
 ====================== ====== ===== ========== ==================================================================
 
-The volume index of a voxel (x, y, z) is ``z * 65536 + y * 256 + x``. The parity bit is 0 for the first volume after reset and alternates with each volume. ``fo_tkeep`` marks voxels, so its bits are 16-bit lanes of ``fo_tdata``, and bits of voxels not written are 0 in ``fo_tdata``. Every voxel of a volume is written exactly once. Words of two volumes can interleave, but never those of volumes two apart.
+The volume index of a voxel (x, y, z) is ``z * 65536 + y * 256 + x``. The parity bit is 0 for the first volume after reset and alternates with each volume. ``fo_tkeep`` qualifies bytes as AXI4-Stream does, so a voxel has two equal bits, and the data of voxels not written are 0 in ``fo_tdata``. Every voxel of a volume is written exactly once. Words of two volumes can interleave, but never those of volumes two apart.
 
 Beamformer input
 ~~~~~~~~~~~~~~~~

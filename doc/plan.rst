@@ -124,7 +124,7 @@ Plans. The lane keeps up to eight plans, which cover every row that its passes c
 Gather, merge and output
 ------------------------
 
-Gather slice. Beside each lane port, a slice packs voxel pairs into 12-voxel words. A word starts at a pair's index and takes the following pairs while their indices continue it, their parity matches, and it holds fewer than six. It is closed early by a pair that does not continue it and by ``vox_end``. Voxel ``i`` of a word, at index ``I0 + i``, lies in ``fo_tdata[16 i + 15 : 16 i]``, with ``fo_tkeep`` bit ``i`` set where it is written, and ``fo_tuser`` holds ``{parity, I0}``.
+Gather slice. Beside each lane port, a slice packs voxel pairs into 12-voxel words. A word starts at a pair's index and takes the following pairs while their indices continue it, their parity matches, and it holds fewer than six. It is closed early by a pair that does not continue it and by ``vox_end``. Voxel ``i`` of a word, at index ``I0 + i``, lies in ``fo_tdata[16 i + 15 : 16 i]``, with ``fo_tkeep`` bits ``2 i`` and ``2 i + 1`` set where it is written, and ``fo_tuser`` holds ``{parity, I0}``.
 
 Merge chain. A pipelined 192-bit chain runs east along the spine with one stage at each lane (in the order lane 0, 3, 1, 4, 2, 5 by column), then the background writer, then the output FIFO of 16 words. Its head issues one slot a cycle while it holds a credit of the output FIFO. A stage with a closed word fills the first empty slot that is not reserved. A slot that reaches the tail empty returns its credit, and the FIFO returns one for each word that leaves on ``fo_``.
 
