@@ -1,0 +1,95 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only the requirements and the plan, and the specification was then reviewed again in the same way. Each row below is a failing case that was shown on the plan, with its severity, the fix that the specification now carries (or the reason for none), and the run or check that covers it. A run named here is a run of the top-level testbench (see the verification plan, section Runs), unless another check is named.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lanes owned the values of y on their own whole lines. An 11-line slab owns 44 values of y (5,632 cycles a row, 11.64 voxels a cycle). An elevation zoom-in put every y on one or two lanes, and outside-sector values of y fell on no lane.
+     - high
+     - The slab planner divides each group's elevation span into six position intervals and gives each lane the inside values of y that fall in its interval. A background writer in the top writes the outside values in free merge slots.
+     - workload (rate of at least 11,600 voxels a kilocycle), zoom_in, zoom, and the exactly-once check of every run
+   * - R2
+     - The elevation position came from a per-y word fixed for all rows, so rows of a pyramid were off by up to 21 lines.
+     - high
+     - Elevation table word ``z`` holds a start and a step, and the position is accumulated along y.
+     - pyramid
+   * - R3
+     - Back-to-back volumes with only a 24-bit index: a fast lane's rows of volume N+1 were filed into volume N.
+     - high
+     - A parity bit on every write, ``fo_tlast`` on each volume's last write, table writes refused during a volume, and at most two volumes in flight.
+     - back_to_back, background
+   * - R4
+     - The 24-bit accumulator with 10 unsigned integer bits wrapped (range 8.0 + 254 x 4.0 reached sample 0; beam start -60 could not be held).
+     - high
+     - Signed Q13.11 positions. Field formats bound every position to 4,088 in magnitude, and a range step of 12.0 or more is refused.
+     - interval analysis of the reference model (widths), range_w5, registers
+   * - R5
+     - Registers behind closed root gates missed a reset between volumes, gate enables were unknown at power-up, and a closed root gate could not be reopened by the next beat.
+     - high
+     - Port registers and lane control stay on an ungated branch. Every gate enable is forced on while its reset is asserted. The minimum reset length covers synchronizer, pipeline, gate latency and two edges.
+     - resets; four-state reset simulation (not yet written)
+   * - R6
+     - A 128-cube output still carries all 4,096 lines a group, and a range step of 8.0 did not fit a 24-sample window.
+     - medium
+     - The input bound is stated (at most X * Y / (1,024 W) voxels a cycle), and W is a register of 3 to 5 beats.
+     - range_w5
+   * - R7
+     - A table write during a volume moved later rows outside a lane's window and gave wrong voxels without an error.
+     - medium
+     - Table writes during a volume are refused with ERROR.TABLE. Each lane checks every tap line against its window and sets ERROR.WINDOW.
+     - registers. The window error cannot be provoked through the ports for legal tables, so its check is left to a lane-level test.
+   * - R8
+     - A ready signal across the spine needed about 300 um in one cycle, and a registered stall left about ten beats in flight with no room.
+     - medium
+     - The splitter sends against per-lane credits returned one column a cycle, into a lane FIFO of 16 beats.
+     - stalls
+   * - R9
+     - With three lanes across there is no middle channel for the clock.
+     - medium
+     - The core clock enters on the west edge at the spine and runs along the spine to its centre.
+     - clock tree report of the top and flat timing (not yet run)
+   * - R10
+     - Utilization counted standard cells only, so the lane was at 77 to 79% of the core, not 62%.
+     - medium
+     - Utilization is all instance area, macros included, over the core area, as the placer reports it.
+     - floorplan check in CI
+
+Cases from a second review of the plan
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A pyramid from just below its apex (elevation step 63 / (z + 5) centred on y = 127.5): with equal per-row shares, lane 1 of group 0 needs lines 11 to 29 (19 lines), so the first groups were refused.
+     - high
+     - Shares come from six position intervals of the group's span, not from equal counts of each row, so a window never exceeds 15 lines and no group is refused.
+     - pyramid; the reference model's self-test plans this geometry
+   * - S2
+     - During continuous volumes the background writer got only free slots and fell three volumes behind, so its writes carried the parity of a newer volume.
+     - high
+     - The merge head reserves every slot for the background writer while it is more than four rows behind the slowest lane, and a volume is admitted only while fewer than two are in flight.
+     - background
+   * - S3
+     - Configuration applied at each lane's first beat took effect at different times in different lanes and passes, so one volume was built from two configurations.
+     - medium
+     - The configuration is captured once, at the volume's first beat, and travels with the volume's plans to every pass, the background writer and the output logic.
+     - back_to_back (background value and range start changed during the first volume)
