@@ -1,0 +1,169 @@
+module dsc_output_stage #(
+  parameter int CAPTURE_DELAY = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         volume_start,
+  input  logic         snap_parity,
+  input  logic [24:0]  volume_total,
+  input  logic         slot_in_valid,
+  input  logic [191:0] slot_in_data,
+  input  logic [11:0]  slot_in_keep,
+  input  logic [23:0]  slot_in_index,
+  input  logic         slot_in_parity,
+  output logic [1:0]   credit_return,
+  output logic         volume_done,
+  output logic         fo_tvalid,
+  input  logic         fo_tready,
+  output logic [191:0] fo_tdata,
+  output logic [23:0]  fo_tkeep,
+  output logic [24:0]  fo_tuser,
+  output logic         fo_tlast
+);
+
+  localparam int QUEUE_DEPTH = 15;
+  localparam int ENTRY_WIDTH = 1 + 1 + 24 + 12 + 192;
+
+  // volume totals
+  // the total is taken some cycles after volume_start so that the top may
+  // pipeline its product; no word of a volume reaches the tail that early
+  logic [CAPTURE_DELAY-1:0] start_delay;
+  logic                     capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[CAPTURE_DELAY-2:0], volume_start};
+    end
+  end
+
+  assign capture = start_delay[CAPTURE_DELAY-1];
+
+  // tail register with the voxel count of the word
+  logic        slot_full;
+  logic [3:0]  slot_voxels;
+  logic        tail_valid;
+  logic [191:0] tail_data;
+  logic [11:0] tail_keep;
+  logic [23:0] tail_index;
+  logic        tail_parity;
+  logic [3:0]  tail_voxels;
+  logic        tail_last;
+
+  assign slot_full = (slot_in_keep != 12'd0);
+
+  always_comb begin
+    slot_voxels = 4'd0;
+    for (int i = 0; i < 12; i++) begin
+      slot_voxels = slot_voxels + 4'(slot_in_keep[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+    end else begin
+      tail_valid <= slot_in_valid && slot_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_in_valid && slot_full) begin
+      tail_data <= slot_in_data;
+      tail_keep <= slot_in_keep;
+      tail_index <= slot_in_index;
+      tail_parity <= slot_in_parity;
+      tail_voxels <= slot_voxels;
+    end
+  end
+
+  // voxels still to come for each parity
+  // a capture never meets a word of its own parity: the volume two before
+  // has left, and the new volume has no word at the tail yet
+  logic [24:0] remaining [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (capture && snap_parity == 1'(p)) begin
+        remaining[p] <= volume_total;
+      end else if (tail_valid && tail_parity == 1'(p)) begin
+        remaining[p] <= remaining[p] - 25'(tail_voxels);
+      end
+    end
+  end
+
+  assign tail_last = (remaining[tail_parity] == 25'(tail_voxels));
+
+  // output fifo and output register, 16 words together
+  logic                   out_free;
+  logic                   queue_empty;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic                   bypass;
+  logic [ENTRY_WIDTH-1:0] tail_entry;
+  logic [ENTRY_WIDTH-1:0] queue_entry;
+  logic [ENTRY_WIDTH-1:0] out_entry;
+  logic [11:0]            out_keep;
+  logic                   transfer;
+
+  assign out_free = !fo_tvalid || fo_tready;
+  assign bypass = out_free && queue_empty;
+  assign queue_pop = out_free && !queue_empty;
+  assign queue_push = tail_valid && !bypass;
+  assign tail_entry = {tail_last, tail_parity, tail_index, tail_keep, tail_data};
+
+  dsc_fifo #(
+    .WIDTH (ENTRY_WIDTH),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (queue_push),
+    .push_data (tail_entry),
+    .pop       (queue_pop),
+    .pop_data  (queue_entry),
+    .empty     (queue_empty),
+    // verilator lint_off PINCONNECTEMPTY
+    .full      (),
+    .count     ()
+    // verilator lint_on PINCONNECTEMPTY
+  );
+
+  assign out_entry = queue_empty ? tail_entry : queue_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fo_tvalid <= 1'b0;
+    end else if (out_free) begin
+      fo_tvalid <= !queue_empty || tail_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free && (!queue_empty || tail_valid)) begin
+      {fo_tlast, fo_tuser, out_keep, fo_tdata} <= out_entry;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      fo_tkeep[2*i] = out_keep[i];
+      fo_tkeep[2*i+1] = out_keep[i];
+    end
+  end
+
+  // credits back to the head
+  assign transfer = fo_tvalid && fo_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 2'd0;
+      volume_done <= 1'b0;
+    end else begin
+      credit_return <= 2'(slot_in_valid && !slot_full) + 2'(transfer);
+      volume_done <= transfer && fo_tlast;
+    end
+  end
+
+endmodule
