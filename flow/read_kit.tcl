@@ -13,14 +13,15 @@ foreach block_lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_L
   }
 }
 
-# slow corner only: the flow closes setup here and checks hold at the fast corner in its reports
-foreach liberty [lsort [glob $kit_dir/lib/*_SS_*.lib]] {
+# one corner a session, the slow one unless named
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach liberty [lsort [glob $kit_dir/lib/*_${corner}_*.lib]] {
   read_liberty $liberty
 }
 foreach liberty [glob -nocomplain $kit_dir/lib/fakeram7_*.lib] {
   read_liberty $liberty
 }
-foreach block_lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
+foreach block_lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? [string map [list CORNER $corner] $::env(BLOCK_LIBS)] : ""}]] {
   if {$block_lib ne ""} {
     read_liberty $block_lib
   }

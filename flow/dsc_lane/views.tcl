@@ -1,0 +1,11 @@
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(VIEW_SOURCE)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/set_rc.tcl
+estimate_parasitics -placement
+
+# one corner a session, so that each view keeps its own clock-to-output
+write_timing_model -library_name dsc_lane_$corner $::env(VIEWS_DIR)/dsc_lane_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/dsc_lane.lef
+}
