@@ -66,9 +66,16 @@ def phase_of(position_value):
     return (position_value >> 6) & (PHASES - 1)
 
 
+def interpolator_stages(taps, phase):
+    products = tuple(c * s for c, s in zip(COEFFICIENTS[phase], taps))
+    partials = (products[0] + products[1], products[2] + products[3])
+    total = partials[0] + partials[1]
+    rounded = (total + 512) >> 10
+    return products, partials, total, rounded, min(max(rounded, 0), SAMPLE_MAX)
+
+
 def interpolate(taps, phase):
-    total = sum(c * s for c, s in zip(COEFFICIENTS[phase], taps))
-    return min(max((total + 512) >> 10, 0), SAMPLE_MAX)
+    return interpolator_stages(taps, phase)[-1]
 
 
 def resample(read, length, position_value, background):

@@ -60,6 +60,9 @@ class Interpolator(unittest.TestCase):
         self.assertEqual(model.interpolate((0, 0, 0, 1), 16), 0)
         self.assertEqual(model.interpolate((0, 0xFFFF, 0xFFFF, 0), 16), 0xFFFF)
         self.assertEqual(model.interpolate((0xFFFF, 0, 0, 0xFFFF), 16), 0)
+        products, partials, total, rounded, voxel = model.interpolator_stages((0, 0xFFFF, 0xFFFF, 0), 16)
+        self.assertEqual(products, (0, 37748160, 37748160, 0))
+        self.assertEqual((partials, total, rounded, voxel), ((37748160, 37748160), 75496320, 73727, 0xFFFF))
 
     def test_positions(self):
         p = model.position(-64, 0x400, 3)
@@ -95,6 +98,10 @@ class Passes(unittest.TestCase):
             e, b, n = rng.randrange(64), rng.randrange(64), rng.randrange(40)
             self.assertEqual(samples[e, b, n], model.sample_value(5, 3, e, b, n, 4))
         self.assertLess(int(samples.max()), 1 << 12)
+        volume = model.Volume(samples=40, range_start=20 * 64, range_step=0x800)
+        word = model.beat_data(samples, volume, 0, 5, 9, 2)
+        self.assertEqual(model.window_start(volume, 0), 2)
+        self.assertEqual([(word >> (16 * i)) & 0xFFFF for i in range(8)], list(samples[5, 9, 32:40]))
 
     def test_range_window(self):
         volume = model.Volume(samples=64, window_beats=3, range_start=0x1FF00 - (1 << 17), range_step=0x2000)
