@@ -81,7 +81,7 @@ Cases from a second review of the plan
    * - S1
      - A pyramid from just below its apex (elevation step 63 / (z + 5) centred on y = 127.5): with equal per-row shares, lane 1 of group 0 needs lines 11 to 29 (19 lines), so the first groups were refused.
      - high
-     - Shares come from six position intervals of the group's span, not from equal counts of each row, so a window never exceeds 15 lines and no group is refused.
+     - Shares come from six position intervals of the group's span, not from equal counts of each row, so a window never exceeds 15 lines and no group is refused. The case's first rows have steps of 12.6 to 9.0 lines, beyond the specification's bound of 8 lines a step, so the test runs the same pyramid from step 63 / (z + 8).
      - pyramid; the reference model's self-test plans this geometry
    * - S2
      - During continuous volumes the background writer got only free slots and fell three volumes behind, so its writes carried the parity of a newer volume.

@@ -23,7 +23,7 @@ range start  signed Q11.6, 17 bits   -1024.0 to 1023.984     ``(range_start << 5
 range step   unsigned Q4.11, 15 bits 0 to 11.9995 (legal)    (as above)
 ============ ======================= ======================= ==========================
 
-With ``i`` and ``z`` at most 255, a position stays within 2048 + 255 x 8 = 4088 (tables) and 1024 + 255 x 12 = 4084 (range) in magnitude, inside the 4096 that Q13.11 holds. Every accumulator therefore keeps all 24 bits, and no legal combination of fields overflows. A range step of 12.0 or more is refused by the register block. Steps are never negative, so positions never decrease along a pass.
+A step is at most 8 samples, beams or lines an output element, so the block serves zoomed-out views down to eight input elements an output element (range steps up to 12). With ``i`` and ``z`` at most 255, a position stays within 2048 + 255 x 8 = 4088 (tables) and 1024 + 255 x 12 = 4084 (range) in magnitude, inside the 4096 that Q13.11 holds. Every accumulator therefore keeps all 24 bits, and no legal combination of fields overflows. A range step of 12.0 or more is refused by the register block. Steps are never negative, so positions never decrease along a pass.
 
 Interpolator
 ------------
@@ -88,7 +88,7 @@ The planner in the top reads both table words of each row, once per row, and com
 #. For each row, the first and last inside values of y, ``y_lo(z)`` and ``y_hi(z)``, found by stepping the elevation position along y.
 #. The group's span: ``q_lo`` is the smallest position ``q(y_lo(z))`` and ``q_hi`` the largest ``q(y_hi(z))`` over the rows that have inside values (raw 24-bit positions).
 #. Six equal position intervals: ``B_k = q_lo + floor(k * (q_hi - q_lo) / 6)`` for ``k`` = 0 to 6.
-#. For each row and lane ``l``, the share: the inside values of y whose position ``q`` has exactly ``l`` of ``B_1`` to ``B_5`` at or below it. A share is a contiguous run of y (first value and count, possibly empty).
+#. For each row and lane ``l``, the share: the inside values of y whose position ``q`` has exactly ``l`` of ``B_1`` to ``B_5`` at or below it. A share is a contiguous run of y, given as its first value and count. An empty share has first value 0 and count 0.
 #. For each lane, the window base ``base_l = (B_l >>> 11) - 1``. Lane ``l`` holds window lines ``base_l`` to ``base_l + 15``.
 
 A group in which no row has an inside value gets ``B_k = 0``, ``base_l = -1`` and empty shares.
@@ -128,7 +128,7 @@ Gather slice. Beside each lane port, a slice packs voxel pairs into 12-voxel wor
 
 Merge chain. A pipelined 192-bit chain runs east along the spine with one stage at each lane (in the order lane 0, 3, 1, 4, 2, 5 by column), then the background writer, then the output FIFO of 16 words. Its head issues one slot a cycle while it holds a credit of the output FIFO. A stage with a closed word fills the first empty slot that is not reserved. A slot that reaches the tail empty returns its credit, and the FIFO returns one for each word that leaves on ``fo_``.
 
-Background writer. For each row of each volume it writes the values of y below ``y_lo(z)`` and above ``y_hi(z)`` (every y when the row has no inside value), all x below X, as words of up to 12 voxels of consecutive index. It fills empty slots. While it is more than four rows behind the slowest lane (rows counted by ``stat_row_done`` and by its own finished rows), the head reserves every slot for it, so it never falls further behind.
+Background writer. For each row of each volume it writes the values of y below ``y_lo(z)`` and above ``y_hi(z)`` (every y when the row has no inside value), all x below X, in index order. Each run of consecutive index within the row (one value of y, or several when X = 256) is cut into words of 12 voxels from its start, the last word of a run holding the rest. A word never crosses from one row to the next. It fills empty slots. While it is more than four rows behind the slowest lane (rows counted by ``stat_row_done`` and by its own finished rows), the head reserves every slot for it, so it never falls further behind.
 
 Volume end. The output stage counts the voxels written for each parity. The word that completes a volume's X * Y * Z voxels carries ``fo_tlast``, and its transfer ends the volume's flight.
 

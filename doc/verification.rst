@@ -26,7 +26,7 @@ Checks in every run
 * AXI4-Stream rules on both streams: data stable while valid waits for ready.
 * No output is unknown after reset, and ``reg_ack`` follows the four-phase handshake.
 * A watchdog ends the run with a failure if no write is seen for 200,000 cycles.
-* The run prints ``DIGEST name N`` for each volume, with the CRC-32 of the received values, for the comparison with the Python model.
+* The run prints, for each volume, ``DIGEST <run> <volume> <crc32 hex>`` with the CRC-32 of the received values, a line ``VOLUME <run> <volume> X=.. Y=.. Z=.. NS=.. W=.. RANGE_START=0x.. RANGE_STEP=0x.. BACKGROUND=0x.. SEED=.. SHIFT=..`` and a line ``TABLE <run> <volume> <beam|elev> <z> 0x<word>`` for each table word used, so that the reference model can recompute the volume.
 
 Throughput figures
 ------------------
@@ -42,7 +42,7 @@ run           content
 workload      full sector, X = Y = 256, Z = 8, W = 3; prints the rate, then an idle window of 2,000 cycles for idle power (``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``)
 zoom          zoomed out: beam and elevation steps of 0.5, so half of each axis is outside the sector; prints the zoom rate
 zoom_in       elevation zoom-in: 256 values of y over four lines, and a beam zoom-in
-pyramid       both fans of a pyramid from just below its apex (elevation step 63 / (z + 5) centred on y = 127.5), where per-row shares would need windows of 19 lines
+pyramid       both fans of a pyramid from close to its apex (elevation and beam steps 63 / (z + 8) centred on the middle of the output, the steepest that the 8-line step bound allows), where shares of equal count in each row would need windows of more than 16 lines
 back_to_back  three volumes without a gap, with the background value and range start changed during the first for the second; checks parity and ``fo_tlast`` on every write
 range_w5      128-cube view at range step 8.0 with W = 5 over 1,024 samples; its rate is printed against the input bound
 registers     every register: reset values, legal and illegal writes, W1C, unmapped addresses, a table write and a table read during a volume
