@@ -288,42 +288,53 @@ def gds_instances(path, approved):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(
-        description="Fail on any standard-cell instance whose cell is not on the approved list.")
-    parser.add_argument("design", help="gate netlist (.v, .sv), DEF (.def) or GDS (.gds, .gds2); .gz is read too")
-    parser.add_argument("approved", help="approved cell names, one a line")
-    parser.add_argument("--format", choices=("verilog", "def", "gds"), help="override the format given by the suffix")
-    arguments = parser.parse_args()
-
-    try:
-        approved = read_list(arguments.approved)
-        name = arguments.design[:-3] if arguments.design.endswith(".gz") else arguments.design
-        kind = arguments.format
-        if not kind:
-            suffix = os.path.splitext(name)[1].lower()
-            kind = {".v": "verilog", ".sv": "verilog", ".vg": "verilog", ".def": "def",
-                    ".gds": "gds", ".gds2": "gds", ".gdsii": "gds"}.get(suffix)
-        if not kind:
-            raise Unreadable(f"{arguments.design}: unknown format (give --format)")
-        reader = {"verilog": netlist_instances, "def": def_instances, "gds": gds_instances}[kind]
-        instances = reader(arguments.design, approved)
-    except Unreadable as error:
-        print(f"check_approved: FAIL, cannot read {error}", file=sys.stderr)
-        return 2
+def check(design, approved, kind):
+    name = design[:-3] if design.endswith(".gz") else design
+    if not kind:
+        suffix = os.path.splitext(name)[1].lower()
+        kind = {".v": "verilog", ".sv": "verilog", ".vg": "verilog", ".def": "def",
+                ".gds": "gds", ".gds2": "gds", ".gdsii": "gds"}.get(suffix)
+    if not kind:
+        raise Unreadable(f"{design}: unknown format (give --format)")
+    reader = {"verilog": netlist_instances, "def": def_instances, "gds": gds_instances}[kind]
+    instances = reader(design, approved)
     if not instances:
-        print(f"check_approved: FAIL, {arguments.design} holds no instance to judge", file=sys.stderr)
-        return 2
-
+        raise Unreadable(f"{design}: no instance to judge")
     offending = [(instance, cell) for instance, cell in instances
                  if cell not in approved and not allowed_rule(cell)]
     by_rule = sum(1 for _, cell in instances if allowed_rule(cell))
     for instance, cell in offending:
         print(f"not approved: {instance} {cell}")
     verdict = "FAIL" if offending else "PASS"
-    print(f"check_approved: {verdict}, {len(instances)} instances, {len(offending)} not approved, "
+    print(f"check_approved: {verdict} {design}, {len(instances)} instances, {len(offending)} not approved, "
           f"{by_rule} macros and physical cells")
-    return 1 if offending else 0
+    return not offending
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Fail (exit 1) on any standard-cell instance whose cell is not on the approved list, "
+                    "and (exit 2) on a design or list that cannot be read.")
+    parser.add_argument("designs", nargs="+", metavar="design",
+                        help="gate netlist (.v, .sv), DEF (.def) or GDS (.gds, .gds2); .gz is read too")
+    parser.add_argument("--approved", required=True, help="approved cell names, one a line")
+    parser.add_argument("--format", choices=("verilog", "def", "gds"), help="override the format given by the suffix")
+    arguments = parser.parse_args()
+
+    try:
+        approved = read_list(arguments.approved)
+    except Unreadable as error:
+        print(f"check_approved: FAIL, cannot read {error}", file=sys.stderr)
+        return 2
+    status = 0
+    for design in arguments.designs:
+        try:
+            if not check(design, approved, arguments.format):
+                status = max(status, 1)
+        except Unreadable as error:
+            print(f"check_approved: FAIL, cannot read {error}", file=sys.stderr)
+            status = 2
+    return status
 
 
 if __name__ == "__main__":

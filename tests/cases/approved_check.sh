@@ -20,7 +20,7 @@ verdict() {
 }
 
 # bad netlist, one offender per rule
-output=$(python3 scripts/check_approved.py tests/cases/approved_bad.v "$kit/approved.txt")
+output=$(python3 scripts/check_approved.py --approved "$kit/approved.txt" tests/cases/approved_bad.v)
 status=$?
 echo "$output"
 result=ok
@@ -31,11 +31,11 @@ done
 [ "$(echo "$output" | grep -c '^not approved:')" -eq 3 ] || result=bad
 verdict $result "approved_bad.v fails on its three cells"
 
-python3 scripts/check_approved.py tests/cases/approved_good.v "$kit/approved.txt"
+python3 scripts/check_approved.py --approved "$kit/approved.txt" tests/cases/approved_good.v
 [ $? -eq 0 ] && result=ok || result=bad
 verdict $result "approved_good.v passes"
 
-python3 scripts/check_approved.py tests/cases/approved_missing.v "$kit/approved.txt"
+python3 scripts/check_approved.py --approved "$kit/approved.txt" tests/cases/approved_missing.v
 [ $? -ne 0 ] && result=ok || result=bad
 verdict $result "a file that cannot be read fails"
 
