@@ -36,6 +36,7 @@ module dsc_elev_pass (
   localparam int INTERP_LATENCY = 6;
 
   // row control
+  logic setting_up;
   logic loading;
   logic running;
   logic start_row;
@@ -48,6 +49,8 @@ module dsc_elev_pass (
   logic [13:0] step;
   logic [6:0]  last_pair;
   logic [6:0]  base;
+  logic [17:0] start;
+  logic [7:0]  first;
   logic [7:0]  row;
   logic        parity;
   logic [15:0] background;
@@ -56,7 +59,7 @@ module dsc_elev_pass (
   logic [23:0] offset;
   logic [12:0] window_offset;
 
-  assign window_offset = {{6{plan_base[6]}}, plan_base} + 13'd1;
+  assign window_offset = {{6{base[6]}}, base} + 13'd1;
 
   // position counters
   // position is the elevation position less (base + 1) lines, so its
@@ -66,8 +69,8 @@ module dsc_elev_pass (
   logic [7:0]  y;
   logic [8:0]  y_left;
 
-  assign start_row = !loading && !running && plan_valid && (plan_share_count != 9'd0);
-  assign skip_row = !loading && !running && plan_valid && (plan_share_count == 9'd0) && source_full;
+  assign start_row = !setting_up && !loading && !running && plan_valid && (plan_share_count != 9'd0);
+  assign skip_row = !setting_up && !loading && !running && plan_valid && (plan_share_count == 9'd0) && source_full;
   assign fire = running && source_full && pair_room;
   assign last_pair_of_y = (pair == last_pair);
   assign last_y = (y_left == 9'd1);
@@ -76,12 +79,14 @@ module dsc_elev_pass (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      setting_up <= 1'b0;
       loading <= 1'b0;
       running <= 1'b0;
       source_half <= 1'b0;
       row_done <= 1'b0;
     end else begin
-      loading <= start_row;
+      setting_up <= start_row;
+      loading <= setting_up;
       if (loading) begin
         running <= 1'b1;
       end else if (finish) begin
@@ -95,20 +100,27 @@ module dsc_elev_pass (
   end
 
   // row setup
-  // the first position needs share_first * step, split in two 4-bit halves
-  // over the setup cycle and the load cycle
+  // the plan fields are registered first, then share_first * step is formed
+  // in two 4-bit halves, then the first position is summed
   always_ff @(posedge clk) begin
     if (start_row) begin
       step <= plan_elev_step;
       last_pair <= 7'((plan_width - 9'd2) >> 1);
       base <= plan_base;
+      start <= plan_elev_start;
+      first <= plan_share_first;
       row <= plan_row;
       parity <= plan_parity;
       background <= plan_background;
-      product_low <= plan_share_first[3:0] * plan_elev_step;
-      product_high <= plan_share_first[7:4] * plan_elev_step;
-      offset <= {plan_elev_start[17], plan_elev_start, 5'd0} - {window_offset, 11'd0};
     end
+  end
+
+  // loaded every cycle without an enable, as their inputs change only
+  // at the start of a row
+  always_ff @(posedge clk) begin
+    product_low <= first[3:0] * step;
+    product_high <= first[7:4] * step;
+    offset <= {start[17], start, 5'd0} - {window_offset, 11'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -297,6 +309,6 @@ module dsc_elev_pass (
   assign pair_parity = tag_parity[INTERP_LATENCY-1];
   assign pair_end = tag_end[INTERP_LATENCY-1];
 
-  assign busy = loading || running || read_valid || tap_valid || (|tag_valid) || row_done || window_error;
+  assign busy = setting_up || loading || running || read_valid || tap_valid || (|tag_valid) || row_done || window_error;
 
 endmodule
