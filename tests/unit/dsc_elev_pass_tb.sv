@@ -7,13 +7,16 @@ module dsc_elev_pass_tb;
   localparam int IN_FLIGHT = 9;
   localparam int MAX_PAIRS = 20000;
 
-  logic clk = 1'b0;
+  logic clk;
   logic rst_n = 1'b0;
   int   seed = 1;
   int   ready_percent = 70;
   int   steady = 0;
 
-  always #0.357 clk = !clk;
+  initial begin
+    clk = 1'b0;
+    forever #0.357 clk = !clk;
+  end
 
   // row plans
   logic [7:0]  plan_row           [ROWS];
@@ -58,6 +61,8 @@ module dsc_elev_pass_tb;
   endfunction
 
   // voxel model, with the lane's window rule
+  // int arguments index small arrays
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [15:0] voxel(int r, int x, int y, ref int error);
     int position;
     int line;
@@ -66,20 +71,20 @@ module dsc_elev_pass_tb;
     int sample;
     int tap_line;
     int base;
-    base = $signed(plan_base_of[r]);
-    position = ($signed(plan_start[r]) <<< 5) + y * int'(plan_step[r]);
+    base = int'($signed(plan_base_of[r]));
+    position = (int'($signed(plan_start[r])) <<< 5) + y * int'(plan_step[r]);
     line = position >>> 11;
     phase = (position >> 6) & 31;
     sum = 0;
     for (int t = 0; t < 4; t++) begin
       tap_line = line - 1 + t;
       if (tap_line < 0 || tap_line > 63) begin
-        sample = plan_background_of[r];
+        sample = int'(plan_background_of[r]);
       end else if (tap_line - base < 0 || tap_line - base > 15) begin
-        sample = plan_background_of[r];
+        sample = int'(plan_background_of[r]);
         error = 1;
       end else begin
-        sample = row_data[r][tap_line - base][x];
+        sample = int'(row_data[r][tap_line - base][x]);
       end
       sum += coefficient(phase, t) * sample;
     end
@@ -95,6 +100,7 @@ module dsc_elev_pass_tb;
     end
     return 16'(sum);
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   initial begin
     int base;
@@ -222,7 +228,7 @@ module dsc_elev_pass_tb;
         for (int i = 0; i < 4; i++) begin
           write_data[16*i +: 16] <= row_data[write_row][write_line][4 * write_word + i];
         end
-        if (write_word == (plan_width_of[write_row] + 3) / 4 - 1) begin
+        if (write_word == (int'(plan_width_of[write_row]) + 3) / 4 - 1) begin
           write_word <= 0;
           if (write_line == 15) begin
             writing <= 1'b0;
@@ -267,6 +273,11 @@ module dsc_elev_pass_tb;
   logic          busy;
   logic          unused_free;
   logic          unused_full;
+  logic          unused_root_enable;
+  logic          unused_range_enable;
+  logic          unused_beam_enable;
+  logic          unused_elev_enable;
+  logic          unused_busy;
 
   dsc_lane_buffer u_buffer2 (
     .clk           (clk),
@@ -310,11 +321,11 @@ module dsc_elev_pass_tb;
     .elev_plan_valid  (1'b0),
     .elev_busy        (1'b0),
     .elev_pulse       (1'b0),
-    .root_enable      (),
-    .range_enable     (),
-    .beam_enable      (),
-    .elev_enable      (),
-    .busy             ()
+    .root_enable      (unused_root_enable),
+    .range_enable     (unused_range_enable),
+    .beam_enable      (unused_beam_enable),
+    .elev_enable      (unused_elev_enable),
+    .busy             (unused_busy)
   );
 
   dsc_elev_pass u_dut (
@@ -353,6 +364,7 @@ module dsc_elev_pass_tb;
   int   rows_done;
   int   plans_taken;
   int   failures;
+  int   check_failures;
   int   cycle;
   int   first_pair_cycle;
   int   last_pair_cycle;
@@ -360,6 +372,7 @@ module dsc_elev_pass_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 0;
+      check_failures <= 0;
       received <= 0;
       errors_seen <= 0;
       rows_done <= 0;
@@ -369,18 +382,18 @@ module dsc_elev_pass_tb;
         - int'(queue_count > 0 && $urandom_range(0, 99) < ready_percent);
       if (queue_count > QUEUE_DEPTH) begin
         $error("output queue overflow: %0d pairs", queue_count);
-        failures++;
+        check_failures <= check_failures + 1;
       end
       if (pair_valid) begin
         if (received >= expected_pairs) begin
           $error("unexpected pair %08x at index %06x", pair_data, pair_index);
-          failures++;
+          check_failures <= check_failures + 1;
         end else if (pair_data !== expected_data[received] || pair_index !== expected_index[received]
             || pair_parity !== expected_parity[received] || pair_end !== expected_end[received]) begin
           $error("pair %0d: got %08x index %06x parity %0d end %0d, expected %08x index %06x parity %0d end %0d",
             received, pair_data, pair_index, pair_parity, pair_end, expected_data[received],
             expected_index[received], expected_parity[received], expected_end[received]);
-          failures++;
+          check_failures <= check_failures + 1;
         end
         if (received == 0) begin
           first_pair_cycle <= cycle;
@@ -399,11 +412,11 @@ module dsc_elev_pass_tb;
       end
       if (read_enable && source_full !== 1'b1) begin
         $error("read of a half that is not full");
-        failures++;
+        check_failures <= check_failures + 1;
       end
       if (write_enable && write_half == source_half && source_full) begin
         $error("write into the half being read");
-        failures++;
+        check_failures <= check_failures + 1;
       end
     end
   end
@@ -418,6 +431,7 @@ module dsc_elev_pass_tb;
       cycle++;
     end
     repeat (20) @(posedge clk);
+    failures += check_failures;
     if (received != expected_pairs || rows_done != ROWS || plans_taken != ROWS) begin
       $error("received %0d of %0d pairs, %0d rows done, %0d plans taken", received, expected_pairs, rows_done, plans_taken);
       failures++;

@@ -6,10 +6,13 @@ module dsc_lane_tb;
   localparam int MAX_PAIRS = 60000;
   localparam int SAMPLES = 64;
 
-  logic clk = 1'b0;
+  logic clk;
   logic rst_n = 1'b0;
 
-  always #0.357 clk = !clk;
+  initial begin
+    clk = 1'b0;
+    forever #0.357 clk = !clk;
+  end
 
   // run settings
   int seed = 1;
@@ -20,7 +23,8 @@ module dsc_lane_tb;
   int depth [2];
   int width;
   int window_beats;
-  int failures = 0;
+  int failures;
+  int check_failures;
 
   // volume geometry
   logic [16:0] volume_range_start [2];
@@ -34,6 +38,8 @@ module dsc_lane_tb;
   logic [8:0]  share_count [2][MAX_ROWS];
   int          base [2][MAX_ROWS / 4];
 
+  // int arguments index small arrays
+  /* verilator lint_off UNUSEDSIGNAL */
   // interpolator model
   function automatic int rounded_sixty_fourth(int value);
     if (value >= 0) begin
@@ -83,7 +89,7 @@ module dsc_lane_tb;
   endfunction
 
   function automatic int range_position(int v, int z);
-    return ($signed(volume_range_start[v]) <<< 5) + z * int'(volume_range_step[v]);
+    return (int'($signed(volume_range_start[v])) <<< 5) + z * int'(volume_range_step[v]);
   endfunction
 
   function automatic int window_start(int v, int g);
@@ -110,7 +116,7 @@ module dsc_lane_tb;
     int s [4];
     int n;
     int background;
-    background = volume_background[v];
+    background = int'(volume_background[v]);
     w = window_start(v, z / 4);
     position = range_position(v, z);
     line = position >>> 11;
@@ -122,7 +128,7 @@ module dsc_lane_tb;
           if (n < 0 || n >= SAMPLES || n < 8 * w || n >= 8 * (w + window_beats)) begin
             s[t] = background;
           end else begin
-            s[t] = sample(v, e, b, n);
+            s[t] = int'(sample(v, e, b, n));
           end
         end
         range_out[v][z][e][b] = (line < 0 || line >= SAMPLES) ? background : interpolate(phase, s[0], s[1], s[2], s[3]);
@@ -130,7 +136,7 @@ module dsc_lane_tb;
     end
     for (int e = 0; e < 64; e++) begin
       for (int x = 0; x < width; x++) begin
-        position = ($signed(beam_start[v][z]) <<< 5) + x * int'(beam_step[v][z]);
+        position = (int'($signed(beam_start[v][z])) <<< 5) + x * int'(beam_step[v][z]);
         line = position >>> 11;
         phase = (position >> 6) & 31;
         for (int t = 0; t < 4; t++) begin
@@ -149,8 +155,8 @@ module dsc_lane_tb;
     int n;
     int s [4];
     int background;
-    background = volume_background[v];
-    position = ($signed(elev_start[v][z]) <<< 5) + y * int'(elev_step[v][z]);
+    background = int'(volume_background[v]);
+    position = (int'($signed(elev_start[v][z])) <<< 5) + y * int'(elev_step[v][z]);
     line = position >>> 11;
     phase = (position >> 6) & 31;
     for (int t = 0; t < 4; t++) begin
@@ -251,6 +257,8 @@ module dsc_lane_tb;
     end
   endtask
 
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // design under test
   logic         in_valid;
   logic [127:0] in_data;
@@ -285,7 +293,7 @@ module dsc_lane_tb;
   logic         stat_busy;
   logic         stat_row_done;
   logic         stat_window_error;
-  logic [7:0]   scan_out;
+  logic [7:0]   unused_scan_out;
 
   dsc_lane dut (
     .clk               (clk),
@@ -326,7 +334,7 @@ module dsc_lane_tb;
     .stat_window_error (stat_window_error),
     .scan_en           (1'b0),
     .scan_in           (8'd0),
-    .scan_out          (scan_out)
+    .scan_out          (unused_scan_out)
   );
 
   // plan sender, as the top sends against its registered copy of plan_ready
@@ -380,9 +388,11 @@ module dsc_lane_tb;
   int beats_sent;
   int credits_returned;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic int last_line(int v, int g);
     return (base[v][g] + 15 > 63) ? 63 : base[v][g] + 15;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     int w;
@@ -445,7 +455,7 @@ module dsc_lane_tb;
   end
 
   // voxel receiver with random backpressure
-  logic [2:0] ready_history;
+  logic [1:0] ready_history;
   int         received;
   int         rows_done;
   int         window_errors;
@@ -464,23 +474,24 @@ module dsc_lane_tb;
       row_cycles_total <= 0;
       row_cycles_max <= 0;
       row_start_cycle <= 0;
+      check_failures <= 0;
     end else begin
       vox_ready <= int'($urandom_range(0, 99)) < ready_percent;
-      ready_history <= {ready_history[1:0], vox_ready};
+      ready_history <= {ready_history[0], vox_ready};
       if (vox_valid) begin
         if (!ready_history[1]) begin
           $error("vox_valid without the lane's copy of vox_ready");
-          failures++;
+          check_failures <= check_failures + 1;
         end
         if (received >= expected_pairs) begin
           $error("unexpected pair %08x at index %06x", vox_data, vox_index);
-          failures++;
+          check_failures <= check_failures + 1;
         end else if (vox_data !== expected_data[received] || vox_index !== expected_index[received]
             || vox_parity !== expected_parity[received] || vox_end !== expected_end[received]) begin
           $error("pair %0d: got %08x index %06x parity %0d end %0d, expected %08x index %06x parity %0d end %0d",
             received, vox_data, vox_index, vox_parity, vox_end, expected_data[received],
             expected_index[received], expected_parity[received], expected_end[received]);
-          failures++;
+          check_failures <= check_failures + 1;
         end
         received <= received + 1;
       end
@@ -500,11 +511,11 @@ module dsc_lane_tb;
       end
       if (dut.u_plan_queue.elev_count > 4'd8) begin
         $error("plan queue overflow");
-        failures++;
+        check_failures <= check_failures + 1;
       end
       if (dut.u_input_fifo.count > 5'd16) begin
         $error("input fifo overflow");
-        failures++;
+        check_failures <= check_failures + 1;
       end
     end
   end
@@ -527,6 +538,7 @@ module dsc_lane_tb;
       rows += depth[v];
     end
     cycle = 0;
+    failures = 0;
     repeat (16) @(posedge clk);
     rst_n = 1'b1;
     while (cycle < 400000 && !(received == expected_pairs && rows_done == rows && !stat_busy && cycle > 100)) begin
@@ -538,6 +550,7 @@ module dsc_lane_tb;
       end
     end
     repeat (10) @(posedge clk);
+    failures += check_failures;
     if (received != expected_pairs || rows_done != rows) begin
       $error("received %0d of %0d pairs, %0d of %0d rows done", received, expected_pairs, rows_done, rows);
       failures++;
