@@ -244,12 +244,6 @@ module dsc_lane (
   logic [7:0]  scan_in_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign fifo_full_unused = fifo_full;
-  assign fifo_count_unused = fifo_count;
-  assign output_full_unused = output_full;
-  assign lane_id_unused = lane_id;
-  assign scan_in_unused = scan_in;
-
   dsc_plan_queue u_plan_queue (
     .clk                (root_clk),
     .rst_n              (rst_n_q),
@@ -577,5 +571,11 @@ module dsc_lane (
 
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
+
+  assign fifo_full_unused = fifo_full;
+  assign fifo_count_unused = fifo_count;
+  assign output_full_unused = output_full;
+  assign lane_id_unused = lane_id;
+  assign scan_in_unused = scan_in;
 
 endmodule
