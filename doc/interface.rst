@@ -68,9 +68,9 @@ address      name             access bits      reset         function
 0x0014       HEIGHT           RW     8:0       256           output height Y; legal: 1 to 256
 0x0018       DEPTH            RW     8:0       256           output depth Z; legal: multiple of 4, 4 to 256
 0x001C       SAMPLES          RW     10:0      1024          samples a line NS; legal: multiple of 8, 40 to 1024
-0x0020       WINDOW_BEATS     RW     2:0       3             beats a line W; legal: 3 to 5
+0x0020       WINDOW_BEATS     RW     2:0       3             beats a line W; legal: 3 to 5, and 3 x RANGE_STEP + 12 <= 8 W
 0x0024       RANGE_START      RW     16:0      0             range start, signed Q11.6 samples
-0x0028       RANGE_STEP       RW     14:0      0x2000 (4.0)  range step, unsigned Q4.11 samples; legal: below 0x6000 (12.0)
+0x0028       RANGE_STEP       RW     14:0      0x2000 (4.0)  range step, unsigned Q4.11 samples; legal: 3 x step + 12 <= 8 W
 0x002C       BACKGROUND       RW     15:0      0             background voxel value
 0x1000-0x13FC BEAM_TABLE[z]   RW     31:0      none          word ``z``: bits 31:14 beam start (signed Q12.6), 13:0 beam step (Q3.11)
 0x1400-0x17FC ELEV_TABLE[z]   RW     31:0      none          word ``z``: bits 31:14 elevation start (signed Q12.6), 13:0 elevation step (Q3.11)
@@ -82,11 +82,15 @@ Where requests meet
 -------------------
 
 * Register write and volume capture in the same cycle: the capture takes the value from before the write, and the write takes effect at the next volume.
+* Table write in the cycle in which a volume's first beat is accepted: the write is performed (no volume was in flight before that edge), and the volume uses the new word, because the planner reads the tables only after the capture.
+* The first beat of a volume is accepted while fewer than two volumes are in flight. ``bf_tready`` then stays low until the planner has given the volume's first group, and the beat is routed then.
+* A read of STATUS, ERROR or VOLUMES in the cycle in which the value changes returns the value from before the change.
 * Table write while a volume is in flight (STATUS bits 1:0 not zero): acknowledged, not performed, sets ERROR.TABLE. Table writes between volumes are performed.
 * Table read against the slab planner: the planner has priority for the table macros. A register read of a table waits until the planner leaves the macro free for a cycle, then is performed and acknowledged. Reads are allowed at any time and return the stored word.
 * ERROR write-one-to-clear against a new error in the same cycle: the new error wins and its bit stays set.
 * Register access during a core reset: performed and acknowledged once the core leaves reset, on the reset values of the configuration.
 * Register port reset during an access: ``reg_ack`` falls at once and the access is not acknowledged. A write that had already reached the core is performed.
+* Core reset after an access was acknowledged: the access is not performed again. A core reset before the acknowledgement: the access is performed once the core leaves reset.
 * A beat offered in the first cycle after ``rst_n`` rises is not accepted until the core has left reset internally (``bf_tready`` stays low for the synchronizer's cycles).
 
 Lane ports
@@ -108,7 +112,7 @@ port                    dir  width function
 ``in_last``             in   1     the lane's last beat of the depth group
 ``in_credit``           out  1     one pulse for each beat that leaves the input FIFO
 ``plan_valid``          in   1     plan valid
-``plan_ready``          out  1     room for four more plans (registered)
+``plan_ready``          out  1     one pulse for each plan entry freed (a credit; eight after reset)
 ``plan_row``            in   8     output depth row z
 ``plan_parity``         in   1     volume parity
 ``plan_beam_start``     in   18    beam table start, signed Q12.6
@@ -125,7 +129,7 @@ port                    dir  width function
 ``plan_width``          in   9     X
 ``plan_background``     in   16    background value
 ``vox_valid``           out  1     voxel pair valid
-``vox_ready``           in   1     room for four more pairs (registered in the top)
+``vox_ready``           in   1     room for four more pairs in the gather slice (registered in the top)
 ``vox_data``            out  32    voxel x in bits 15:0, x + 1 in bits 31:16
 ``vox_index``           out  24    index of voxel x
 ``vox_parity``          out  1     volume parity

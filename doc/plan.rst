@@ -23,7 +23,7 @@ range start  signed Q11.6, 17 bits   -1024.0 to 1023.984     ``(range_start << 5
 range step   unsigned Q4.11, 15 bits 0 to 11.9995 (legal)    (as above)
 ============ ======================= ======================= ==========================
 
-A step is at most 8 samples, beams or lines an output element, so the block serves zoomed-out views down to eight input elements an output element (range steps up to 12). With ``i`` and ``z`` at most 255, a position stays within 2048 + 255 x 8 = 4088 (tables) and 1024 + 255 x 12 = 4084 (range) in magnitude, inside the 4096 that Q13.11 holds. Every accumulator therefore keeps all 24 bits, and no legal combination of fields overflows. A range step of 12.0 or more is refused by the register block. Steps are never negative, so positions never decrease along a pass.
+A step is at most 8 samples, beams or lines an output element, so the block serves zoomed-out views down to eight input elements an output element. The range step is further bound by the window rule below (at most 9.33 with W = 5). With ``i`` and ``z`` at most 255, a position stays within 2048 + 255 x 8 = 4088 (tables) and 1024 + 255 x 12 = 4084 (range) in magnitude, inside the 4096 that Q13.11 holds. Every accumulator therefore keeps all 24 bits, and no legal combination of fields overflows. A range step of 12.0 or more is refused by the register block. Steps are never negative, so positions never decrease along a pass.
 
 Interpolator
 ------------
@@ -74,7 +74,7 @@ The input stream is read from the volume store in depth groups of four output ro
 
 ``w = clamp(floor((floor(r(4g)) - 1) / 8), 0, NS / 8 - W)``
 
-and ``r(z)`` is the range position of row ``z``. Floors round toward minus infinity. The window then holds every tap of the group's four rows when ``3 * range_step + 12 <= 8 * W``: W = 3 serves range steps up to 4.0, W = 4 up to 6.66 and W = 5 up to 9.33. ``bf_tuser[0]`` marks the first beat of a volume and ``bf_tlast`` its last beat.
+and ``r(z)`` is the range position of row ``z``. Floors round toward minus infinity. The window then holds every tap of the group's four rows when ``3 * range_step + 12 <= 8 * W``: W = 3 serves range steps up to 4.0, W = 4 up to 6.66 and W = 5 up to 9.33. The register block keeps this rule: a write of RANGE_STEP or WINDOW_BEATS that would break it is refused, so W is raised before a larger step is written and lowered after a smaller one. ``bf_tuser[0]`` marks the first beat of a volume and ``bf_tlast`` its last beat.
 
 Framing. The block counts beats and trusts the count. A beat that arrives while no volume is open and has ``bf_tuser[0]`` low is accepted, dropped, and sets ERROR.FRAME. A ``bf_tuser[0]`` inside a volume, a ``bf_tlast`` on any beat but the last, and a last beat without ``bf_tlast`` each set ERROR.FRAME, and the beat is used as its count says.
 
@@ -107,9 +107,9 @@ Each lane has an input FIFO of 16 beats. The top keeps a credit counter for each
 Lane
 ----
 
-Buffers. Buffer 1 holds, for one depth group, 64 rows (16 window lines by 4 depth rows, row ``4 * line + d`` for row ``4g + d``) of 64 beams. A 64-bit word holds four adjacent beams of one row, beam ``b`` in bits ``16 (b mod 4) + 15`` to ``16 (b mod 4)``, in bank ``(b / 4) mod 8`` at address ``2 * row + b / 32``. Buffer 2 holds, for one depth row, 16 window lines by 256 values of x. A word holds four adjacent x of one line, x in bits ``16 (x mod 4)`` upward, in bank ``line mod 8`` at address ``64 * (line / 8) + x / 4``. Each buffer is eight banks by two halves, one fakeram7_128x64 each. Buffer 1's halves alternate by depth group (half ``g mod 2``) and buffer 2's by depth row (half ``z mod 2``).
+Buffers. Buffer 1 holds, for one depth group, 64 rows (16 window lines by 4 depth rows, row ``4 * line + d`` for row ``4g + d``) of 64 beams. A 64-bit word holds four adjacent beams of one row, beam ``b`` in bits ``16 (b mod 4) + 15`` to ``16 (b mod 4)``, in bank ``(b / 4) mod 8`` at address ``2 * row + b / 32``. Buffer 2 holds, for one depth row, 16 window lines by 256 values of x. A word holds four adjacent x of one line, x in bits ``16 (x mod 4)`` upward, in bank ``line mod 8`` at address ``64 * (line / 8) + x / 4``. Each buffer is eight banks by two halves, one fakeram7_128x64 each. Buffer 1's halves alternate by depth group and buffer 2's by depth row.
 
-Ownership. Lane control keeps a full flag for each half. The range pass fills buffer 1 half ``g mod 2`` once it is empty and sets it full after the group's last write. The beam pass reads a full half of buffer 1, fills buffer 2 half ``z mod 2`` once it is empty, sets that full after the row, and empties the buffer 1 half after its fourth row. The elevation pass reads a full buffer 2 half and empties it after the row. A writer and a reader therefore never share a macro.
+Ownership. Lane control keeps a full flag for each half. The halves alternate on running counts of groups and rows that only the core reset clears, so they keep alternating from one volume to the next. The range pass fills its next buffer 1 half once it is empty and sets it full after the group's last write. The beam pass reads a full half of buffer 1, fills its next buffer 2 half once it is empty, sets that full after the row, and empties the buffer 1 half after its fourth row. The elevation pass reads a full buffer 2 half and empties it after the row. A writer and a reader therefore never share a macro.
 
 Range pass. It reads the lane's input FIFO one beat a cycle and collects a line's W beats. For each complete line it computes the four rows of the group, two a cycle, and gathers four beams into a word for each row, which it writes to buffer 1 in four cycles. Lines outside 0 to 63 never arrive, and their buffer rows are never read.
 
@@ -119,7 +119,9 @@ Elevation pass. For each value of y in the lane's share, in order, and each pair
 
 Pipeline bound. Each pass takes at most nine cycles from an issued position to its output sample: position, bank address, read and steer into the tap registers, two multiply stages, two sum stages, round and saturate, output register.
 
-Plans. The lane keeps up to eight plans, which cover every row that its passes can hold at once (the range pass at most a group ahead of the beam pass, which is at most a row ahead of the elevation pass). ``plan_ready`` is a registered signal that is high while the queue has room for four more plans, and the top sends a plan only in a cycle in which its registered copy of ``plan_ready`` is high. ``vox_ready`` works the same way from the top's gather slice to the lane.
+Plans. The lane keeps up to eight plans, which cover every row that its passes can hold at once: the range pass needs the first plan of group g + 1 while the elevation pass may still be on row 4g - 2, seven plans. Plans are sent against credits, as beats are. The top keeps eight credits for each lane, takes one for each plan sent and adds one for each pulse of ``plan_ready``, which the lane gives for every plan that the elevation pass frees.
+
+Voxel pairs. The elevation pass writes its pairs into an output queue of 16 pairs in the lane, and issues a pair only while the queue has room for it and every pair in its pipeline, so the pass never stalls mid-pipeline. The queue sends to the top only in a cycle in which its registered copy of ``vox_ready`` is high. The gather slice holds ``vox_ready`` high while its pair FIFO of 8 has room for four more, which covers the two pairs that the lane can send after ``vox_ready`` falls and the two in the port registers.
 
 Gather, merge and output
 ------------------------
@@ -135,15 +137,15 @@ Volume end. The output stage counts the voxels written for each parity. The word
 Registers, clocks and resets
 ----------------------------
 
-Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured on ``reg_clk``. The request crosses to ``clk`` as a level through a two-flop synchronizer, with address and data held stable (a qualified crossing). The core performs the access and returns a level through another synchronizer, with the read data held. ``reg_ack`` then rises, stays high until ``reg_req`` falls, and falls after the return level has dropped. An access takes about four ``reg_clk`` cycles. Configuration, status and counters live in the core domain.
+Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured on ``reg_clk``. The request crosses to ``clk`` as a level through a two-flop synchronizer, with address and data held stable (a qualified crossing). The core performs the access and returns a level through another synchronizer, with the read data held. When the return level arrives, the register side captures the read data in its own domain, raises ``reg_ack`` and drops its request level at once, so an access that has been acknowledged is never seen by the core again, even across a core reset. ``reg_ack`` stays high until ``reg_req`` falls, and a new request is taken only after the return level has dropped. An access takes about four ``reg_clk`` cycles. Configuration, status and counters live in the core domain.
 
 Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously and deasserts through a synchronizer of its own domain (``dsc_reset_sync``). The top passes the core reset to the lanes through two register stages. Functional registers take a synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset, and only control registers are reset. Every clock gate is forced on while its domain's reset is asserted.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running: two for the synchronizer, two for the reset pipeline, one for the gate latency, two clock edges, with margin. ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles.
 
-A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
+A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. They are the output registers ANDed with the synchronized reset, which asserts asynchronously, so neither port transfers at the first clock edge of a reset. ``reg_ack`` is gated by the register domain's synchronized reset in the same way. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
 
-Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
+Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The receivers of the lane ports, the credit counters of beats, plans and output words, the row counters and the register block stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
 
 Scan. Every flop but the synchronizers is a scan flop, stitched by location after a first global placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. Shift runs at 100 MHz on both clocks.
 
@@ -162,7 +164,7 @@ The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 s
 Timing budgets
 --------------
 
-The steering read is the budget that sets the lane's pipeline. SRAM clock-to-output is 0.218 ns, 0.240 ns with the 10% derate of a view that is typical only, then about 0.06 ns of pin wire, a one-hot AND-OR steering mux of about 0.2 ns and the tap register's setup, against 0.714 ns less 0.021 ns of uncertainty and 5% OCV. The position accumulator is one 24-bit add with a registered step. The merge chain and the broadcast bus travel one lane column, about 150 um, a cycle. Lane boundary paths run register to register and each side keeps 40% of the period. Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (no worse than -0.036 ns) before a floorplan is taken to routing.
+The steering read is the budget that sets the lane's pipeline. SRAM clock-to-output is 0.218 ns, 0.240 ns with the 10% derate of a view that is typical only, then about 0.06 ns of pin wire, a one-hot AND-OR steering mux of about 0.2 ns and the tap register's setup, against 0.714 ns less 0.021 ns of uncertainty and 5% OCV. The position accumulator is one 24-bit add with a registered step. The merge chain and the broadcast bus travel one lane column a cycle, the lane's width and a channel, about 172 um. Lane boundary paths run register to register and each side keeps 40% of the period. Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, must come within 5% of the period (no worse than -0.036 ns) before a floorplan is taken to routing.
 
 Rates
 -----
