@@ -93,3 +93,61 @@ Cases from a second review of the plan
      - medium
      - The configuration is captured once, at the volume's first beat, and travels with the volume's plans to every pass, the background writer and the output logic.
      - back_to_back (background value and range start changed during the first volume)
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Voxel pairs reach the gather slice 11 cycles after issue, while its room was counted for four, so 8 or 9 pairs could be lost when the merge chain backs up, or the pass would stall mid-pipeline.
+     - high
+     - An output queue of 16 pairs in the lane. The elevation pass issues only while the queue has room for every pair in its pipeline, and the queue alone waits for ``vox_ready``.
+     - stalls (long ``fo_tready`` stops), background
+   * - F2
+     - RANGE_STEP of 10.0 with W = 5 was legal but the window missed a tap (r(7) = 70.5 needs sample 72 of a window ending at 71), so voxels took the background value.
+     - high
+     - The register block refuses any write of RANGE_STEP or WINDOW_BEATS that breaks 3 x step + 12 <= 8 W.
+     - registers, range_w5
+   * - F3
+     - A closed spine gate could drop the in_credit pulses of a lane that drains its FIFO after the splitter went idle, so the next volume's beats for that lane were never sent.
+     - high
+     - Lane port receivers, every credit counter, the row counters and the register block stay on the ungated clock.
+     - back_to_back, background (volumes after idle gaps)
+   * - F4
+     - Registered ``bf_tready``, ``fo_tvalid`` and ``reg_ack`` stayed high until the first edge after a reset asserted, so a transfer happened into logic in reset.
+     - high
+     - Each is its output register ANDed with the domain's synchronized reset, which asserts asynchronously.
+     - resets
+   * - F5
+     - ``plan_ready`` as room for four plans let five more arrive, so the ninth plan of an eight-entry queue overflowed.
+     - medium
+     - Plans are sent against eight credits a lane, and ``plan_ready`` pulses once for each freed entry.
+     - every run with more than two depth groups
+   * - F6
+     - A core reset after an access was acknowledged made the core perform it again and change ``reg_rdata`` under ``reg_ack``.
+     - medium
+     - The register side captures the read data and drops its request level as soon as the return level arrives.
+     - resets (core reset in each cycle of a register transfer)
+   * - F7
+     - The spine's per-cycle reach is a lane and a channel, about 172 um, not 150 um.
+     - medium
+     - The timing budget uses 172 um. Placed timing of the top shows the chain stages.
+     - top placement timing report
+   * - F8
+     - A table write in the cycle of a volume's capture, and reads of STATUS, ERROR or VOLUMES in the cycle of a change, had no stated outcome.
+     - low
+     - The interface states both outcomes.
+     - registers
+   * - F9
+     - Buffer halves chosen by the group number within a volume gave every volume of depth 4 the same half, so the next volume's range pass waited for the last one's beam pass.
+     - low
+     - Halves alternate on running counts that only the core reset clears.
+     - back_to_back
