@@ -27,25 +27,30 @@ module dsc_background_writer (
   localparam logic [1:0] UPPER = 2'd2;
   localparam logic [1:0] RUN = 2'd3;
 
-  // row queue
+  // row queue of the segments below and above the inside run
   logic        queue_push;
   logic        queue_pop;
-  logic [25:0] queue_head;
+  logic [8:0]  lower_limit;
+  logic [8:0]  upper_limit;
+  logic [26:0] queue_head;
   logic        queue_empty;
   logic        queue_full;
+  logic        head_parity;
 
   assign queue_push = bg_row_valid && !queue_full;
   assign bg_row_ready = !queue_full;
+  assign lower_limit = (bg_inside_count == 9'd0) ? bg_height : {1'b0, bg_inside_first};
+  assign upper_limit = (bg_inside_count == 9'd0) ? bg_height : {1'b0, bg_inside_first} + bg_inside_count;
 
   // verilator lint_off PINCONNECTEMPTY
   dsc_fifo #(
-    .WIDTH (26),
+    .WIDTH (27),
     .DEPTH (8)
   ) u_row_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (queue_push),
-    .push_data ({bg_row, bg_parity, bg_inside_first, bg_inside_count}),
+    .push_data ({bg_row, bg_parity, lower_limit, upper_limit}),
     .pop       (queue_pop),
     .pop_data  (queue_head),
     .empty     (queue_empty),
@@ -70,17 +75,7 @@ module dsc_background_writer (
     end
   end
 
-  logic [7:0] head_row;
-  logic       head_parity;
-  logic [7:0] head_first;
-  logic [8:0] head_count;
-  logic [8:0] head_height;
-
-  assign head_row = queue_head[25:18];
-  assign head_parity = queue_head[17];
-  assign head_first = queue_head[16:9];
-  assign head_count = queue_head[8:0];
-  assign head_height = height_by_parity[head_parity];
+  assign head_parity = queue_head[18];
 
   // row in progress
   logic [1:0]  state;
@@ -111,6 +106,7 @@ module dsc_background_writer (
   assign line_last = ({1'b0, position[15:8]} + 9'd1 == segment_end);
   assign empty_row = (state == UPPER) && (upper_start >= row_height);
 
+  // row sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -127,6 +123,7 @@ module dsc_background_writer (
         UPPER: begin
           state <= empty_row ? IDLE : RUN;
         end
+        // run
         default: begin
           if (emit && run_short && (full_width || line_last)) begin
             state <= last_segment ? IDLE : UPPER;
@@ -136,22 +133,17 @@ module dsc_background_writer (
     end
   end
 
-  // segments of y below and above the inside run, one run of x each line,
-  // or one run for the whole segment when x covers all 256 values
+  // one run of x each line, or one run for the whole segment when x
+  // covers all 256 values
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      row_z <= head_row;
+      row_z <= queue_head[26:19];
       row_parity <= head_parity;
       row_width <= width_by_parity[head_parity];
-      row_height <= head_height;
+      row_height <= height_by_parity[head_parity];
       row_value <= value_by_parity[head_parity];
-      if (head_count == 9'd0) begin
-        lower_end <= head_height;
-        upper_start <= head_height;
-      end else begin
-        lower_end <= {1'b0, head_first};
-        upper_start <= {1'b0, head_first} + head_count;
-      end
+      lower_end <= queue_head[17:9];
+      upper_start <= queue_head[8:0];
     end
 
     if (state == LOWER) begin
@@ -176,6 +168,8 @@ module dsc_background_writer (
   end
 
   // words
+  // a row counts as done when its last word is taken, or when it is reached
+  // if it has no outside voxel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;

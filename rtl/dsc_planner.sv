@@ -205,6 +205,7 @@ module dsc_planner (
           state_next = SEND;
         end
       end
+      // send, and the unused codes
       default: begin
         if (sent && !last_group) begin
           state_next = READ;
@@ -286,8 +287,9 @@ module dsc_planner (
   );
 
   // register access
-  // the request is held for a cycle or more after table_done, so an access
-  // is served once and the port rearms only after the request has fallen
+  // the request is still high in the table_done cycle and may stay high
+  // longer, so an access is served once and the port rearms only after the
+  // request has fallen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_served <= 1'b0;
@@ -332,7 +334,8 @@ module dsc_planner (
   logic [3:0]  share_end;
 
   // group span and bounds
-  logic [16:0] bound [6];
+  logic [16:0] bound [5];
+  logic [16:0] bound_value [6];
   logic        any_inside;
   logic [16:0] lowest;
   logic [16:0] highest;
@@ -350,14 +353,15 @@ module dsc_planner (
       at_bound[r] = (share_lane[r] != 3'd5) && (position[r][16:0] >= share_bound[r]);
       share_end[r] = (share_y[r] == inside_last[r]);
       case (share_lane[r])
-        3'd0: next_bound[r] = bound[2];
-        3'd1: next_bound[r] = bound[3];
-        3'd2: next_bound[r] = bound[4];
-        default: next_bound[r] = bound[5];
+        3'd0: next_bound[r] = bound_value[2];
+        3'd1: next_bound[r] = bound_value[3];
+        3'd2: next_bound[r] = bound_value[4];
+        default: next_bound[r] = bound_value[5];
       endcase
     end
   end
 
+  // table capture and row scan, all four rows in step
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (state == READ && step == 5'(r + 1)) begin
@@ -396,7 +400,7 @@ module dsc_planner (
       if (!any_inside || first_position[step[1:0]] < lowest) begin
         lowest <= first_position[step[1:0]];
       end
-      if (!any_inside || last_position[step[1:0]] > highest) begin
+      if (last_position[step[1:0]] > highest) begin
         highest <= last_position[step[1:0]];
       end
       any_inside <= 1'b1;
@@ -428,12 +432,11 @@ module dsc_planner (
 
   always_ff @(posedge clk) begin
     if (state == DIVIDE) begin
-      bound[0] <= lowest;
       fraction <= 3'd0;
     end else if (state == BOUNDS) begin
-      for (int k = 1; k < 6; k++) begin
-        if (step == 5'(k - 1)) begin
-          bound[k] <= bound[k - 1] + span + {16'd0, fraction_carry};
+      for (int k = 0; k < 5; k++) begin
+        if (step == 5'(k)) begin
+          bound[k] <= bound_value[k] + span + {16'd0, fraction_carry};
         end
       end
       fraction <= fraction_carry ? 3'(fraction_sum - 4'd6) : fraction_sum[2:0];
@@ -441,12 +444,18 @@ module dsc_planner (
   end
 
   always_comb begin
+    bound_value[0] = lowest;
+    for (int k = 1; k < 6; k++) begin
+      bound_value[k] = bound[k - 1];
+    end
     for (int l = 0; l < 6; l++) begin
-      bases[7*l +: 7] = {1'b0, bound[l][16:11]} - 7'd1;
+      bases[7*l +: 7] = {1'b0, bound_value[l][16:11]} - 7'd1;
     end
   end
 
   // shares
+  // a row's lane advances while its position has reached the lane's upper
+  // bound, holding y, so a y passes several equal bounds in as many cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       share_active <= 4'd0;
@@ -466,7 +475,7 @@ module dsc_planner (
       if (state == SETUP) begin
         share_lane[r] <= 3'd0;
         share_y[r] <= inside_first[r];
-        share_bound[r] <= bound[1];
+        share_bound[r] <= bound_value[1];
         for (int l = 0; l < 6; l++) begin
           share_first[r][l] <= 8'd0;
           share_count[r][l] <= 9'd0;
