@@ -47,7 +47,7 @@ module dsc_lane (
 
   localparam int BEAT_WIDTH = 142;
   localparam int PAIR_WIDTH = 58;
-  localparam int OUTPUT_DEPTH = 12;
+  localparam int OUTPUT_DEPTH = 16;
 
   // an issued pair reaches the output queue after the pass's nine stages,
   // so pair_room keeps that many entries free besides the next one
@@ -179,7 +179,8 @@ module dsc_lane (
   );
 
   // plan queue
-  logic        plan_room;
+  // plans come against eight credits of the top, one returned on
+  // plan_ready for each plan that the elevation pass frees
 
   logic        range_valid;
   logic [7:0]  range_row;
@@ -263,7 +264,6 @@ module dsc_lane (
     .samples            (plan_samples_q),
     .width              (plan_width_q),
     .background         (plan_background_q),
-    .room               (plan_room),
 
     .range_valid        (range_valid),
     .range_row          (range_row),
@@ -482,7 +482,7 @@ module dsc_lane (
   logic [PAIR_WIDTH-1:0] output_head;
   logic                  output_empty;
   logic                  output_full;
-  logic [3:0]            output_count;
+  logic [4:0]            output_count;
 
   dsc_fifo #(
     .WIDTH (PAIR_WIDTH),
@@ -499,7 +499,7 @@ module dsc_lane (
     .count     (output_count)
   );
 
-  assign pair_room = (output_count <= 4'(OUTPUT_DEPTH - PAIRS_IN_FLIGHT));
+  assign pair_room = (output_count <= 5'(OUTPUT_DEPTH - PAIRS_IN_FLIGHT));
   assign output_pop = !output_empty && vox_ready_q;
 
   // lane control
@@ -552,7 +552,7 @@ module dsc_lane (
       stat_window_error <= 1'b0;
     end else begin
       in_credit <= fifo_pop;
-      plan_ready <= plan_room;
+      plan_ready <= elev_next;
       vox_valid <= output_pop;
       stat_busy <= busy;
       stat_row_done <= elev_row_done;

@@ -18,7 +18,6 @@ module dsc_plan_queue (
   input  logic [10:0] samples,
   input  logic [8:0]  width,
   input  logic [15:0] background,
-  output logic        room,
 
   output logic        range_valid,
   output logic [7:0]  range_row,
@@ -76,7 +75,6 @@ module dsc_plan_queue (
 );
 
   localparam int DEPTH = 8;
-  localparam int ROOM = 4;
 
   // entry storage
   logic [7:0]  entry_row          [DEPTH];
@@ -154,9 +152,6 @@ module dsc_plan_queue (
       elev_count <= elev_count + 4'(push) - 4'(elev_next);
     end
   end
-
-  // room counts the plan being pushed, so four more can be on their way
-  assign room = (elev_count + 4'(push)) <= 4'(DEPTH - ROOM);
 
   // range view
   assign range_valid = (range_count > 0);

@@ -3,7 +3,7 @@
 module dsc_elev_pass_tb;
 
   localparam int ROWS = 48;
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 16;
   localparam int IN_FLIGHT = 9;
   localparam int MAX_PAIRS = 20000;
 

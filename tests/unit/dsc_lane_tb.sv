@@ -337,21 +337,26 @@ module dsc_lane_tb;
     .scan_out          (unused_scan_out)
   );
 
-  // plan sender, as the top sends against its registered copy of plan_ready
-  logic plan_ready_copy;
-  int   plan_volume;
-  int   plan_z;
+  // plan sender against eight credits, as the top sends
+  int plan_credits;
+  int plan_volume;
+  int plan_z;
+  int plans_freed;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      plan_ready_copy <= 1'b0;
+      plan_credits <= 8;
       plan_valid <= 1'b0;
       plan_volume <= 0;
       plan_z <= 0;
+      plans_freed <= 0;
     end else begin
-      plan_ready_copy <= plan_ready;
       plan_valid <= 1'b0;
-      if (plan_ready_copy && plan_volume < volumes && int'($urandom_range(0, 99)) < send_percent) begin
+      if (plan_ready) begin
+        plans_freed <= plans_freed + 1;
+      end
+      if (plan_credits > 0 && plan_volume < volumes && int'($urandom_range(0, 99)) < send_percent) begin
+        plan_credits <= plan_credits - 1 + int'(plan_ready);
         plan_valid <= 1'b1;
         plan_row <= 8'(plan_z);
         plan_parity <= 1'(plan_volume);
@@ -374,6 +379,8 @@ module dsc_lane_tb;
         end else begin
           plan_z <= plan_z + 1;
         end
+      end else begin
+        plan_credits <= plan_credits + int'(plan_ready);
       end
     end
   end
@@ -553,6 +560,10 @@ module dsc_lane_tb;
     failures += check_failures;
     if (received != expected_pairs || rows_done != rows) begin
       $error("received %0d of %0d pairs, %0d of %0d rows done", received, expected_pairs, rows_done, rows);
+      failures++;
+    end
+    if (plans_freed != rows) begin
+      $error("plan credits: %0d returned for %0d rows", plans_freed, rows);
       failures++;
     end
     if (beats_sent != expected_beats || credits_returned != expected_beats) begin
