@@ -4,7 +4,6 @@ module dsc_lane_tb;
 
   localparam int MAX_ROWS = 16;
   localparam int MAX_PAIRS = 60000;
-  localparam int SAMPLES = 64;
 
   logic clk;
   logic rst_n = 1'b0;
@@ -19,6 +18,8 @@ module dsc_lane_tb;
   int ready_percent = 70;
   int send_percent = 80;
   int rate = 0;
+  int random_geometry = 0;
+  int samples;
   int volumes;
   int depth [2];
   int width;
@@ -95,8 +96,8 @@ module dsc_lane_tb;
   function automatic int window_start(int v, int g);
     int w;
     w = ((range_position(v, 4 * g) >>> 11) - 1) >>> 3;
-    if (w > SAMPLES / 8 - window_beats) begin
-      w = SAMPLES / 8 - window_beats;
+    if (w > samples / 8 - window_beats) begin
+      w = samples / 8 - window_beats;
     end
     if (w < 0) begin
       w = 0;
@@ -125,13 +126,13 @@ module dsc_lane_tb;
       for (int b = 0; b < 64; b++) begin
         for (int t = 0; t < 4; t++) begin
           n = line - 1 + t;
-          if (n < 0 || n >= SAMPLES || n < 8 * w || n >= 8 * (w + window_beats)) begin
+          if (n < 0 || n >= samples || n < 8 * w || n >= 8 * (w + window_beats)) begin
             s[t] = background;
           end else begin
             s[t] = int'(sample(v, e, b, n));
           end
         end
-        range_out[v][z][e][b] = (line < 0 || line >= SAMPLES) ? background : interpolate(phase, s[0], s[1], s[2], s[3]);
+        range_out[v][z][e][b] = (line < 0 || line >= samples) ? background : interpolate(phase, s[0], s[1], s[2], s[3]);
       end
     end
     for (int e = 0; e < 64; e++) begin
@@ -192,6 +193,7 @@ module dsc_lane_tb;
     volumes = (rate != 0) ? 1 : 2;
     width = (rate != 0) ? 256 : 16;
     window_beats = 3;
+    samples = 64;
     depth[0] = 8;
     depth[1] = 4;
     for (int v = 0; v < volumes; v++) begin
@@ -221,6 +223,40 @@ module dsc_lane_tb;
         end
         elev_step[v][z] = 14'(step);
         elev_start[v][z] = 18'((target - first * step) >>> 5);
+        share_first[v][z] = 8'(first);
+        share_count[v][z] = 9'(count);
+      end
+    end
+  endtask
+
+  // random legal geometry: every share stays inside lines base + 1 to
+  // base + 12 of its window, and the range step keeps the window rule
+  task automatic make_random_geometry();
+    int target;
+    int first;
+    int count;
+    int step;
+    int samples_choice [5] = '{40, 48, 56, 64, 128};
+    samples = samples_choice[$urandom_range(0, 4)];
+    window_beats = int'($urandom_range(3, 5));
+    width = 2 * int'($urandom_range(1, 16));
+    for (int v = 0; v < volumes; v++) begin
+      volume_range_start[v] = 17'(int'($urandom_range(0, samples * 64 + 512)) - 512);
+      volume_range_step[v] = 15'($urandom_range(0, (8 * window_beats - 12) * 2048 / 3));
+      volume_background[v] = 16'($urandom);
+      for (int g = 0; g < depth[v] / 4; g++) begin
+        base[v][g] = int'($urandom_range(0, 51)) - 1;
+      end
+      for (int z = 0; z < depth[v]; z++) begin
+        beam_start[v][z] = 18'(int'($urandom_range(0, 4400)) - 300);
+        beam_step[v][z] = 14'($urandom_range(0, 4 * 2048));
+        count = int'($urandom_range(0, 5));
+        first = int'($urandom_range(0, 250 - count));
+        step = (count > 1) ? int'($urandom_range(0, 10 * 2048 / (count - 1))) : int'($urandom_range(0, 4096));
+        target = ((base[v][z / 4] + 1) <<< 11)
+          + int'($urandom_range(0, 12 * 2048 - 64 - ((count > 1) ? (count - 1) * step : 0)));
+        elev_step[v][z] = 14'(step);
+        elev_start[v][z] = 18'((target - first * step + 31) >>> 5);
         share_first[v][z] = 8'(first);
         share_count[v][z] = 9'(count);
       end
@@ -370,7 +406,7 @@ module dsc_lane_tb;
         plan_range_start <= volume_range_start[plan_volume];
         plan_range_step <= volume_range_step[plan_volume];
         plan_window_beats <= 3'(window_beats);
-        plan_samples <= 11'(SAMPLES);
+        plan_samples <= 11'(samples);
         plan_width <= 9'(width);
         plan_background <= volume_background[plan_volume];
         if (plan_z == depth[plan_volume] - 1) begin
@@ -537,8 +573,13 @@ module dsc_lane_tb;
     end
     if ($value$plusargs("rate=%d", rate)) begin
     end
+    if ($value$plusargs("random=%d", random_geometry)) begin
+    end
     void'($urandom(seed));
     make_geometry();
+    if (random_geometry != 0) begin
+      make_random_geometry();
+    end
     make_expected();
     rows = 0;
     for (int v = 0; v < volumes; v++) begin
