@@ -1,0 +1,23 @@
+# core clock
+set period 714
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# no driving cell: the view would count the clock port's driver into every arc, and the top drives the pin itself
+# no derates: the top derates the lane's arcs with its own cells, so derating here would count them twice
+# scan_en stays free, so the views keep the scan arcs that the top's shift mode needs
+
+# loads
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# lane ports, registered on both sides of the boundary
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set boundary [expr {ceil(0.60 * $period)}]
+set lane_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $boundary $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max $boundary [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
