@@ -463,7 +463,7 @@ module dsc_planner (
       for (int r = 0; r < 4; r++) begin
         if (state == SETUP) begin
           share_active[r] <= found[r];
-        end else if (state == SHARE && !at_bound[r] && share_end[r]) begin
+        end else if (state == SHARE && share_active[r] && !at_bound[r] && share_end[r]) begin
           share_active[r] <= 1'b0;
         end
       end

@@ -161,6 +161,8 @@ module dsc_planner_tb;
   int plan_ready_percent = 100;
   int take_percent = 100;
   int hold_after_done = 0;
+  config_t first_config;
+  config_t second_config;
   int table_accesses = 0;
   int table_dones = 0;
 
@@ -409,16 +411,19 @@ module dsc_planner_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      if (group_held && (!group_valid || group_base != group_last)) begin
+      if ($isunknown({group_valid, plan_valid, bg_row_valid, word_valid, table_done, busy, bg_row_ready, rows_done})) begin
+        fail("control output unknown after reset");
+      end
+      if (group_held && (!group_valid || group_base !== group_last)) begin
         fail("group record changed before it was taken");
       end
-      if (plan_held && (!plan_valid || plan != plan_last)) begin
+      if (plan_held && (!plan_valid || plan !== plan_last)) begin
         fail("plan changed before it was taken");
       end
-      if (record_held && (!bg_row_valid || record != record_last)) begin
+      if (record_held && (!bg_row_valid || record !== record_last)) begin
         fail("row record changed before it was taken");
       end
-      if (word_held && (!word_valid || word != word_last)) begin
+      if (word_held && (!word_valid || word !== word_last)) begin
         fail("word changed before it was taken");
       end
       group_held <= group_valid && !group_ready;
@@ -435,7 +440,7 @@ module dsc_planner_tb;
         if (expected_groups.size() == 0) begin
           fail("unexpected group record");
         end else begin
-          if (group_base != expected_groups[0]) begin
+          if (group_base !== expected_groups[0]) begin
             fail($sformatf("group record %h, expected %h", group_base, expected_groups[0]));
           end else begin
             passed += 1;
@@ -452,7 +457,7 @@ module dsc_planner_tb;
         if (expected_plans.size() == 0) begin
           fail("unexpected plan");
         end else begin
-          if (plan != expected_plans[0]) begin
+          if (plan !== expected_plans[0]) begin
             fail($sformatf("plan of row %0d: %h, expected %h", plan.row, plan, expected_plans[0]));
           end else begin
             passed += 1;
@@ -472,7 +477,7 @@ module dsc_planner_tb;
         if (expected_records.size() == 0) begin
           fail("unexpected row record");
         end else begin
-          if (record != expected_records[0]) begin
+          if (record !== expected_records[0]) begin
             fail($sformatf("row record %h, expected %h", record, expected_records[0]));
           end else begin
             passed += 1;
@@ -488,7 +493,7 @@ module dsc_planner_tb;
         if (expected_words.size() == 0) begin
           fail($sformatf("unexpected word at index %h", word.index));
         end else begin
-          if (word != expected_words[0]) begin
+          if (word !== expected_words[0]) begin
             fail($sformatf("word %h keep %h parity %0d value %h, expected %h keep %h parity %0d value %h",
                            word.index, word.keep, word.parity, word.value, expected_words[0].index,
                            expected_words[0].keep, expected_words[0].parity, expected_words[0].value));
@@ -568,7 +573,7 @@ module dsc_planner_tb;
     bit          select = $urandom_range(0, 1) == 1;
     hold_after_done = int'($urandom_range(0, 2));
     table_access(0, select, z, 32'd0, value);
-    if (value != (select ? elev_table[z] : beam_table[z])) begin
+    if (value !== (select ? elev_table[z] : beam_table[z])) begin
       fail($sformatf("table %0d row %0d read %h, expected %h", select, z, value,
                      select ? elev_table[z] : beam_table[z]));
     end else begin
@@ -736,9 +741,7 @@ module dsc_planner_tb;
     // zoom-in: 256 values of y over four lines
     set_pace(50, 30, 50);
     for (int z = 0; z < 8; z++) begin
-      automatic int beam_start = (20 + z) * 64;
-      automatic int elev_start = 30 * 64 + 16 * z;
-      write_row(z, table_word(beam_start, 32), table_word(elev_start, 32));
+      write_row(z, table_word(1280 + 64 * z, 32), table_word(1920 + 16 * z, 32));
     end
     start_volume(make_config(256, 256, 8));
     finish_all();
@@ -784,8 +787,6 @@ module dsc_planner_tb;
 
     // random tables and sizes, two volumes in flight
     for (int pass = 0; pass < 4; pass++) begin
-      automatic config_t first_config;
-      automatic config_t second_config;
       set_pace(int'($urandom_range(20, 100)), int'($urandom_range(10, 100)), int'($urandom_range(20, 100)));
       for (int z = 0; z < 64; z++) begin
         write_row(z, random_word(), random_word());
