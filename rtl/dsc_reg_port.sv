@@ -1,0 +1,70 @@
+module dsc_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        request_level,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_write_data,
+  input  logic        done_level,
+  input  logic [31:0] read_data
+);
+
+  logic done_synced;
+  logic acknowledge;
+  logic start;
+  logic finish;
+
+  dsc_sync u_done_sync (
+    .clk      (reg_clk),
+    .async_in (done_level),
+    .sync_out (done_synced)
+  );
+
+  // a new request waits until the core has dropped the previous done level
+  assign start = reg_req & ~request_level & ~acknowledge & ~done_synced;
+  assign finish = request_level & done_synced;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      request_level <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (start) begin
+        request_level <= 1'b1;
+      end else if (finish) begin
+        request_level <= 1'b0;
+      end
+      if (finish) begin
+        acknowledge <= 1'b1;
+      end else if (!reg_req && !done_synced) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // request fields, held while request_level is high
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      request_write <= reg_we;
+      request_address <= reg_addr;
+      request_write_data <= reg_wdata;
+    end
+  end
+
+  // read data is held by the core while its done level is high
+  always_ff @(posedge reg_clk) begin
+    if (finish) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+  // the synchronized reset asserts asynchronously, so reg_ack drops at once
+  assign reg_ack = acknowledge & reg_rst_n;
+
+endmodule
