@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all kit synth lane top lane-place top-place views pictures bench unit model check-model \
-  check-approved check-floorplan early ci signoff clean FORCE
+.PHONY: all kit synth lane-place top-place views bench model check-model \
+  check-approved check-floorplan early-lane early-top clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -11,6 +11,7 @@ KIT := $(BUILD)/kit
 LANE := $(BUILD)/dsc_lane
 TOP := $(BUILD)/dsc_top
 THREADS ?= 8
+SIMULATOR_BUILD := verilator --binary --timing -Wno-fatal -j 4 -O2
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := $(sort $(wildcard sim/*.sv))
@@ -97,6 +98,27 @@ check-floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb
 model:
 	python3 tests/model_selftest.py
 	python3 model/dsc_model.py widths
+
+# top-level testbench, built and run outside sign-off
+BENCH_RUNS := workload zoom zoom_in pyramid back_to_back range_w5 registers stalls malformed resets background
+$(BUILD)/bench/obj/Vdsc_tb: $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv tb/dsc_tb.sv
+	$(SIMULATOR_BUILD) --top-module dsc_tb -Mdir $(BUILD)/bench/obj $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv tb/dsc_tb.sv \
+	  > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
+bench: $(BUILD)/bench/obj/Vdsc_tb
+	mkdir -p $(BUILD)/bench/logs
+	status=0; for run in $(BENCH_RUNS); do \
+	  timeout 600 $< +test=$$run +seed=1 +period_ns=0.714 > $(BUILD)/bench/logs/$$run.log 2>&1; \
+	  last=$$(tail -n 1 $(BUILD)/bench/logs/$$run.log); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+check-model:
+	python3 tests/check_model.py $(BUILD)/bench/logs/*.log
+
+early-lane: $(LANE)/3_place.odb
+	signoff run signoff/dsc_lane.toml --early $(LANE)/3_place.def --out $(BUILD)/signoff/early_lane
+early-top: $(TOP)/3_place.odb
+	signoff run signoff/dsc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_top
 
 clean:
 	rm -rf $(BUILD)/dsc_lane $(BUILD)/dsc_top $(BUILD)/bench $(BUILD)/signoff

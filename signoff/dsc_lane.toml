@@ -1,0 +1,38 @@
+include = "signoff/dsc_lane.limits.toml"
+design = "designs/dsc_lane.json"
+
+[files]
+synth = "build/dsc_lane/synth.v"
+def = "build/dsc_lane/final.def"
+gds = "build/dsc_lane/final.gds"
+
+# the approved cell list, cut from the kit at build time
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_lane.func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out low"

@@ -1,0 +1,48 @@
+include = "signoff/dsc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dsc_top/synth.v"
+def = "build/dsc_top/final.def"
+gds = "build/dsc_top/final.gds"
+
+# the approved cell list, cut from the kit at build time
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_top.func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# the hardened lane, with views written from its own layout
+[[macro]]
+name = "dsc_lane"
+lef = "build/dsc_lane/views/dsc_lane.lef"
+gds = "build/dsc_lane/final.gds"
+lib = { SS = "build/dsc_lane/views/dsc_lane_SS.lib", TT = "build/dsc_lane/views/dsc_lane_TT.lib", FF = "build/dsc_lane/views/dsc_lane_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out low"
