@@ -8,6 +8,7 @@ module dsc_reset_control #(
   input  logic             reg_rst_n,
   input  logic             scan_en,
   output logic             core_rst_n,
+  output logic             port_rst_n,
   output logic             register_rst_n,
   output logic [LANES-1:0] lane_rst_n,
   input  logic [GATES-1:0] gate_enable,
@@ -21,6 +22,14 @@ module dsc_reset_control #(
     .clk         (clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (core_rst_n)
+  );
+
+  // a copy of the core reset that only gates bf_tready and fo_tvalid, so that its load stays small; it can release
+  // one cycle apart from core_rst_n, which does no harm because both port registers are low then
+  dsc_reset_sync u_port_reset_sync (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (port_rst_n)
   );
 
   dsc_reset_sync u_register_reset_sync (

@@ -2,6 +2,7 @@ module dsc_splitter (
   input  logic         clk,
   input  logic         work_clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         bf_tvalid,
   output logic         bf_tready,
   input  logic [127:0] bf_tdata,
@@ -67,18 +68,24 @@ module dsc_splitter (
   logic first_group_wait;
   logic first_group_wait_next;
   logic window_load;
+  logic tracking;
+  logic [1:0] in_flight_quiet;
   logic [1:0] in_flight_next;
 
   // beat queue between the port and the routing register
   logic                   queue_push;
-  logic [ENTRY_WIDTH-1:0] queue_push_data;
+  logic [ENTRY_WIDTH-1:0] queue_entry [2];
+  logic                   write_pointer;
+  logic                   read_pointer;
   logic                   queue_pop;
   logic [ENTRY_WIDTH-1:0] queue_head;
   logic                   queue_empty;
   logic [1:0]             queue_count;
-  logic [1:0]             queue_count_next;
+  logic [1:0]             queue_bound;
+  logic [1:0]             queue_quiet;
   logic                   ready;
   logic                   ready_next;
+  logic                   ready_quiet;
 
   logic [127:0] head_data;
   logic [5:0]   head_line;
@@ -109,7 +116,7 @@ module dsc_splitter (
   logic [LANES-1:0] credit_ok;
 
   // port acceptance
-  assign accept = bf_tvalid & bf_tready;
+  assign accept = bf_tvalid & ready;
   assign opening = accept & ~volume_open & bf_tuser;
   assign dropping = accept & ~volume_open & ~bf_tuser;
   assign counting = accept & volume_open;
@@ -153,9 +160,12 @@ module dsc_splitter (
     end
   end
 
-  // configuration snapshot, taken with the first beat
+  // configuration snapshot: it follows the registers while no volume is open and holds from the edge that takes a
+  // first beat, so the capture needs no logic of the port inputs
+  assign tracking = ~volume_open;
+
   always_ff @(posedge work_clk) begin
-    if (opening) begin
+    if (tracking) begin
       snap_width <= cfg_width;
       snap_height <= cfg_height;
       snap_depth <= cfg_depth;
@@ -185,22 +195,15 @@ module dsc_splitter (
 
   // admission, at most two volumes in flight
   assign volume_open_next = opening | (volume_open & ~(counting & volume_end));
-
-  always_comb begin
-    in_flight_next = volumes_in_flight;
-    if (opening && !(volume_done && volumes_in_flight != 2'd0)) begin
-      in_flight_next = volumes_in_flight + 2'd1;
-    end else if (!opening && volume_done && volumes_in_flight != 2'd0) begin
-      in_flight_next = volumes_in_flight - 2'd1;
-    end
-  end
+  assign in_flight_quiet = (volume_done && volumes_in_flight != 2'd0) ? volumes_in_flight - 2'd1 : volumes_in_flight;
+  assign in_flight_next = in_flight_quiet + 2'(opening);
 
   // after a first beat, ready stays low until the planner has given the volume's first group
   assign first_group_wait_next = opening | (first_group_wait & ~window_load);
 
-  // the queue holds two beats, so ready follows its count one cycle ahead
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-  assign ready_next = (queue_count_next != 2'd2) & (volume_open_next | (in_flight_next != 2'd2)) & ~first_group_wait_next;
+  // ready counts the beat that may arrive while it is high, so its room needs no port input
+  assign queue_bound = queue_count + 2'(ready) - 2'(queue_pop);
+  assign ready_next = (queue_bound != 2'd2) & (volume_open_next | (in_flight_next != 2'd2)) & ~first_group_wait_next;
 
   always_ff @(posedge work_clk) begin
     if (!rst_n) begin
@@ -215,29 +218,31 @@ module dsc_splitter (
   end
 
   // the synchronized reset asserts asynchronously, so bf_tready drops at once
-  assign bf_tready = ready & rst_n;
+  assign bf_tready = ready & port_rst_n;
 
-  // beat queue
+  // beat queue, written at every edge with ready high so that only the count follows bf_tvalid
   assign queue_push = opening | counting;
-  assign queue_push_data = {bf_tdata, line_count, beam_count, beat_count, beam_done, group_done};
 
-  dsc_fifo #(
-    .WIDTH (ENTRY_WIDTH),
-    .DEPTH (2)
-  ) u_queue (
-    .clk       (work_clk),
-    .rst_n     (rst_n),
-    .push      (queue_push),
-    .push_data (queue_push_data),
-    .pop       (queue_pop),
-    .pop_data  (queue_head),
-    .empty     (queue_empty),
-    // verilator lint_off PINCONNECTEMPTY
-    .full      (),
-    // verilator lint_on PINCONNECTEMPTY
-    .count     (queue_count)
-  );
+  always_ff @(posedge work_clk) begin
+    if (ready) begin
+      queue_entry[write_pointer] <= {bf_tdata, line_count, beam_count, beat_count, beam_done, group_done};
+    end
+  end
 
+  always_ff @(posedge work_clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer ^ queue_push;
+      read_pointer <= read_pointer ^ queue_pop;
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  assign queue_empty = queue_count == 2'd0;
+  assign queue_head = queue_entry[read_pointer];
   assign {head_data, head_line, head_beam, head_beat, head_line_end, head_group_last} = queue_head;
 
   // group windows, taken from the planner between groups
@@ -340,7 +345,11 @@ module dsc_splitter (
     end
   end
 
-  // the splitter's clock runs only while some register can change
-  assign clock_enable = (bf_tvalid & ready) | (ready ^ ready_next) | ~queue_empty | route_valid | (|beat_valid) | error_frame | volume_start | window_load | volume_done;
+  // the splitter's clock runs only while some register can change; with ready low no beat is taken, so the rise of
+  // ready follows from the state alone
+  assign queue_quiet = queue_count - 2'(queue_pop);
+  assign ready_quiet = (queue_quiet != 2'd2) & (volume_open | (in_flight_quiet != 2'd2)) & ~(first_group_wait & ~window_load);
+  assign clock_enable = (bf_tvalid & ready) | (~ready & ready_quiet) | ~queue_empty | route_valid | (|beat_valid) | error_frame
+                        | volume_start | window_load | volume_done;
 
 endmodule

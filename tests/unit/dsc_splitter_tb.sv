@@ -96,6 +96,7 @@ module dsc_splitter_tb;
     .clk               (clk),
     .work_clk          (work_clk),
     .rst_n             (rst_n),
+    .port_rst_n        (rst_n),
     .bf_tvalid         (bf_tvalid),
     .bf_tready         (bf_tready),
     .bf_tdata          (bf_tdata),
@@ -433,9 +434,10 @@ module dsc_splitter_tb;
     end
   end
 
-  // configuration writes at random, and in some cycles of a first beat
+  // configuration writes at random, and in half the cycles in which a first beat is offered, so that some land at
+  // the edge before the one that takes the beat and some at that edge
   always @(posedge clk) begin
-    if ($urandom_range(0, 999) == 0 || (bf_tvalid && bf_tready && bf_tuser && $urandom_range(0, 1) == 1)) begin
+    if ($urandom_range(0, 999) == 0 || (bf_tvalid && bf_tuser && $urandom_range(0, 1) == 1)) begin
       cfg_width <= 9'(2 * $urandom_range(1, 128));
       cfg_height <= 9'($urandom_range(1, 256));
       cfg_depth <= ($urandom_range(0, 2) == 0) ? 9'd8 : 9'd4;
