@@ -32,10 +32,11 @@ module dsc_reg_block (
   input  logic [31:0] table_read_data
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] ACCESS = 2'd1;
-  localparam logic [1:0] TABLE = 2'd2;
-  localparam logic [1:0] DONE = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] DECODE = 3'd1;
+  localparam logic [2:0] ACCESS = 3'd2;
+  localparam logic [2:0] TABLE = 3'd3;
+  localparam logic [2:0] DONE = 3'd4;
 
   localparam logic [31:0] IDENTIFIER = 32'h4453_4301;
 
@@ -53,7 +54,7 @@ module dsc_reg_block (
   localparam logic [3:0] BACKGROUND = 4'd11;
 
   logic        request_synced;
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic [3:0]  settle;
   logic        capture;
   logic        aborted;
@@ -66,10 +67,13 @@ module dsc_reg_block (
   logic        register_hit;
   logic        table_hit;
   logic        unmapped;
+  logic        legal;
+  logic        register_access;
+  logic        table_access;
+  logic        legal_value;
   logic        performing;
   logic        writing;
   logic        table_refused;
-  logic        legal;
   logic        config_refused;
   logic [31:0] register_value;
   logic        drop_done;
@@ -117,12 +121,15 @@ module dsc_reg_block (
       case (state)
         IDLE: begin
           if (capture) begin
-            state <= ACCESS;
+            state <= DECODE;
             aborted <= 1'b0;
           end
         end
+        DECODE: begin
+          state <= ACCESS;
+        end
         ACCESS: begin
-          if (table_hit && !table_refused) begin
+          if (table_access && !table_refused) begin
             state <= TABLE;
             table_request <= 1'b1;
           end else begin
@@ -144,7 +151,7 @@ module dsc_reg_block (
           end
         end
       endcase
-      if ((state == ACCESS || state == TABLE) && !request_synced) begin
+      if (state != IDLE && state != DONE && !request_synced) begin
         aborted <= 1'b1;
       end
     end
@@ -159,12 +166,21 @@ module dsc_reg_block (
     end
   end
 
-  // address decode
+  // address decode and legality, registered a cycle ahead of the access
   assign register_hit = access_word[13:4] == 10'd0 && access_word[3:0] <= BACKGROUND;
   assign table_hit = access_word[13:9] == 5'd2;
-  assign unmapped = !register_hit && !table_hit;
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      register_access <= register_hit;
+      table_access <= table_hit;
+      legal_value <= legal;
+    end
+  end
+
+  assign unmapped = !register_access && !table_access;
   assign performing = state == ACCESS;
-  assign writing = performing && access_write && register_hit;
+  assign writing = performing && access_write && register_access;
   assign table_refused = access_write && volumes_in_flight != 2'd0;
 
   assign table_write = access_write;
@@ -196,7 +212,7 @@ module dsc_reg_block (
     endcase
   end
 
-  assign config_refused = writing && !legal;
+  assign config_refused = writing && !legal_value;
 
   // configuration registers
   always_ff @(posedge clk) begin
@@ -209,7 +225,7 @@ module dsc_reg_block (
       cfg_range_start <= 17'd0;
       cfg_range_step <= 15'h2000;
       cfg_background <= 16'd0;
-    end else if (writing && legal) begin
+    end else if (writing && legal_value) begin
       case (access_word[3:0])
         WIDTH: cfg_width <= write_width;
         HEIGHT: cfg_height <= write_height;
@@ -227,7 +243,7 @@ module dsc_reg_block (
 
   // error bits, a new error wins over its clear
   assign error_set[0] = error_frame;
-  assign error_set[1] = performing && table_hit && table_refused;
+  assign error_set[1] = performing && table_access && table_refused;
   assign error_set[2] = config_refused;
   assign error_set[3] = error_window;
   assign error_set[4] = performing && unmapped;
@@ -271,8 +287,8 @@ module dsc_reg_block (
   always_ff @(posedge clk) begin
     if (state == TABLE && table_done) begin
       read_data <= table_read_data;
-    end else if (performing && !table_hit) begin
-      read_data <= register_hit ? register_value : 32'd0;
+    end else if (performing && !table_access) begin
+      read_data <= register_access ? register_value : 32'd0;
     end
   end
 

@@ -3,8 +3,8 @@
 module dsc_reg_tb;
 
   localparam int ACCESSES = 4000;
-  localparam logic [1:0] ACCESS = 2'd1;
-  localparam logic [1:0] TABLE = 2'd2;
+  localparam logic [2:0] DECODE = 3'd1;
+  localparam logic [2:0] ACCESS = 3'd2;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -12,6 +12,7 @@ module dsc_reg_tb;
   logic reg_rst_n = 1'b0;
 
   logic        core_rst_n;
+  logic        port_rst_n;
   logic        register_rst_n;
   logic [5:0]  lane_rst_n;
 
@@ -52,6 +53,7 @@ module dsc_reg_tb;
 
   int errors = 0;
   int checks = 0;
+  int error_wins = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -78,6 +80,7 @@ module dsc_reg_tb;
     .reg_rst_n      (reg_rst_n),
     .scan_en        (1'b0),
     .core_rst_n     (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .register_rst_n (register_rst_n),
     .lane_rst_n     (lane_rst_n),
     .gate_enable    (1'b0),
@@ -304,7 +307,8 @@ module dsc_reg_tb;
     if ($urandom_range(0, 39) == 0) begin
       planner_busy <= ~planner_busy;
     end
-    if (u_block.capture && request_write && request_address[15:2] == 14'd2 && $urandom_range(0, 1) == 1) begin
+    if (u_block.state == DECODE && u_block.access_write && u_block.access_word == 14'd2 && $urandom_range(0, 1) == 1) begin
+      error_wins++;
       error_frame <= 1'b1;
       error_window <= 1'b1;
     end
@@ -467,9 +471,9 @@ module dsc_reg_tb;
       end
     end
     master_done = 1'b1;
-    $display("dsc_reg_tb: %0d accesses acknowledged, %0d reads compared, %0d abandoned by %0d register resets, %0d core resets, %0d checks",
-             acknowledged, compared, abandoned, register_resets, core_resets, checks);
-    if (compared < ACCESSES / 4 || core_resets == 0 || register_resets == 0) begin
+    $display("dsc_reg_tb: %0d accesses acknowledged, %0d reads compared, %0d abandoned by %0d register resets, %0d core resets, %0d errors against a clear, %0d checks",
+             acknowledged, compared, abandoned, register_resets, core_resets, error_wins, checks);
+    if (compared < ACCESSES / 4 || core_resets == 0 || register_resets == 0 || error_wins == 0) begin
       fail("too few reads or resets to judge the run");
     end
     $display("%0d passed, %0d failed", checks - errors, errors);
