@@ -36,6 +36,7 @@ module dsc_top (
 
   // resets and clock gates
   logic       core_rst_n;
+  logic       port_rst_n;
   logic       register_rst_n;
   logic [5:0] lane_rst_n;
   logic       splitter_clk;
@@ -57,6 +58,7 @@ module dsc_top (
     .reg_rst_n      (reg_rst_n),
     .scan_en        (scan_en),
     .core_rst_n     (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .register_rst_n (register_rst_n),
     .lane_rst_n     (lane_rst_n),
     .gate_enable    ({merge_enable, background_enable, planner_enable, splitter_enable}),
@@ -166,6 +168,7 @@ module dsc_top (
     .clk               (clk),
     .work_clk          (splitter_clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .bf_tvalid         (bf_tvalid),
     .bf_tready         (bf_tready),
     .bf_tdata          (bf_tdata),
@@ -205,15 +208,22 @@ module dsc_top (
     .clock_enable      (splitter_enable)
   );
 
-  // voxel total of each volume, ready two cycles after volume_start; X is even and Z a multiple of four
+  // voxel total of each volume, ready three cycles after volume_start, two before the output stage takes it;
+  // X is even and Z a multiple of four
+  logic [7:0]  width_half;
+  logic [8:0]  height;
+  logic [6:0]  depth_quarter;
   logic [15:0] area_half;
   logic [21:0] volume_eighth;
   logic [24:0] volume_total;
 
-  assign volume_eighth = {6'd0, area_half} * {15'd0, snap_depth[8:2]};
+  assign volume_eighth = {6'd0, area_half} * {15'd0, depth_quarter};
 
   always_ff @(posedge clk) begin
-    area_half <= {8'd0, snap_width[8:1]} * {7'd0, snap_height};
+    width_half <= snap_width[8:1];
+    height <= snap_height;
+    depth_quarter <= snap_depth[8:2];
+    area_half <= {8'd0, width_half} * {7'd0, height};
     volume_total <= {volume_eighth, 3'b000};
   end
 
@@ -507,7 +517,8 @@ module dsc_top (
     end
   end
 
-  // plan registers at each lane column, shared by its two lanes
+  // plan registers at each lane column, shared by its two lanes; the fields follow the planner while plan_valid is
+  // high, so that plan_ready stays off their enable, and only the valid bit waits for the credits
   logic        column_plan_valid [COLUMNS];
   logic [7:0]  column_plan_row [COLUMNS];
   logic        column_plan_parity [COLUMNS];
@@ -535,7 +546,7 @@ module dsc_top (
     end
 
     always_ff @(posedge clk) begin
-      if (plan_send) begin
+      if (plan_valid) begin
         column_plan_row[column] <= plan_row;
         column_plan_parity[column] <= plan_parity;
         column_plan_beam_start[column] <= plan_beam_start;
@@ -554,7 +565,7 @@ module dsc_top (
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_plan_lane
     always_ff @(posedge clk) begin
-      if (plan_send) begin
+      if (plan_valid) begin
         lane_plan_share_first[lane] <= plan_share_first[8*lane+7:8*lane];
         lane_plan_share_count[lane] <= plan_share_count[9*lane+8:9*lane];
         lane_plan_base[lane] <= plan_base[7*lane+6:7*lane];
@@ -907,7 +918,8 @@ module dsc_top (
     );
   end
 
-  // merge chain: head, lane stages in column order, background stage, output stage
+  // merge chain: head, lane stages in column order, background stage, output stage; a word is offered to a stage
+  // only in a cycle that ends with a merge_clk edge, so that a take never meets a stopped stage
   localparam int STAGES = 7;
   localparam logic [17:0] CHAIN_LANE = {3'd5, 3'd2, 3'd4, 3'd1, 3'd3, 3'd0};
 
@@ -944,7 +956,7 @@ module dsc_top (
       .slot_in_keep      (slot_keep[stage]),
       .slot_in_index     (slot_index[stage]),
       .slot_in_parity    (slot_parity[stage]),
-      .word_valid        (word_valid[CHAIN_LANE[3*stage+:3]]),
+      .word_valid        (word_valid[CHAIN_LANE[3*stage+:3]] & merge_enable),
       .word_data         (word_data[CHAIN_LANE[3*stage+:3]]),
       .word_keep         (word_keep[CHAIN_LANE[3*stage+:3]]),
       .word_index        (word_index[CHAIN_LANE[3*stage+:3]]),
@@ -968,7 +980,7 @@ module dsc_top (
     .slot_in_keep     (slot_keep[LANES]),
     .slot_in_index    (slot_index[LANES]),
     .slot_in_parity   (slot_parity[LANES]),
-    .word_valid       (background_valid),
+    .word_valid       (background_valid & merge_enable),
     .word_index       (background_index),
     .word_keep        (background_keep),
     .word_parity      (background_parity),
@@ -981,10 +993,23 @@ module dsc_top (
     .slot_out_parity  (slot_parity[STAGES])
   );
 
-  dsc_output_stage u_output_stage (
+  // volume_start reaches the output stage a cycle late, when its gate has opened for it
+  logic volume_start_late;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      volume_start_late <= 1'b0;
+    end else begin
+      volume_start_late <= volume_start;
+    end
+  end
+
+  dsc_output_stage #(
+    .CAPTURE_DELAY (4)
+  ) u_output_stage (
     .clk                (merge_clk),
     .rst_n              (core_rst_n),
-    .volume_start       (volume_start),
+    .volume_start       (volume_start_late),
     .snap_parity        (snap_parity),
     .volume_total       (volume_total),
     .slot_in_valid      (slot_valid[STAGES]),
@@ -1006,23 +1031,27 @@ module dsc_top (
   );
 
   // the synchronized reset asserts asynchronously, so fo_tvalid drops at once
-  assign fo_tvalid = output_valid & core_rst_n;
+  assign fo_tvalid = output_valid & port_rst_n;
 
-  // the merge units show no busy of their own: a word that a stage takes reaches the output register within about
-  // ten cycles, so the gate stays open for MERGE_HOLD cycles after the last sign of work
+  // the merge units show no busy of their own, and their gate enable is a register, because its sources lie along the
+  // whole spine; a word that a stage takes reaches the output register within about ten cycles, so the gate stays
+  // open for MERGE_HOLD cycles after the last sign of work
   logic       merge_activity;
   logic [4:0] merge_hold;
 
   assign merge_activity = (|gather_busy) | background_valid | output_valid | volume_start;
-  assign merge_enable = merge_activity | (merge_hold != 5'd0);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       merge_hold <= 5'd0;
-    end else if (merge_activity) begin
-      merge_hold <= 5'(MERGE_HOLD);
-    end else if (merge_hold != 5'd0) begin
-      merge_hold <= merge_hold - 5'd1;
+      merge_enable <= 1'b0;
+    end else begin
+      merge_enable <= merge_activity | (merge_hold != 5'd0);
+      if (merge_activity) begin
+        merge_hold <= 5'(MERGE_HOLD);
+      end else if (merge_hold != 5'd0) begin
+        merge_hold <= merge_hold - 5'd1;
+      end
     end
   end
 
