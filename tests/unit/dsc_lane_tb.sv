@@ -23,7 +23,7 @@ module dsc_lane_tb;
   int volumes;
   int depth [2];
   int width;
-  int window_beats;
+  int window_beats [2];
   int failures;
   int check_failures;
 
@@ -96,8 +96,8 @@ module dsc_lane_tb;
   function automatic int window_start(int v, int g);
     int w;
     w = ((range_position(v, 4 * g) >>> 11) - 1) >>> 3;
-    if (w > samples / 8 - window_beats) begin
-      w = samples / 8 - window_beats;
+    if (w > samples / 8 - window_beats[v]) begin
+      w = samples / 8 - window_beats[v];
     end
     if (w < 0) begin
       w = 0;
@@ -126,7 +126,7 @@ module dsc_lane_tb;
       for (int b = 0; b < 64; b++) begin
         for (int t = 0; t < 4; t++) begin
           n = line - 1 + t;
-          if (n < 0 || n >= samples || n < 8 * w || n >= 8 * (w + window_beats)) begin
+          if (n < 0 || n >= samples || n < 8 * w || n >= 8 * (w + window_beats[v])) begin
             s[t] = background;
           end else begin
             s[t] = int'(sample(v, e, b, n));
@@ -192,7 +192,8 @@ module dsc_lane_tb;
     int step;
     volumes = (rate != 0) ? 1 : 2;
     width = (rate != 0) ? 256 : 16;
-    window_beats = 3;
+    window_beats[0] = 3;
+    window_beats[1] = 4;
     samples = 64;
     depth[0] = 8;
     depth[1] = 4;
@@ -238,11 +239,11 @@ module dsc_lane_tb;
     int step;
     int samples_choice [5] = '{40, 48, 56, 64, 128};
     samples = samples_choice[$urandom_range(0, 4)];
-    window_beats = int'($urandom_range(3, 5));
     width = 2 * int'($urandom_range(1, 16));
     for (int v = 0; v < volumes; v++) begin
+      window_beats[v] = int'($urandom_range(3, 5));
       volume_range_start[v] = 17'(int'($urandom_range(0, samples * 64 + 512)) - 512);
-      volume_range_step[v] = 15'($urandom_range(0, (8 * window_beats - 12) * 2048 / 3));
+      volume_range_step[v] = 15'($urandom_range(0, (8 * window_beats[v] - 12) * 2048 / 3));
       volume_background[v] = 16'($urandom);
       for (int g = 0; g < depth[v] / 4; g++) begin
         base[v][g] = int'($urandom_range(0, 51)) - 1;
@@ -286,7 +287,7 @@ module dsc_lane_tb;
       for (int g = 0; g < depth[v] / 4; g++) begin
         for (int e = base[v][g]; e <= base[v][g] + 15; e++) begin
           if (e >= 0 && e <= 63) begin
-            expected_beats += 64 * window_beats;
+            expected_beats += 64 * window_beats[v];
           end
         end
       end
@@ -405,7 +406,7 @@ module dsc_lane_tb;
         plan_base <= 7'(base[plan_volume][plan_z / 4]);
         plan_range_start <= volume_range_start[plan_volume];
         plan_range_step <= volume_range_step[plan_volume];
-        plan_window_beats <= 3'(window_beats);
+        plan_window_beats <= 3'(window_beats[plan_volume]);
         plan_samples <= 11'(samples);
         plan_width <= 9'(width);
         plan_background <= volume_background[plan_volume];
@@ -464,10 +465,10 @@ module dsc_lane_tb;
         in_beam <= 6'(beat_beam);
         in_beat <= 3'(beat_number);
         in_last <= (base[beat_volume][beat_group] + beat_line == last_line(beat_volume, beat_group))
-          && beat_beam == 63 && beat_number == window_beats - 1;
+          && beat_beam == 63 && beat_number == window_beats[beat_volume] - 1;
         beats_sent <= beats_sent + 1;
         credits <= credits - 1 + int'(in_credit);
-        if (beat_number < window_beats - 1) begin
+        if (beat_number < window_beats[beat_volume] - 1) begin
           beat_number <= beat_number + 1;
         end else begin
           beat_number <= 0;
