@@ -86,8 +86,8 @@ module dsc_lane_control (
 
   // clock gate enables
   // a pass keeps its clock while one of its pulse outputs is high, so that
-  // a pulse register is always cleared before its gate closes. Only register
-  // outputs should come in here: a gate samples its enable at the root of
+  // a pulse register is always cleared before its gate closes; only register
+  // outputs come in here, because a gate samples its enable at the root of
   // its branch, ahead of the flops that launch it
   assign range_enable = !rst_n || range_plan_valid || range_busy || range_pulse;
   assign beam_enable = !rst_n || beam_plan_valid || beam_busy || beam_pulse;
