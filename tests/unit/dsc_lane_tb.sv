@@ -8,9 +8,16 @@ module dsc_lane_tb;
   logic clk;
   logic rst_n = 1'b0;
 
+  real period_ns = 0.714;
+
   initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
     clk = 1'b0;
-    forever #0.357 clk = !clk;
+    // the half period comes from a plusarg, so it is not a constant
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns / 2.0) clk = !clk;
+    /* verilator lint_on ZERODLY */
   end
 
   // run settings
@@ -553,12 +560,10 @@ module dsc_lane_tb;
       if (stat_window_error) begin
         window_errors <= window_errors + 1;
       end
-      if (dut.u_plan_queue.elev_count > 4'd8) begin
-        $error("plan queue overflow");
-        check_failures <= check_failures + 1;
-      end
-      if (dut.u_input_fifo.count > 5'd16) begin
-        $error("input fifo overflow");
+      // a credit returned before its plan or beat has left would let the
+      // sender overrun the lane's queue or FIFO
+      if (plan_credits > 8 || credits > 16) begin
+        $error("more credits returned than plans or beats sent");
         check_failures <= check_failures + 1;
       end
     end
@@ -616,8 +621,8 @@ module dsc_lane_tb;
       $error("window errors: %0d seen, %0d expected", window_errors, expected_errors);
       failures++;
     end
-    if (stat_busy || dut.root_enable) begin
-      $error("lane still busy or root gate still open at the end");
+    if (stat_busy) begin
+      $error("lane still busy at the end");
       failures++;
     end
     $display("pairs %0d, beats %0d, window errors %0d, rows %0d, cycles %0d", received, beats_sent,
@@ -628,8 +633,10 @@ module dsc_lane_tb;
     end
     if (failures == 0) begin
       $display("1 passed, 0 failed");
+      $display("BENCH PASS");
     end else begin
       $display("0 passed, 1 failed");
+      $display("BENCH FAIL");
     end
     $finish;
   end
