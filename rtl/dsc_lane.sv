@@ -530,7 +530,7 @@ module dsc_lane (
     .range_pulse      (range_group_done || range_next || buffer1_write_enable),
     .beam_plan_valid  (beam_valid),
     .beam_busy        (beam_busy),
-    .beam_pulse       (beam_source_done || beam_row_done || beam_next || buffer2_write_enable),
+    .beam_pulse       (buffer2_write_enable),
     .elev_plan_valid  (elev_valid),
     .elev_busy        (elev_busy),
     .elev_pulse       (elev_row_done || window_error),
