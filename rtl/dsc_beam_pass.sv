@@ -187,7 +187,7 @@ module dsc_beam_pass (
   assign read_enable = issue_valid;
 
   // steering selects, registered a cycle ahead of the read data
-  logic [63:0] select_next [8];
+  logic [31:0] select_next [8];
   logic [3:0]  tap_background_next [2];
   logic [1:0]  out_background_next;
 
@@ -201,12 +201,13 @@ module dsc_beam_pass (
         beam = floor_position - 13'sd1 + 13'(t);
         tap_background_next[output_index][t] = (beam < 13'sd0) || (beam > 13'sd63);
         select_next[4 * output_index + t] = '0;
-        select_next[4 * output_index + t][{source_half, beam[4:0]}] = 1'b1;
+        select_next[4 * output_index + t][beam[4:0]] = 1'b1;
       end
     end
   end
 
-  logic [63:0] select [8];
+  logic [31:0] select [8];
+  logic        read_half;
   logic [3:0]  tap_background [2];
   logic [1:0]  out_background;
   logic [4:0]  phase [2];
@@ -217,6 +218,7 @@ module dsc_beam_pass (
 
   always_ff @(posedge clk) begin
     select <= select_next;
+    read_half <= source_half;
     tap_background <= tap_background_next;
     out_background <= out_background_next;
     phase[0] <= position0[10:6];
@@ -235,16 +237,21 @@ module dsc_beam_pass (
   end
 
   // steering into the tap registers
-  // one-hot AND-OR over both halves, eight banks and four beams of a word
-  logic [63:0] taps_next [2];
+  // the half is chosen first, by a register of its own, and a one-hot AND-OR over eight banks
+  // and four beams of a word follows
+  logic [511:0] bank_words;
+  logic [63:0]  taps_next [2];
 
   always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      bank_words[64 * k +: 64] = read_half ? read_data[64 * (8 + k) +: 64] : read_data[64 * k +: 64];
+    end
     for (int output_index = 0; output_index < 2; output_index++) begin
       for (int t = 0; t < 4; t++) begin
         logic [15:0] tap;
         tap = '0;
-        for (int source = 0; source < 64; source++) begin
-          tap = tap | (read_data[16 * source +: 16] & {16{select[4 * output_index + t][source]}});
+        for (int source = 0; source < 32; source++) begin
+          tap = tap | (bank_words[16 * source +: 16] & {16{select[4 * output_index + t][source]}});
         end
         taps_next[output_index][16 * t +: 16] = tap;
       end
