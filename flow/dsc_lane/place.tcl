@@ -10,6 +10,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

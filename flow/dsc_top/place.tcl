@@ -12,6 +12,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
