@@ -208,23 +208,24 @@ module dsc_top (
     .clock_enable      (splitter_enable)
   );
 
-  // voxel total of each volume, ready three cycles after volume_start, two before the output stage takes it;
+  // voxel total of each volume, ready four cycles after volume_start, one before the output stage takes it;
   // X is even and Z a multiple of four
   logic [7:0]  width_half;
   logic [8:0]  height;
   logic [6:0]  depth_quarter;
   logic [15:0] area_half;
-  logic [21:0] volume_eighth;
+  logic [19:0] product_low;
+  logic [18:0] product_high;
   logic [24:0] volume_total;
-
-  assign volume_eighth = {6'd0, area_half} * {15'd0, depth_quarter};
 
   always_ff @(posedge clk) begin
     width_half <= snap_width[8:1];
     height <= snap_height;
     depth_quarter <= snap_depth[8:2];
     area_half <= {8'd0, width_half} * {7'd0, height};
-    volume_total <= {volume_eighth, 3'b000};
+    product_low <= {4'd0, area_half} * {16'd0, depth_quarter[3:0]};
+    product_high <= {3'd0, area_half} * {16'd0, depth_quarter[6:4]};
+    volume_total <= {22'(product_low) + 22'({product_high, 4'd0}), 3'b000};
   end
 
   // slab planner
@@ -1005,7 +1006,7 @@ module dsc_top (
   end
 
   dsc_output_stage #(
-    .CAPTURE_DELAY (4)
+    .CAPTURE_DELAY (5)
   ) u_output_stage (
     .clk                (merge_clk),
     .rst_n              (core_rst_n),
