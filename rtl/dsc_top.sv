@@ -208,7 +208,7 @@ module dsc_top (
     .clock_enable      (splitter_enable)
   );
 
-  // voxel total of each volume, ready four cycles after volume_start, one before the output stage takes it;
+  // voxel total of each volume, ready four cycles after volume_start, two before the output stage takes it;
   // X is even and Z a multiple of four
   logic [7:0]  width_half;
   logic [8:0]  height;
