@@ -108,7 +108,7 @@ bench: $(BUILD)/bench/obj/Vdsc_tb
 	mkdir -p $(BUILD)/bench/logs
 	status=0; for run in $(BENCH_RUNS); do \
 	  timeout 600 $< +test=$$run +seed=1 +period_ns=0.714 > $(BUILD)/bench/logs/$$run.log 2>&1; \
-	  last=$$(tail -n 1 $(BUILD)/bench/logs/$$run.log); echo "$$run: $$last"; \
+	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(BUILD)/bench/logs/$$run.log | tail -n 1); echo "$$run: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 

@@ -31,6 +31,22 @@ sdc = ["constraints/dsc_lane.shift.sdc"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# the top's tables, which the top-level bench needs around the lane
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# the lane testbench drives the partition at its own ports, window errors included
+[[extra_bench]]
+top = "dsc_lane_tb"
+files = ["tests/unit/dsc_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +random=1", "+seed=1 +rate=1 +ready=100 +send=100"]
+
+[[allow]]
+what = "unread_input"
+names = ["lane_id"]
+reason = "every lane is the same hardened block; the number is tied at the top for debug and read by nothing inside"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
