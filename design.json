@@ -92,6 +92,9 @@
       "model": [
         "sim/fakeram7_256x32.sv"
       ]
+    },
+    {
+      "name": "dsc_lane"
     }
   ],
   "platform": "asap7",

@@ -20,6 +20,22 @@ lib = ["build/kit/lib/asap7sc7p5t_*_TT_nldm_*.lib"]
 name = "FF"
 lib = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 
+# lane ports are registered inside; the lane keeps 40% of the period and the spine side the rest
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dsc_lane.func.sdc"]
