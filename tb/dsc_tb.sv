@@ -9,8 +9,6 @@ module dsc_tb;
   localparam real    REG_PERIOD_NS      = 5.0;
   localparam real    REG_OFFSET_NS      = 1.3;
   localparam int     REG_TIMEOUT_CYCLES = 4000;
-  localparam int     MAX_REPORTED       = 20;
-  localparam int     MAX_ERRORS         = 200;
 
   // a synchronous reset behind the asynchronous assertion reaches the outputs one edge late,
   // so the first edge of a reset is not judged
@@ -77,6 +75,8 @@ module dsc_tb;
   int unsigned run_seed = 0;
   real         period_ns = 0.714;
   int          errors = 0;
+  int          max_reported = 20;
+  int          max_errors = 200;
   int unsigned rng_state = 32'h1234_5678;
   longint      cycle = 0;
   longint      last_write_cycle = 0;
@@ -87,7 +87,7 @@ module dsc_tb;
   int          bf_index = 0;
   int          stream_epoch = 0;
   int          gap_percent = 0;
-  int          gap_stop_permille = 0;
+  int          gap_stop_per_100k = 0;
   int          spurious_user_at = -1;
   int          early_last_at = -1;
   bit          missing_last = 1'b0;
@@ -99,7 +99,7 @@ module dsc_tb;
   int          next_parity = 0;
   int          volumes_done = 0;
   int          ready_percent = 100;
-  int          ready_stop_permille = 0;
+  int          ready_stop_per_100k = 0;
 
   // reset tracking
   int          core_low_edges = 0;
@@ -131,8 +131,8 @@ module dsc_tb;
   // reporting
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_REPORTED) $display("MISMATCH t=%0.3f ns cycle %0d: %s", now_ns(), cycle, message);
-    if (errors == MAX_ERRORS) begin
+    if (errors <= max_reported) $display("MISMATCH t=%0.3f ns cycle %0d: %s", now_ns(), cycle, message);
+    if (errors == max_errors) begin
       $display("stopping after %0d errors", errors);
       $display("BENCH FAIL");
       $finish;
@@ -541,7 +541,7 @@ module dsc_tb;
 
   // input stream
   function automatic int pick_gap();
-    if (gap_stop_permille > 0 && random_range(0, 999) < gap_stop_permille) return random_range(300, 2500);
+    if (gap_stop_per_100k > 0 && random_range(0, 99999) < gap_stop_per_100k) return random_range(300, 2500);
     if (gap_percent > 0 && random_range(0, 99) < gap_percent) return random_range(1, 4);
     return 0;
   endfunction
@@ -615,7 +615,7 @@ module dsc_tb;
       if (stop > 0) begin
         stop--;
         fo_tready = 1'b0;
-      end else if (ready_stop_permille > 0 && random_range(0, 999) < ready_stop_permille) begin
+      end else if (ready_stop_per_100k > 0 && random_range(0, 99999) < ready_stop_per_100k) begin
         stop = random_range(500, 4000);
         fo_tready = 1'b0;
       end else begin
@@ -765,11 +765,16 @@ module dsc_tb;
         wait_started(first);
         reg_write(ADDR_BACKGROUND, {16'd0, second.background});
         reg_write(ADDR_RANGE_START, {15'd0, second.range_start});
+        check_read(ADDR_BACKGROUND, {16'd0, second.background}, "write during a volume");
+        check_read(ADDR_RANGE_START, {15'd0, second.range_start}, "write during a volume");
         if (second.started) fail("second volume started before its configuration was written");
         wait_started(second);
         check_status("two volumes");
         reg_write(ADDR_WINDOW_BEATS, third.window_beats);
         reg_write(ADDR_RANGE_STEP, {17'd0, third.range_step});
+        check_read(ADDR_WINDOW_BEATS, third.window_beats, "write during a volume");
+        check_read(ADDR_RANGE_STEP, {17'd0, third.range_step}, "write during a volume");
+        check_error('0, "writes during a volume");
         if (third.started) fail("third volume started before its configuration was written");
       end
     join
@@ -798,15 +803,15 @@ module dsc_tb;
     volume.compute();
     configure(volume);
     gap_percent = 30;
-    gap_stop_permille = 1;
+    gap_stop_per_100k = 25;
     ready_percent = 45;
-    ready_stop_permille = 1;
+    ready_stop_per_100k = 10;
     send_volume(volume);
     wait_done();
     gap_percent = 0;
-    gap_stop_permille = 0;
+    gap_stop_per_100k = 0;
     ready_percent = 100;
-    ready_stop_permille = 0;
+    ready_stop_per_100k = 0;
     final_checks();
   endtask
 
@@ -1203,6 +1208,7 @@ module dsc_tb;
       begin
         wait_started(first);
         reg_write(ADDR_BACKGROUND, {16'd0, second.background});
+        check_read(ADDR_BACKGROUND, {16'd0, second.background}, "write during a volume");
         if (second.started) fail("second volume started before its configuration was written");
       end
     join
@@ -1214,6 +1220,7 @@ module dsc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
     run_name = $sformatf("%s_seed%0d", test_name, run_seed);
+    if ($value$plusargs("report=%d", max_reported)) max_errors = max_reported + 1;
     rng_state = run_seed * 32'h9E37_79B9 + 32'h6A09_E667;
     if (rng_state == 0) rng_state = 1;
     errors = 0;
