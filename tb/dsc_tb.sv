@@ -485,6 +485,7 @@ module dsc_tb;
     reg_write(ADDR_RANGE_START, {15'd0, volume.range_start});
     reg_write(ADDR_RANGE_STEP, {17'd0, volume.range_step});
     reg_write(ADDR_BACKGROUND, {16'd0, volume.background});
+    check_error('0, "configuration of a volume");
   endtask
 
   task automatic write_tables(dsc_volume volume);
@@ -1111,6 +1112,12 @@ module dsc_tb;
       send_volume(lost);
       core_reset_in_traffic(lost, 1'b1);
     join
+    volume = new_volume(40, 30, 4, 64, 3, 12.0, 3.5, 'h1313, 5);
+    full_sector(volume);
+    volume.compute();
+    configure(volume);
+    send_volume(volume);
+    wait_done();
 
     // core reset alone, a read in the first register cycle after it
     lost = new_volume(40, 30, 4, 64, 3, 12.0, 3.5, 'h1212, 5);
@@ -1215,6 +1222,44 @@ module dsc_tb;
     final_checks();
   endtask
 
+  // configuration limits: smallest sizes, widest and zero steps, a group with no inside value
+  task automatic run_limits();
+    dsc_volume volume;
+    real elev_start [4];
+    elev_start = '{-0.5, 0.0, 63.9, 64.0};
+
+    volume = new_volume(2, 1, 4, 40, 5, -3.0, 11.9, 'h0A0A, 0);
+    for (int z = 0; z < 256; z++) begin
+      volume.beam_word[z] = table_word(to_q6(62.5), 16383);
+      volume.elev_word[z] = table_word(to_q6(elev_start[z % 4]), 16383);
+    end
+    volume.compute();
+    configure(volume);
+    send_volume(volume);
+    wait_done();
+
+    volume = new_volume(256, 2, 4, 1024, 3, 1023.9, 0.0, 'hFFFF, 0);
+    volume.beam_word[0] = table_word(-131072, 16383);
+    volume.beam_word[1] = table_word(0, 0);
+    volume.beam_word[2] = table_word(to_q6(63.99), 0);
+    volume.beam_word[3] = table_word(to_q6(-1.0), 1);
+    for (int z = 0; z < 4; z++) volume.elev_word[z] = table_word(to_q6(10.0), 0);
+    volume.compute();
+    configure(volume);
+    send_volume(volume);
+    wait_done();
+
+    volume = new_volume(4, 256, 4, 64, 3, 20.0, 1.0, 'h8001, 7);
+    for (int z = 0; z < 4; z++) begin
+      volume.beam_word[z] = table_word(to_q6(30.0), 2048);
+      volume.elev_word[z] = table_word(-131072, 16383);
+    end
+    volume.compute();
+    configure(volume);
+    send_volume(volume);
+    final_checks();
+  endtask
+
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -1241,6 +1286,7 @@ module dsc_tb;
       "malformed":    run_malformed();
       "resets":       run_resets();
       "background":   run_background();
+      "limits":       run_limits();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
