@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all kit synth lane-place top-place views bench model check-model \
-  check-approved check-floorplan early-lane early-top clean FORCE
+  check-approved check-floorplan early-lane early-top equiv clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -18,6 +18,7 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/equiv.mk
 
 all: lane-place top-place
 
