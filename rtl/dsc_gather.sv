@@ -22,16 +22,34 @@ module dsc_gather (
   localparam int ENTRY_WIDTH = 32 + 24 + 1 + 3 + 1;
 
   // word position of each arriving pair
+  localparam logic [23:0] STEP = 24'd2;
+
   logic        previous_last;
   logic [2:0]  previous_slot;
-  logic [23:0] next_index;
+  logic [23:0] previous_index;
   logic        previous_parity;
+  logic [23:0] sum_bit;
+  logic [23:0] sum_carry;
+  logic        index_continues;
   logic        pair_first;
   logic [2:0]  pair_slot;
   logic        pair_last;
 
+  // pair_index == previous_index + STEP, checked bit by bit from the carry
+  // that each bit implies, so no carry chain sits before the fifo
   always_comb begin
-    pair_first = previous_last || (pair_index != next_index) || (pair_parity != previous_parity);
+    for (int i = 0; i < 24; i++) begin
+      sum_bit[i] = previous_index[i] ^ STEP[i] ^ pair_index[i];
+    end
+    sum_carry[0] = 1'b0;
+    for (int i = 1; i < 24; i++) begin
+      sum_carry[i] = (previous_index[i-1] & STEP[i-1]) | ((previous_index[i-1] | STEP[i-1]) & !pair_index[i-1]);
+    end
+    index_continues = (sum_bit == sum_carry);
+  end
+
+  always_comb begin
+    pair_first = previous_last || !index_continues || (pair_parity != previous_parity);
     pair_slot = pair_first ? 3'd0 : previous_slot + 3'd1;
     pair_last = pair_end || (pair_slot == 3'(PAIRS - 1));
   end
@@ -47,7 +65,7 @@ module dsc_gather (
   always_ff @(posedge clk) begin
     if (pair_valid) begin
       previous_slot <= pair_slot;
-      next_index <= pair_index + 24'd2;
+      previous_index <= pair_index;
       previous_parity <= pair_parity;
     end
   end
@@ -156,7 +174,8 @@ module dsc_gather (
     end
   end
 
-  // lane credit
+  // pairs already sent reach the fifo up to three cycles after
+  // lane_vox_ready falls, so it falls while four entries are still free
   logic [3:0] count_next;
 
   assign count_next = fifo_count + 4'(pair_valid) - 4'(pop);
