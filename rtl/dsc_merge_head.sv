@@ -37,22 +37,28 @@ module dsc_merge_head #(
   end
 
   // credits and issue
+  // a credit spent on a word is back here 14 cycles later, and one spent on
+  // a slot that stays empty after 11, so 16 credits keep a slot every cycle
   logic [CREDIT_WIDTH-1:0] credits;
+  logic [1:0]              returned;
   logic                    issue;
 
-  assign issue = (credits != '0);
+  assign returned = return_pipe[RETURN_STAGES-1];
+  assign issue = (credits != '0) || (returned != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_WIDTH'(CREDITS);
     end else begin
-      credits <= credits - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(return_pipe[RETURN_STAGES-1]);
+      credits <= credits - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(returned);
     end
   end
 
-  // background lag over three cycles
+  // background lag over four cycles
   logic [95:0]      lane_rows;
   logic [15:0]      background_rows;
+  logic [8:0]       lead_low [LANES];
+  logic [7:0]       lead_high [LANES];
   logic [15:0]      lead [LANES];
   logic [LANES-1:0] lane_ahead;
   logic             reserve;
@@ -62,10 +68,18 @@ module dsc_merge_head #(
     background_rows <= background_rows_done;
   end
 
-  // wrapping counters, so the difference is taken as signed
+  // the difference is taken a byte at a time, with the borrow applied a cycle later
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lead_low[l] <= {1'b0, lane_rows[16*l +: 8]} - {1'b0, background_rows[7:0]};
+      lead_high[l] <= lane_rows[16*l+8 +: 8] - background_rows[15:8];
+    end
+  end
+
+  // the counters wrap, so the lead is signed
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lead[l] = lane_rows[16*l +: 16] - background_rows;
+      lead[l] = {lead_high[l] - 8'(lead_low[l][8]), lead_low[l][7:0]};
     end
   end
 
