@@ -13,6 +13,7 @@ module dsc_output_stage #(
   input  logic         slot_in_parity,
   output logic [1:0]   credit_return,
   output logic         volume_done,
+  output logic         volume_done_parity,
   output logic         fo_tvalid,
   input  logic         fo_tready,
   output logic [191:0] fo_tdata,
@@ -25,8 +26,8 @@ module dsc_output_stage #(
   localparam int ENTRY_WIDTH = 1 + 1 + 24 + 12 + 192;
 
   // volume totals
-  // the total is taken some cycles after volume_start so that the top may
-  // pipeline its product; no word of a volume reaches the tail that early
+  // the total is taken some cycles after volume_start, so the top may
+  // pipeline its product
   logic [CAPTURE_DELAY-1:0] start_delay;
   logic                     capture;
 
@@ -41,15 +42,15 @@ module dsc_output_stage #(
   assign capture = start_delay[CAPTURE_DELAY-1];
 
   // tail register with the voxel count of the word
-  logic        slot_full;
-  logic [3:0]  slot_voxels;
-  logic        tail_valid;
+  logic         slot_full;
+  logic [3:0]   slot_voxels;
+  logic         tail_valid;
   logic [191:0] tail_data;
-  logic [11:0] tail_keep;
-  logic [23:0] tail_index;
-  logic        tail_parity;
-  logic [3:0]  tail_voxels;
-  logic        tail_last;
+  logic [11:0]  tail_keep;
+  logic [23:0]  tail_index;
+  logic         tail_parity;
+  logic [3:0]   tail_voxels;
+  logic         tail_last;
 
   assign slot_full = (slot_in_keep != 12'd0);
 
@@ -78,40 +79,52 @@ module dsc_output_stage #(
     end
   end
 
-  // voxels still to come for each parity
-  // a capture never meets a word of its own parity: the volume two before
-  // has left, and the new volume has no word at the tail yet
-  logic [24:0] remaining [2];
+  // voxels written of each parity
+  // the count runs up from the last fo_tlast of its parity, so a volume's
+  // first words may arrive before its total is captured
+  logic [24:0] written [2];
+  logic [24:0] total [2];
+  logic [24:0] written_sum [2];
+  logic [1:0]  parity_last;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      total[snap_parity] <= volume_total;
+    end
+  end
+
+  // both sums are formed, so the parity selects only the result
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      written_sum[p] = written[p] + 25'(tail_voxels);
+      parity_last[p] = (written_sum[p] == total[p]);
+    end
+  end
+
+  assign tail_last = parity_last[tail_parity];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (capture && snap_parity == 1'(p)) begin
-        remaining[p] <= volume_total;
+      if (!rst_n) begin
+        written[p] <= 25'd0;
       end else if (tail_valid && tail_parity == 1'(p)) begin
-        remaining[p] <= remaining[p] - 25'(tail_voxels);
+        written[p] <= parity_last[p] ? 25'd0 : written_sum[p];
       end
     end
   end
 
-  assign tail_last = (remaining[tail_parity] == 25'(tail_voxels));
-
   // output fifo and output register, 16 words together
+  // every word passes through the fifo, so fo_tready, which arrives late,
+  // steers only the pop and the output register
   logic                   out_free;
   logic                   queue_empty;
-  logic                   queue_push;
   logic                   queue_pop;
-  logic                   bypass;
-  logic [ENTRY_WIDTH-1:0] tail_entry;
   logic [ENTRY_WIDTH-1:0] queue_entry;
-  logic [ENTRY_WIDTH-1:0] out_entry;
   logic [11:0]            out_keep;
   logic                   transfer;
 
   assign out_free = !fo_tvalid || fo_tready;
-  assign bypass = out_free && queue_empty;
   assign queue_pop = out_free && !queue_empty;
-  assign queue_push = tail_valid && !bypass;
-  assign tail_entry = {tail_last, tail_parity, tail_index, tail_keep, tail_data};
 
   dsc_fifo #(
     .WIDTH (ENTRY_WIDTH),
@@ -119,8 +132,8 @@ module dsc_output_stage #(
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (queue_push),
-    .push_data (tail_entry),
+    .push      (tail_valid),
+    .push_data ({tail_last, tail_parity, tail_index, tail_keep, tail_data}),
     .pop       (queue_pop),
     .pop_data  (queue_entry),
     .empty     (queue_empty),
@@ -130,19 +143,17 @@ module dsc_output_stage #(
     // verilator lint_on PINCONNECTEMPTY
   );
 
-  assign out_entry = queue_empty ? tail_entry : queue_entry;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fo_tvalid <= 1'b0;
     end else if (out_free) begin
-      fo_tvalid <= !queue_empty || tail_valid;
+      fo_tvalid <= !queue_empty;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && (!queue_empty || tail_valid)) begin
-      {fo_tlast, fo_tuser, out_keep, fo_tdata} <= out_entry;
+    if (queue_pop) begin
+      {fo_tlast, fo_tuser, out_keep, fo_tdata} <= queue_entry;
     end
   end
 
@@ -163,6 +174,12 @@ module dsc_output_stage #(
     end else begin
       credit_return <= 2'(slot_in_valid && !slot_full) + 2'(transfer);
       volume_done <= transfer && fo_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer && fo_tlast) begin
+      volume_done_parity <= fo_tuser[24];
     end
   end
 
