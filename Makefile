@@ -18,6 +18,7 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/scan.mk
 include tools/equiv.mk
 
 all: lane-place top-place
@@ -101,7 +102,7 @@ model:
 	python3 model/dsc_model.py widths
 
 # top-level testbench, built and run outside sign-off
-BENCH_RUNS := workload zoom zoom_in pyramid back_to_back range_w5 registers stalls malformed resets background
+BENCH_RUNS := workload zoom zoom_in pyramid back_to_back range_w5 registers stalls malformed resets background limits
 $(BUILD)/bench/obj/Vdsc_tb: $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv tb/dsc_tb.sv
 	$(SIMULATOR_BUILD) --top-module dsc_tb -Mdir $(BUILD)/bench/obj $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv tb/dsc_tb.sv \
 	  > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }

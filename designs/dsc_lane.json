@@ -64,7 +64,8 @@
       "+test=stalls +seed=1",
       "+test=malformed +seed=1",
       "+test=resets +seed=1",
-      "+test=background +seed=1"
+      "+test=background +seed=1",
+      "+test=limits +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

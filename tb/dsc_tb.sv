@@ -481,9 +481,11 @@ module dsc_tb;
     reg_write(ADDR_HEIGHT, volume.height);
     reg_write(ADDR_DEPTH, volume.depth);
     reg_write(ADDR_SAMPLES, volume.samples);
-    reg_write(ADDR_WINDOW_BEATS, volume.window_beats);
+    // the window rule binds W and the range step together: widen the window first, then narrow it
+    reg_write(ADDR_WINDOW_BEATS, 32'd5);
     reg_write(ADDR_RANGE_START, {15'd0, volume.range_start});
     reg_write(ADDR_RANGE_STEP, {17'd0, volume.range_step});
+    reg_write(ADDR_WINDOW_BEATS, volume.window_beats);
     reg_write(ADDR_BACKGROUND, {16'd0, volume.background});
     check_error('0, "configuration of a volume");
   endtask
@@ -746,7 +748,7 @@ module dsc_tb;
     bit third_written;
     first = new_volume(48, 40, 4, 128, 3, 10.5, 3.25, 'h0100, 0);
     second = new_volume(48, 40, 4, 128, 3, -7.25, 3.25, 'hFEDC, 3);
-    third = new_volume(48, 40, 4, 128, 4, -7.25, 7.5, 'hFEDC, 8);
+    third = new_volume(48, 40, 4, 128, 5, -7.25, 7.5, 'hFEDC, 8);
     full_sector(first);
     full_sector(second);
     full_sector(third);
@@ -866,6 +868,8 @@ module dsc_tb;
     logic [15:0] addr;
     dsc_volume volume;
     logic [31:0] legal_values [8][4];
+    int          current_window = 3;
+    int          current_step = 'h2000;
     logic [31:0] illegal_values [8][5];
     int illegal_count [8];
     logic [15:0] unmapped [10];
@@ -894,14 +898,16 @@ module dsc_tb;
     legal_values[3] = '{32'd40, 32'd512, 32'h1234_5000 | 32'd1016, 32'd1024};
     legal_values[4] = '{32'd3, 32'd4, 32'hFFFF_FFF8 | 32'd5, 32'd3};
     legal_values[5] = '{32'h0001_0000, 32'h0000_FFFF, 32'hFFFE_0000 | 32'h0001_2345, 32'h0000_0000};
-    legal_values[6] = '{32'h0000_0000, 32'h0000_5FFF, 32'hFFFF_0000 | 32'h0000_1234, 32'h0000_2000};
+    legal_values[6] = '{32'h0000_0000, 32'h0000_2000, 32'hFFFF_0000 | 32'h0000_1234, 32'h0000_2000};
     legal_values[7] = '{32'h0000_FFFF, 32'h0000_0001, 32'hABCD_0000 | 32'h0000_1234, 32'h0000_0000};
     for (int r = 0; r < 8; r++) begin
       addr = ADDR_WIDTH + 16'(4 * r);
       for (int i = 0; i < 4; i++) begin
-        if (!config_legal(addr, legal_values[r][i])) fail("bench: legal value list");
+        if (!config_legal(addr, legal_values[r][i], current_window, current_step)) fail("bench: legal value list");
         reg_write(addr, legal_values[r][i]);
         check_read(addr, legal_values[r][i] & config_mask(addr), "legal write");
+        if (addr == ADDR_WINDOW_BEATS) current_window = int'(legal_values[r][i] & config_mask(addr));
+        if (addr == ADDR_RANGE_STEP) current_step = int'(legal_values[r][i] & config_mask(addr));
       end
     end
     check_error('0, "no error after legal writes");
@@ -919,7 +925,7 @@ module dsc_tb;
     for (int r = 0; r < 8; r++) begin
       addr = ADDR_WIDTH + 16'(4 * r);
       for (int i = 0; i < illegal_count[r]; i++) begin
-        if (config_legal(addr, illegal_values[r][i])) fail("bench: illegal value list");
+        if (config_legal(addr, illegal_values[r][i], current_window, current_step)) fail("bench: illegal value list");
         reg_read(addr, stored);
         reg_write(addr, illegal_values[r][i]);
         check_read(addr, stored, "illegal write");
@@ -928,6 +934,30 @@ module dsc_tb;
       end
     end
     check_error('0, "ERROR.CONFIG cleared");
+
+    // the window rule across W and the range step
+    reg_write(ADDR_WINDOW_BEATS, 32'd3);
+    reg_write(ADDR_RANGE_STEP, 32'h0000_2000);
+    check_error('0, "window rule at W = 3, step 4.0");
+    reg_write(ADDR_RANGE_STEP, 32'h0000_2001);
+    check_read(ADDR_RANGE_STEP, 32'h0000_2000, "step above the reach of W = 3");
+    check_error(32'd1 << ERROR_CONFIG, "step above the reach of W = 3");
+    clear_error(32'd1 << ERROR_CONFIG);
+    reg_write(ADDR_WINDOW_BEATS, 32'd5);
+    reg_write(ADDR_RANGE_STEP, 32'h0000_4AAA);
+    check_read(ADDR_RANGE_STEP, 32'h0000_4AAA, "largest step of W = 5");
+    check_error('0, "largest step of W = 5");
+    reg_write(ADDR_RANGE_STEP, 32'h0000_4AAB);
+    check_read(ADDR_RANGE_STEP, 32'h0000_4AAA, "step above the reach of W = 5");
+    check_error(32'd1 << ERROR_CONFIG, "step above the reach of W = 5");
+    clear_error(32'd1 << ERROR_CONFIG);
+    reg_write(ADDR_WINDOW_BEATS, 32'd4);
+    check_read(ADDR_WINDOW_BEATS, 32'd5, "W narrowed below the step's reach");
+    check_error(32'd1 << ERROR_CONFIG, "W narrowed below the step's reach");
+    clear_error(32'd1 << ERROR_CONFIG);
+    reg_write(ADDR_RANGE_STEP, 32'h0000_2000);
+    reg_write(ADDR_WINDOW_BEATS, 32'd3);
+    check_error('0, "window rule restored");
 
     // byte address bits 1:0 are ignored
     reg_write(ADDR_WIDTH, 32'd120);
@@ -1228,7 +1258,7 @@ module dsc_tb;
     real elev_start [4];
     elev_start = '{-0.5, 0.0, 63.9, 64.0};
 
-    volume = new_volume(2, 1, 4, 40, 5, -3.0, 11.9, 'h0A0A, 0);
+    volume = new_volume(2, 1, 4, 40, 5, -3.0, 9.333, 'h0A0A, 0);
     for (int z = 0; z < 256; z++) begin
       volume.beam_word[z] = table_word(to_q6(62.5), 16383);
       volume.elev_word[z] = table_word(to_q6(elev_start[z % 4]), 16383);

@@ -57,7 +57,12 @@ package dsc_tb_pkg;
   endfunction
 
   // legality is judged on the field alone, because bits outside it ignore writes
-  function automatic bit config_legal(logic [15:0] addr, logic [31:0] data);
+  // W and the range step must keep every tap of a group in the window: 3 * step + 12 <= 8 * W
+  function automatic bit window_rule(int window_beats, int range_step);
+    return 3 * range_step + 12 * 2048 <= 8 * window_beats * 2048;
+  endfunction
+
+  function automatic bit config_legal(logic [15:0] addr, logic [31:0] data, int window_beats = 5, int range_step = 0);
     int value;
     value = int'(data & config_mask(addr));
     case (addr)
@@ -65,8 +70,8 @@ package dsc_tb_pkg;
       ADDR_HEIGHT:       return value >= 1 && value <= 256;
       ADDR_DEPTH:        return value % 4 == 0 && value >= 4 && value <= 256;
       ADDR_SAMPLES:      return value % 8 == 0 && value >= 40 && value <= 1024;
-      ADDR_WINDOW_BEATS: return value >= 3 && value <= 5;
-      ADDR_RANGE_STEP:   return value < 32'h6000;
+      ADDR_WINDOW_BEATS: return value >= 3 && value <= 5 && window_rule(value, range_step);
+      ADDR_RANGE_STEP:   return window_rule(window_beats, value);
       default:           return 1'b1;
     endcase
   endfunction
