@@ -4,6 +4,10 @@ EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 600
 EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
+# netlist of each level under proof, by the stage that writes it
+EQUIV_LANE_STAGE ?= 3_place
+EQUIV_TOP_STAGE ?= 3_place
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -15,24 +19,24 @@ equiv_job_libraries = $(subst $(space),$(comma)$(space),$(foreach library,$(call
 equiv_sources = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(["-I " + f for f in d.get("inc", [])] + ["-D " + f for f in d.get("defines", [])] + d["files"]))'
 
-# $(1) top, $(2) results of the level, $(3) design description, $(4) macros, $(5) more reference options.
+# $(1) top, $(2) results of the level, $(3) stage, $(4) design description, $(5) macros, $(6) more reference options.
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in the
 # real folder with every input one level down in in/.
 define equiv_run
-	@[ -s $(2)/3_place.v ] && [ ! $(2)/3_place.v -ot $(2)/3_place.odb ] || \
-	  { echo "equiv $(1): $(2)/3_place.v is missing or older than 3_place.odb"; exit 1; }
+	@[ -s $(2)/$(3).v ] && [ ! $(2)/$(3).v -ot $(2)/$(3).odb ] || \
+	  { echo "equiv $(1): $(2)/$(3).v is missing or older than $(3).odb"; exit 1; }
 	@[ -s $(2)/stages/hints.lec ] || { echo "equiv $(1): no stages in $(2)/stages"; exit 1; }
-	@[ -f $(3) ] || { echo "equiv $(1): no $(3)"; exit 1; }
+	@[ -f $(4) ] || { echo "equiv $(1): no $(4)"; exit 1; }
 	rm -rf $(EQUIV)/$(1)
 	mkdir -p $(EQUIV)/$(1)/in
-	cp $(call equiv_libraries,$(4)) $(EQUIV)/$(1)/in/
+	cp $(call equiv_libraries,$(5)) $(EQUIV)/$(1)/in/
 	cp -r $(2)/stages $(EQUIV)/$(1)/in/stages
-	python3 tools/equiv_netlist.py $(2)/3_place.v $(EQUIV)/$(1)/in/net.v --remove-port scan_out \
+	python3 tools/equiv_netlist.py $(2)/$(3).v $(EQUIV)/$(1)/in/net.v --remove-port scan_out \
 	  $(foreach pattern,$(EQUIV_PHYSICAL_CELLS),--drop-cells '$(pattern)')
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call equiv_libraries,$(4))) $(5) --remove-port scan_out \
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call equiv_libraries,$(5))) $(6) --remove-port scan_out \
 	  --threads $(EQUIV_THREADS) --findings $(EQUIV)/$(1)/in/ref.findings -o $(EQUIV)/$(1)/in/ref.v \
-	  $$($(equiv_sources) $(3)) > $(EQUIV)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV)/$(1)/ref.log; exit 1; }
-	sed -e "s|@LIBERTY@|$(call equiv_job_libraries,$(4))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  $$($(equiv_sources) $(4)) > $(EQUIV)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV)/$(1)/ref.log; exit 1; }
+	sed -e "s|@LIBERTY@|$(call equiv_job_libraries,$(5))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	  -e "s|@WALL@|$(EQUIV_WALL_S)|" tools/equiv_$(1).yaml > $(EQUIV)/$(1)/job.yaml
 	cd $$(realpath $(EQUIV)/$(1)) || exit 1; start=$$SECONDS; \
 	  timeout $$(($(EQUIV_WALL_S) + 60)) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
@@ -43,11 +47,11 @@ endef
 
 equiv: equiv-lane equiv-top
 
-equiv-lane: $(LANE)/3_place.odb
-	$(call equiv_run,dsc_lane,$(LANE),designs/dsc_lane.json,fakeram7_128x64,)
+equiv-lane: $(LANE)/$(EQUIV_LANE_STAGE).odb
+	$(call equiv_run,dsc_lane,$(LANE),$(EQUIV_LANE_STAGE),designs/dsc_lane.json,fakeram7_128x64,)
 
 # the lane is the hardened partition, compared at its pins
-equiv-top: $(TOP)/3_place.odb
-	$(call equiv_run,dsc_top,$(TOP),design.json,fakeram7_256x32,--blackbox dsc_lane)
+equiv-top: $(TOP)/$(EQUIV_TOP_STAGE).odb
+	$(call equiv_run,dsc_top,$(TOP),$(EQUIV_TOP_STAGE),design.json,fakeram7_256x32,--blackbox dsc_lane)
 
 .PHONY: equiv-lane equiv-top
