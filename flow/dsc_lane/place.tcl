@@ -12,6 +12,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 detailed_placement
+source $::env(FLOW_DIR)/scan_stitch.tcl
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
