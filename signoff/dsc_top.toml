@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_55_1", "scan_lockup_55_2"]
+reason = "lockup latches where chain 55 passes from clk flops to reg_clk flops and back; they hold the shift data for half a cycle between the domains"
