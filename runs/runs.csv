@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+synth-01,995ca7d,dsc_lane,synthesis,-0.011,,,,,18683,51165 cells (10644 registers) by the synthesis estimate; P = 2
+synth-01,995ca7d,dsc_top,synthesis,-0.116,-2.865,,,,9533,58950 cells (16829 registers); lane as a black box
+lane-place-01,995ca7d,dsc_lane,placement,-0.036,-0.036,,,,20449,64-way steering mux behind the SRAM outputs
+lane-place-02,3413485,dsc_lane,placement,-0.050,-0.862,,,,20105,half chosen first; interpolator and sum stages now worst
+lane-place-03,d2116d6,dsc_lane,placement,0.024,0.000,,,,20132,setup repair at placement with a 10 ps margin
+top-place-01,d2116d6,dsc_top,placement,-0.051,-0.257,,,,206771,voxel total product in one cycle
