@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(PLACED_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/set_rc.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# clock tree
+# one tree from the clk port through u_gate_root to the three pass gates, with the port registers,
+# input fifo and lane control on the ungated branch. The skew bound keeps the port registers near
+# the mean arrival that the port budgets count from.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -max_skew 30
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# srams on the register tree
+# the buffer macros must be clocked with the registers around them, not on a macro tree of their own
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set sram_worst 0.0
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] {
+  set pin [get_pins -of_objects $sram -filter "name == clk"]
+  set offset [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
+  set sram_worst [expr {max($sram_worst, $offset)}]
+}
+puts [format "sram clocks: %d registers at a mean of %.1f ps, srams at most %.1f ps from it" \
+  [llength $register_arrivals] $register_mean $sram_worst]
+if {$sram_worst > 40.0} {
+  error "sram clock arrivals lie $sram_worst ps from the registers' mean"
+}
+
+# setup, then hold at this corner
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
