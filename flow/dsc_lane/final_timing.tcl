@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(FLOW_DIR)/set_rc.tcl
+
+# the parasitics go in ahead of the constraints, so that the port budgets count from the
+# routed tree's mean arrival, and again after them, so that the port loads are timed
+set ::clock_tree_built 1
+read_spef $::env(RESULTS_DIR)/6_final.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+report_design_area
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# clock pin slew
+set slowest 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $slowest} {
+    set slowest $slew
+    set slowest_pin [get_full_name $pin]
+  }
+}
+puts [format "clock pin slew: at most %.1f ps, at %s" $slowest $slowest_pin]

@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/read_kit.tcl
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# fill
+# plain fillers only, because decaps placed after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+
+# final products
+# written ahead of extraction, which drops the router's patches
+set results $::env(RESULTS_DIR)
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# final checks
+set faults {}
+
+if {[catch {check_placement -verbose -report_file_name $results/6_final_placement.rpt} message]} {
+  lappend faults "placement: $message"
+}
+
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  lappend faults "[llength $unrouted] unrouted nets, first [lrange $unrouted 0 4]"
+}
+
+set drc_report $results/6_final_drc.rpt
+file delete -force $drc_report
+detailed_route -check_only -output_drc $drc_report
+if {![file exists $drc_report]} {
+  lappend faults "router check wrote no report"
+} else {
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "router check: $markers markers"
+  if {$markers > 0} {
+    lappend faults "$markers router markers, in $drc_report"
+  }
+}
+
+# parasitics for timing and views
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $results/6_final.spef
+
+if {[llength $faults]} {
+  error "final checks failed: [join $faults {; }]"
+}
+puts "final checks passed"
