@@ -180,9 +180,10 @@ def check_top(path, sizes, report):
     report.check(placed[0][1] > placed[3][1], "northern lanes stand north of the southern ones")
     sides = {"bf_": "west", "fo_": "east", "reg_": "north", "scan_": "south"}
     for prefix, side in sides.items():
-        wrong = [n for n, (p, _) in design["pins"].items() if n.startswith(prefix) and (p is None or edge_of(p, die) != side)]
+        wrong = [n for n, (p, _) in design["pins"].items()
+                 if n.startswith(prefix) and n != "reg_rst_n" and (p is None or edge_of(p, die) != side)]
         report.check(not wrong, f"top {prefix} pins off the {side} edge: {len(wrong)} {wrong[:3]}")
-    for name in ("clk", "rst_n"):
+    for name in ("clk", "rst_n", "reg_rst_n"):
         point = design["pins"].get(name, (None, None))[0]
         report.check(point is not None and edge_of(point, die) == "west" and spine_low <= point[1] <= spine_high,
                      f"top {name} on the west edge at the spine")

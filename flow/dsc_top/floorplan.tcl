@@ -17,7 +17,7 @@ if {$lane_master eq "NULL"} {
 }
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
-set channel [expr {222 * $site_width}]
+set channel [expr {220 * $site_width}]
 set spine_height [expr {204 * $row_height}]
 set edge [expr {40 * $row_height}]
 set die_width [expr {3 * $lane_width + 2 * $channel + 2 * $edge}]
