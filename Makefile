@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all kit synth lane-place top-place views bench model check-model \
+.PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place views bench model check-model \
   check-approved check-floorplan early-lane early-top equiv clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -11,6 +11,7 @@ KIT := $(BUILD)/kit
 LANE := $(BUILD)/dsc_lane
 TOP := $(BUILD)/dsc_top
 THREADS ?= 8
+PYTHON_EXE ?= python3
 SIMULATOR_BUILD := verilator --binary --timing -Wno-fatal -j 4 -O2
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -55,12 +56,58 @@ $(LANE)/3_place.odb: $(LANE)/place.inputs
 
 lane-place: $(LANE)/3_place.odb $(LANE)/3_place.png
 
-# lane views for the top, one corner a session
+# lane clock tree, hold at the fast corner, routing and finishing
+# a scan stitching stage of its own would go here, with LANE_PLACED set to the database it writes
+LANE_PLACED := $(LANE)/3_place.odb
+
+$(LANE)/cts.inputs: $(LANE_PLACED) flow/dsc_lane/cts.tcl flow/dsc_lane/hold.tcl FORCE
+	$(inputs_stamp)
+$(LANE)/4_2_hold.odb: $(LANE)/cts.inputs
+	$(LANE_ENV) PLACED_DB=$(LANE_PLACED) $(PNR) -log $(LANE)/4_1_cts.log flow/dsc_lane/cts.tcl
+	$(LANE_ENV) CORNER=FF $(PNR) -log $(LANE)/4_2_hold.log flow/dsc_lane/hold.tcl
+
+$(LANE)/route.inputs: $(LANE)/4_2_hold.odb flow/dsc_lane/route.tcl FORCE
+	$(inputs_stamp)
+$(LANE)/5_2_route.odb: $(LANE)/route.inputs
+	$(LANE_ENV) $(PNR) -log $(LANE)/5_route.log flow/dsc_lane/route.tcl
+
+# hold again at the fast corner on the routed wires, then an incremental route
+$(LANE)/eco.inputs: $(LANE)/5_2_route.odb flow/dsc_lane/eco.tcl FORCE
+	$(inputs_stamp)
+$(LANE)/5_3_eco.odb: $(LANE)/eco.inputs
+	$(LANE_ENV) CORNER=FF $(PNR) -log $(LANE)/5_3_eco.log flow/dsc_lane/eco.tcl
+
+lane-route: $(LANE)/5_3_eco.odb
+
+$(LANE)/final.inputs: $(LANE)/5_3_eco.odb flow/dsc_lane/finish.tcl flow/dsc_lane/final_timing.tcl FORCE
+	$(inputs_stamp)
+$(LANE)/6_final.odb: $(LANE)/final.inputs
+	$(LANE_ENV) $(PNR) -log $(LANE)/6_final.log flow/dsc_lane/finish.tcl
+	for corner in SS TT FF; do \
+	  $(LANE_ENV) CORNER=$$corner $(PNR) -log $(LANE)/6_final_$$corner.log flow/dsc_lane/final_timing.tcl || exit 1; \
+	done
+
+LANE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_128x64.lef
+CELL_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(LANE)/6_final.gds: $(LANE)/6_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LANE)/6_final.def $(addprefix --lef ,$(LANE_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --allow-empty 'fakeram7_.*' --out $@ > $(LANE)/6_final_gds.log 2>&1 || { tail -20 $(LANE)/6_final_gds.log; exit 1; }
+	tail -2 $(LANE)/6_final_gds.log
+
+lane-final: $(LANE)/6_final.gds $(LANE)/6_final.png
+
+lane-signoff: lane-final
+	signoff run signoff/dsc_lane.toml --out $(BUILD)/signoff/dsc_lane
+
+# lane views for the top from the routed lane, one corner a session
 views: $(LANE)/views/dsc_lane.lef
-$(LANE)/views/dsc_lane.lef: $(LANE)/3_place.odb flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
+$(LANE)/views/dsc_lane.lef: $(LANE)/6_final.odb flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
 	mkdir -p $(LANE)/views
 	for corner in SS TT FF; do \
-	  $(LANE_ENV) SDC_FILE=constraints/dsc_lane.views.sdc VIEW_SOURCE=$(LANE)/3_place.odb VIEWS_DIR=$(LANE)/views \
+	  $(LANE_ENV) SDC_FILE=constraints/dsc_lane.views.sdc VIEW_SOURCE=$(LANE)/6_final.odb \
+	    VIEW_PARASITICS=$(LANE)/6_final.spef VIEWS_DIR=$(LANE)/views \
 	    CORNER=$$corner $(PNR) -log $(LANE)/views/$$corner.log flow/dsc_lane/views.tcl || exit 1; \
 	done
 
@@ -85,6 +132,9 @@ top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
 $(LANE)/3_place.png: $(LANE)/3_place.odb scripts/layout_picture.tcl
 	KIT_DIR=$(KIT) DEF_FILE=$(LANE)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(LANE)/picture.log 2>&1
+$(LANE)/6_final.png: $(LANE)/6_final.odb scripts/layout_picture.tcl
+	KIT_DIR=$(KIT) DEF_FILE=$(LANE)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(LANE)/picture_final.log 2>&1
 $(TOP)/3_place.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
 	KIT_DIR=$(KIT) BLOCK_LEFS=$(LANE)/views/dsc_lane.lef DEF_FILE=$(TOP)/3_place.def IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1
