@@ -3,8 +3,8 @@ design = "designs/dsc_lane.json"
 
 [files]
 synth = "build/dsc_lane/synth.v"
-def = "build/dsc_lane/final.def"
-gds = "build/dsc_lane/final.gds"
+def = "build/dsc_lane/6_final.def"
+gds = "build/dsc_lane/6_final.gds"
 
 # the approved cell list, cut from the kit at build time
 [platform]
