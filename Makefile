@@ -101,13 +101,16 @@ lane-final: $(LANE)/6_final.gds $(LANE)/6_final.png
 lane-signoff: lane-final
 	signoff run signoff/dsc_lane.toml --out $(BUILD)/signoff/dsc_lane
 
-# lane views for the top from the routed lane, one corner a session
+# lane views for the top, one corner a session: from the routed lane with its parasitics, or, with
+# LANE_VIEW_DB set to the placed database and LANE_VIEW_SPEF empty, from the placement's estimate
+LANE_VIEW_DB ?= $(LANE)/6_final.odb
+LANE_VIEW_SPEF ?= $(LANE)/6_final.spef
 views: $(LANE)/views/dsc_lane.lef
-$(LANE)/views/dsc_lane.lef: $(LANE)/6_final.odb flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
+$(LANE)/views/dsc_lane.lef: $(LANE_VIEW_DB) flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
 	mkdir -p $(LANE)/views
 	for corner in SS TT FF; do \
-	  $(LANE_ENV) SDC_FILE=constraints/dsc_lane.views.sdc VIEW_SOURCE=$(LANE)/6_final.odb \
-	    VIEW_PARASITICS=$(LANE)/6_final.spef VIEWS_DIR=$(LANE)/views \
+	  $(LANE_ENV) SDC_FILE=constraints/dsc_lane.views.sdc VIEW_SOURCE=$(LANE_VIEW_DB) \
+	    VIEW_PARASITICS=$(LANE_VIEW_SPEF) VIEWS_DIR=$(LANE)/views \
 	    CORNER=$$corner $(PNR) -log $(LANE)/views/$$corner.log flow/dsc_lane/views.tcl || exit 1; \
 	done
 
