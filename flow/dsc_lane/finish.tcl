@@ -6,6 +6,19 @@ read_db $::env(RESULTS_DIR)/5_3_eco.odb
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 
+# nets named as an instance
+# a netlist can't hold a wire and a cell of one name, so such a net takes a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # final products
 # written ahead of extraction, which drops the router's patches
 set results $::env(RESULTS_DIR)
@@ -21,7 +34,7 @@ if {[catch {check_placement -verbose -report_file_name $results/6_final_placemen
 }
 
 set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
