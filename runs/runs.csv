@@ -5,3 +5,4 @@ lane-place-01,995ca7d,dsc_lane,placement,-0.036,-0.036,,,,20449,64-way steering 
 lane-place-02,3413485,dsc_lane,placement,-0.050,-0.862,,,,20105,half chosen first; interpolator and sum stages now worst
 lane-place-03,d2116d6,dsc_lane,placement,0.024,0.000,,,,20132,setup repair at placement with a 10 ps margin
 top-place-01,d2116d6,dsc_top,placement,-0.051,-0.257,,,,206771,voxel total product in one cycle
+lane-route-01,cd7a2aa,dsc_lane,detailed route,0.019,0.000,-0.013,0,28,20362,fast-corner hold missed on routed wires; 28 M4 markers at abutting macros
