@@ -6,7 +6,10 @@ module dsc_range_pass (
   input  logic [127:0] fifo_data,
   input  logic [3:0]   fifo_line,
   input  logic [5:0]   fifo_beam,
+  // the pass counts the beats of a line itself, as the block trusts the count
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]   fifo_beat,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         fifo_last,
   output logic         fifo_pop,
 
@@ -49,7 +52,7 @@ module dsc_range_pass (
   // group constants
   logic [14:0] range_step;
   logic [2:0]  window_beats;
-  logic [2:0]  last_beat;
+  logic [2:0]  beat_before_last;
   logic [10:0] samples;
   logic [15:0] background;
 
@@ -89,7 +92,7 @@ module dsc_range_pass (
       multiplier <= plan_row;
       range_step <= plan_range_step;
       window_beats <= plan_window_beats;
-      last_beat <= plan_window_beats - 3'd1;
+      beat_before_last <= plan_window_beats - 3'd2;
       samples <= plan_samples;
       background <= plan_background;
     end else if (state == SETUP) begin
@@ -122,10 +125,12 @@ module dsc_range_pass (
   end
 
   // group sequence
-  logic line_end;
+  logic       line_end;
+  logic [4:0] beat_slot;
+  logic       beat_last;
 
   assign fifo_pop = (state == RUN) && fifo_valid && plan_valid && half_free;
-  assign line_end = fifo_pop && (fifo_beat == last_beat);
+  assign line_end = fifo_pop && beat_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,9 +187,26 @@ module dsc_range_pass (
   logic [127:0] window       [5];
   logic [127:0] beat0_copy;
 
+  // the window slot is a one-hot count of the pops, so the slot enables
+  // do not wait for the beat tag behind the fifo's read mux
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != RUN) begin
+      beat_slot <= 5'b00001;
+      beat_last <= 1'b0;
+    end else if (fifo_pop) begin
+      if (beat_last) begin
+        beat_slot <= 5'b00001;
+        beat_last <= 1'b0;
+      end else begin
+        beat_slot <= {beat_slot[3:0], 1'b0};
+        beat_last <= beat_slot[beat_before_last];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < 5; beat++) begin
-      if (fifo_pop && fifo_beat == 3'(beat)) begin
+      if (fifo_pop && beat_slot[beat]) begin
         window[beat] <= fifo_data;
       end
     end
