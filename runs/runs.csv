@@ -11,3 +11,4 @@ synth-02,9c2bb6b,dsc_top,synthesis,-0.017,,,,,9553,59156 cells (16870 registers)
 lane-place-04,9c2bb6b,dsc_lane,placement,0.023,0.000,,,,20133,scan chains stitched by location; CI run
 top-place-02,9c2bb6b,dsc_top,placement,-0.036,-0.155,,,,206812,voxel total in two stages; scan stitched with 111 repeaters; CI run
 mutants-01,9c2bb6b,dsc_top,mutants,,,,,,,22 of 30 and 11 of 20 caught; listed in signoff/pending
+lane-place-05,8330589,dsc_lane,placement,0.013,0.000,,,,,range pass window slot from a one-hot pop count; twelve bench runs pass and the equivalence check proves the placed lane
