@@ -4,6 +4,31 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/set_rc.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
+# a buffer behind every input that meets logic
+# scan_en is left out, because it already drives its own buffer tree and a small cell
+# ahead of that tree broke the slew limit at the scan enables
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name eq "scan_en"} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set logic 0
+  foreach load $loads {
+    if {![regexp {^BUFx} [get_property [get_cells -of_objects $load] ref_name]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set base [regsub -all {\W} $name _]
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${base}_port_buffer -net_name ${base}_port
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+
 # clock tree
 # one tree from the clk port through u_gate_root to the three pass gates, with the port registers,
 # input fifo and lane control on the ungated branch. The skew bound keeps the port registers near
@@ -41,7 +66,11 @@ if {$sram_worst > 40.0} {
 }
 
 # setup, then hold at this corner
+# scan_en is freed for the slew repair alone, since its buffer tree is held constant in this mode
+# and would otherwise keep slews that the shift mode counts
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement

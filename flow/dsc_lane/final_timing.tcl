@@ -22,6 +22,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# slew with scan_en free, as the shift mode sees the scan enables
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports scan_en]
+
 # clock pin slew
 set slowest 0.0
 foreach pin [all_registers -clock_pins] {

@@ -17,7 +17,9 @@ report_tns
 
 # setup at global route, hold was settled after the tree
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose
