@@ -5,10 +5,12 @@ lane-place-01,995ca7d,dsc_lane,placement,-0.036,-0.036,,,,20449,64-way steering 
 lane-place-02,3413485,dsc_lane,placement,-0.050,-0.862,,,,20105,half chosen first; interpolator and sum stages now worst
 lane-place-03,d2116d6,dsc_lane,placement,0.024,0.000,,,,20132,setup repair at placement with a 10 ps margin
 top-place-01,d2116d6,dsc_top,placement,-0.051,-0.257,,,,206771,voxel total product in one cycle
-lane-route-01,cd7a2aa,dsc_lane,detailed route,0.019,0.000,-0.013,0,28,20362,fast-corner hold missed on routed wires; 28 M4 markers at abutting macros
+lane-route-01,cd7a2aa,dsc_lane,detailed route,0.019,0.000,-0.013,0,28,20362,fast-corner hold missed on routed wires and 28 M4 markers at abutting macros
 synth-02,9c2bb6b,dsc_lane,synthesis,-0.012,,,,,18360,49091 cells (10389 registers); CI run
 synth-02,9c2bb6b,dsc_top,synthesis,-0.017,,,,,9553,59156 cells (16870 registers); CI run
 lane-place-04,9c2bb6b,dsc_lane,placement,0.023,0.000,,,,20133,scan chains stitched by location; CI run
 top-place-02,9c2bb6b,dsc_top,placement,-0.036,-0.155,,,,206812,voxel total in two stages; scan stitched with 111 repeaters; CI run
 mutants-01,9c2bb6b,dsc_top,mutants,,,,,,,22 of 30 and 11 of 20 caught; listed in signoff/pending
 lane-place-05,8330589,dsc_lane,placement,0.013,0.000,,,,,range pass window slot from a one-hot pop count; twelve bench runs pass and the equivalence check proves the placed lane
+lane-route-02,3c746c9,dsc_lane,sign-off,0.024,0.000,0.013,0,28,20451,whole sign-off FAIL on rtl structure routing electrical and record
+lane-route-03,c0b5fad,dsc_lane,final,0.021,0.000,0.013,0,28,20472,port buffers and slew repair with scan_en free pass electrical
