@@ -31,7 +31,7 @@ puts "port buffers: $port_buffers"
 
 # clock tree
 # one tree from the clk port through u_gate_root to the three pass gates, with the port registers,
-# input fifo and lane control on the ungated branch. The skew bound keeps the port registers near
+# input fifo and lane control on the ungated branch. the skew bound keeps the port registers near
 # the mean arrival that the port budgets count from.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -max_skew 30
