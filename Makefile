@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/scan.mk
 include tools/equiv.mk
+include $(sort $(wildcard mk/*.mk))
 
 all: lane-place top-place
 
