@@ -108,7 +108,7 @@ port                    dir  width function
 ``in_data``             in   128   eight samples, as on ``bf_tdata``
 ``in_line``             in   4     window line (volume line minus the window base)
 ``in_beam``             in   6     beam of the line
-``in_beat``             in   3     beat within the line, 0 to W - 1
+``in_beat``             in   3     beat within the line, 0 to W - 1; not read, since the range pass counts beats
 ``in_last``             in   1     the lane's last beat of the depth group
 ``in_credit``           out  1     one pulse for each beat that leaves the input FIFO
 ``plan_valid``          in   1     plan valid

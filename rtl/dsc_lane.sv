@@ -45,7 +45,7 @@ module dsc_lane (
   output logic [7:0]   scan_out
 );
 
-  localparam int BEAT_WIDTH = 142;
+  localparam int BEAT_WIDTH = 139;
   localparam int PAIR_WIDTH = 58;
   localparam int OUTPUT_DEPTH = 16;
 
@@ -59,7 +59,6 @@ module dsc_lane (
   logic [127:0] in_data_q;
   logic [3:0]   in_line_q;
   logic [5:0]   in_beam_q;
-  logic [2:0]   in_beat_q;
   logic         in_last_q;
   logic         plan_valid_q;
   logic [7:0]   plan_row_q;
@@ -99,7 +98,6 @@ module dsc_lane (
     in_data_q <= in_data;
     in_line_q <= in_line;
     in_beam_q <= in_beam;
-    in_beat_q <= in_beat;
     in_last_q <= in_last;
     plan_row_q <= plan_row;
     plan_parity_q <= plan_parity;
@@ -170,7 +168,7 @@ module dsc_lane (
     .clk       (clk),
     .rst_n     (rst_n_q),
     .push      (in_valid_q),
-    .push_data ({in_last_q, in_beat_q, in_beam_q, in_line_q, in_data_q}),
+    .push_data ({in_last_q, in_beam_q, in_line_q, in_data_q}),
     .pop       (fifo_pop),
     .pop_data  (fifo_head),
     .empty     (fifo_empty),
@@ -337,8 +335,7 @@ module dsc_lane (
     .fifo_data         (fifo_head[127:0]),
     .fifo_line         (fifo_head[131:128]),
     .fifo_beam         (fifo_head[137:132]),
-    .fifo_beat         (fifo_head[140:138]),
-    .fifo_last         (fifo_head[141]),
+    .fifo_last         (fifo_head[138]),
     .fifo_pop          (fifo_pop),
     .plan_valid        (range_valid),
     .plan_row          (range_row),

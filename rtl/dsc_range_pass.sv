@@ -6,10 +6,6 @@ module dsc_range_pass (
   input  logic [127:0] fifo_data,
   input  logic [3:0]   fifo_line,
   input  logic [5:0]   fifo_beam,
-  // the pass counts the beats of a line itself, as the block trusts the count
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [2:0]   fifo_beat,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         fifo_last,
   output logic         fifo_pop,
 

@@ -63,6 +63,11 @@ what = "unread_input"
 names = ["lane_id"]
 reason = "every lane is the same hardened block; the number is tied at the top for debug and read by nothing inside"
 
+[[allow]]
+what = "unread_input"
+names = ["in_beat"]
+reason = "the range pass counts the beats of each line from the plan's W, because the slot select behind the input FIFO's read mux missed the clock; the tag stays on the spine for debug and is not stored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

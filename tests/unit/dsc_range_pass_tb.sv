@@ -8,7 +8,6 @@ module dsc_range_pass_tb;
   logic [127:0] fifo_data = '0;
   logic [3:0]   fifo_line = '0;
   logic [5:0]   fifo_beam = '0;
-  logic [2:0]   fifo_beat = '0;
   logic         fifo_last = 1'b0;
   logic         fifo_pop;
   logic         plan_valid = 1'b0;
@@ -35,7 +34,6 @@ module dsc_range_pass_tb;
     .fifo_data         (fifo_data),
     .fifo_line         (fifo_line),
     .fifo_beam         (fifo_beam),
-    .fifo_beat         (fifo_beat),
     .fifo_last         (fifo_last),
     .fifo_pop          (fifo_pop),
     .plan_valid        (plan_valid),
@@ -339,7 +337,6 @@ module dsc_range_pass_tb;
       fifo_data = beat_data[0];
       fifo_line = 4'(beat_line[0]);
       fifo_beam = 6'(beat_beam[0]);
-      fifo_beat = 3'(beat_beat[0]);
       fifo_last = beat_last[0] != 0;
     end else begin
       fifo_valid = 1'b0;
