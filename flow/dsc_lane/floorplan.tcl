@@ -31,7 +31,9 @@ set core_area [expr {($macro_area + $cell_area * $scan_margin) / $utilization}]
 set aspect 1.3
 set core_width [expr {sqrt($core_area / $aspect)}]
 set core_height [expr {$core_width * $aspect}]
-set least_height [expr {8 * $macro_height + 20.0}]
+# one row between stacked macros, since the router could not keep M4 spacing where their pins abut
+set macro_pitch [expr {$macro_height + $row_height}]
+set least_height [expr {8 * $macro_pitch + 20.0}]
 if {$core_height < $least_height} {
   set core_height $least_height
   set core_width [expr {$core_area / $core_height}]
@@ -72,7 +74,7 @@ foreach inst [$block getInsts] {
   }
   set column [expr {2 * ($buffer - 1) + $half}]
   set x [lindex $column_x $column]
-  set y [expr {$top_y - ($bank + 1) * $macro_height}]
+  set y [expr {$top_y - $bank * $macro_pitch - $macro_height}]
   set x_grid [expr {round($x / $site_width) * $site_width}]
   set y_grid [expr {round($y / $row_height) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x_grid $y_grid] \
@@ -83,7 +85,7 @@ if {$placed != 32} {
   error "placed $placed buffer macros, expected 32"
 }
 puts [format "macro columns: channel %.2f um, centre %.2f um, port strip %.2f um" \
-  $channel $centre [expr {$core_height - 8 * $macro_height}]]
+  $channel $centre [expr {$core_height - 8 * $macro_pitch + $row_height}]]
 
 # taps, with rows kept 1.08 um clear of the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
