@@ -158,6 +158,7 @@ model:
 # top-level testbench, built and run outside sign-off
 BENCH_RUNS := workload zoom zoom_in pyramid back_to_back range_w5 registers stalls malformed resets background limits
 $(BUILD)/bench/obj/Vdsc_tb: $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv tb/dsc_tb.sv
+	@mkdir -p $(BUILD)/bench
 	$(SIMULATOR_BUILD) --top-module dsc_tb -Mdir $(BUILD)/bench/obj $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv tb/dsc_tb.sv \
 	  > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
 bench: $(BUILD)/bench/obj/Vdsc_tb

@@ -208,11 +208,13 @@ module dsc_top (
     .clock_enable      (splitter_enable)
   );
 
-  // voxel total of each volume, ready four cycles after volume_start, two before the output stage takes it;
+  // voxel total of each volume, ready five cycles after volume_start, one before the output stage takes it;
   // X is even and Z a multiple of four
   logic [7:0]  width_half;
   logic [8:0]  height;
   logic [6:0]  depth_quarter;
+  logic [12:0] area_low;
+  logic [11:0] area_high;
   logic [15:0] area_half;
   logic [19:0] product_low;
   logic [18:0] product_high;
@@ -222,7 +224,9 @@ module dsc_top (
     width_half <= snap_width[8:1];
     height <= snap_height;
     depth_quarter <= snap_depth[8:2];
-    area_half <= {8'd0, width_half} * {7'd0, height};
+    area_low <= {5'd0, width_half} * {8'd0, height[4:0]};
+    area_high <= {4'd0, width_half} * {8'd0, height[8:5]};
+    area_half <= 16'(area_low) + {area_high[10:0], 5'd0};
     product_low <= {4'd0, area_half} * {16'd0, depth_quarter[3:0]};
     product_high <= {3'd0, area_half} * {16'd0, depth_quarter[6:4]};
     volume_total <= {22'(product_low) + 22'({product_high, 4'd0}), 3'b000};
