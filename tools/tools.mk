@@ -1,8 +1,10 @@
 GATESYN := gatesyn
 
 # synthesis of each level on the approved slow-corner libraries; the netlist must pass the approved-list check
+# the lane is redone only for its own sources
+LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dsc_lane.json"))["files"]))')
 $(LANE)/synth.inputs: tools/synth_common.tcl tools/synth_dsc_lane.tcl constraints/dsc_lane.func.sdc \
-  $(wildcard designs/dsc_lane.json) $(RTL) $(KIT)/approved.txt FORCE
+  designs/dsc_lane.json $(LANE_RTL) $(KIT)/approved.txt FORCE
 	$(inputs_stamp)
 $(LANE)/synth.v: $(LANE)/synth.inputs
 	rm -rf $(LANE)/stages
