@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place views bench model check-model \
+.PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place top-route top-final top-signoff views bench model check-model \
   check-approved check-floorplan early-lane early-top equiv clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -61,11 +61,11 @@ lane-place: $(LANE)/3_place.odb $(LANE)/3_place.png
 # a scan stitching stage of its own would go here, with LANE_PLACED set to the database it writes
 LANE_PLACED := $(LANE)/3_place.odb
 
-$(LANE)/cts.inputs: $(LANE_PLACED) flow/dsc_lane/cts.tcl flow/dsc_lane/hold.tcl FORCE
+$(LANE)/cts.inputs: $(LANE_PLACED) flow/dsc_lane/cts.tcl flow/hold.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/4_2_hold.odb: $(LANE)/cts.inputs
 	$(LANE_ENV) PLACED_DB=$(LANE_PLACED) $(PNR) -log $(LANE)/4_1_cts.log flow/dsc_lane/cts.tcl
-	$(LANE_ENV) CORNER=FF $(PNR) -log $(LANE)/4_2_hold.log flow/dsc_lane/hold.tcl
+	$(LANE_ENV) CORNER=FF $(PNR) -log $(LANE)/4_2_hold.log flow/hold.tcl
 
 $(LANE)/route.inputs: $(LANE)/4_2_hold.odb flow/dsc_lane/route.tcl FORCE
 	$(inputs_stamp)
@@ -80,12 +80,12 @@ $(LANE)/5_3_eco.odb: $(LANE)/eco.inputs
 
 lane-route: $(LANE)/5_3_eco.odb
 
-$(LANE)/final.inputs: $(LANE)/5_3_eco.odb flow/dsc_lane/finish.tcl flow/dsc_lane/final_timing.tcl FORCE
+$(LANE)/final.inputs: $(LANE)/5_3_eco.odb flow/finish.tcl flow/final_timing.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/6_final.odb: $(LANE)/final.inputs
-	$(LANE_ENV) $(PNR) -log $(LANE)/6_final.log flow/dsc_lane/finish.tcl
+	$(LANE_ENV) $(PNR) -log $(LANE)/6_final.log flow/finish.tcl
 	for corner in SS TT FF; do \
-	  $(LANE_ENV) CORNER=$$corner $(PNR) -log $(LANE)/6_final_$$corner.log flow/dsc_lane/final_timing.tcl || exit 1; \
+	  $(LANE_ENV) CORNER=$$corner $(PNR) -log $(LANE)/6_final_$$corner.log flow/final_timing.tcl || exit 1; \
 	done
 
 LANE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -132,6 +132,47 @@ $(TOP)/3_place.odb: $(TOP)/place.inputs
 
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
 
+# top clock tree, hold at the fast corner, routing and finishing
+$(TOP)/cts.inputs: $(TOP)/3_place.odb flow/dsc_top/cts.tcl flow/hold.tcl FORCE
+	$(inputs_stamp)
+$(TOP)/4_2_hold.odb: $(TOP)/cts.inputs
+	$(TOP_ENV) $(PNR) -log $(TOP)/4_1_cts.log flow/dsc_top/cts.tcl
+	$(TOP_ENV) CORNER=FF $(PNR) -log $(TOP)/4_2_hold.log flow/hold.tcl
+
+$(TOP)/route.inputs: $(TOP)/4_2_hold.odb flow/dsc_top/route.tcl FORCE
+	$(inputs_stamp)
+$(TOP)/5_2_route.odb: $(TOP)/route.inputs
+	$(TOP_ENV) $(PNR) -log $(TOP)/5_route.log flow/dsc_top/route.tcl
+
+$(TOP)/eco.inputs: $(TOP)/5_2_route.odb flow/dsc_top/eco.tcl FORCE
+	$(inputs_stamp)
+$(TOP)/5_3_eco.odb: $(TOP)/eco.inputs
+	$(TOP_ENV) CORNER=FF $(PNR) -log $(TOP)/5_3_eco.log flow/dsc_top/eco.tcl
+
+top-route: $(TOP)/5_3_eco.odb
+
+$(TOP)/final.inputs: $(TOP)/5_3_eco.odb flow/finish.tcl flow/final_timing.tcl FORCE
+	$(inputs_stamp)
+$(TOP)/6_final.odb: $(TOP)/final.inputs
+	$(TOP_ENV) $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
+	for corner in SS TT FF; do \
+	  $(TOP_ENV) CORNER=$$corner $(PNR) -log $(TOP)/6_final_$$corner.log flow/final_timing.tcl || exit 1; \
+	done
+
+# the lanes' layout comes from the lane's own GDS
+TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_256x32.lef $(LANE)/views/dsc_lane.lef
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --block-gds $(LANE)/6_final.gds --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --allow-empty 'fakeram7_.*' --out $@ > $(TOP)/6_final_gds.log 2>&1 || { tail -20 $(TOP)/6_final_gds.log; exit 1; }
+	tail -3 $(TOP)/6_final_gds.log
+
+top-final: $(TOP)/6_final.gds $(TOP)/6_final.png
+
+top-signoff: top-final
+	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top
+
 # layout pictures
 $(LANE)/3_place.png: $(LANE)/3_place.odb scripts/layout_picture.tcl
 	KIT_DIR=$(KIT) DEF_FILE=$(LANE)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -142,6 +183,9 @@ $(LANE)/6_final.png: $(LANE)/6_final.odb scripts/layout_picture.tcl
 $(TOP)/3_place.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
 	KIT_DIR=$(KIT) BLOCK_LEFS=$(LANE)/views/dsc_lane.lef DEF_FILE=$(TOP)/3_place.def IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(TOP)/picture.log 2>&1
+$(TOP)/6_final.png: $(TOP)/6_final.odb scripts/layout_picture.tcl
+	KIT_DIR=$(KIT) BLOCK_LEFS=$(LANE)/views/dsc_lane.lef DEF_FILE=$(TOP)/6_final.def IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(TOP)/picture_final.log 2>&1
 
 # checks of the project's own
 check-approved: $(LANE)/synth.v $(TOP)/synth.v

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dsc_top/synth.v"
-def = "build/dsc_top/final.def"
-gds = "build/dsc_top/final.gds"
+def = "build/dsc_top/6_final.def"
+gds = "build/dsc_top/6_final.gds"
 
 # the approved cell list, cut from the kit at build time
 [platform]
@@ -38,7 +38,7 @@ model = ["sim/fakeram7_256x32.sv"]
 [[macro]]
 name = "dsc_lane"
 lef = "build/dsc_lane/views/dsc_lane.lef"
-gds = "build/dsc_lane/final.gds"
+gds = "build/dsc_lane/6_final.gds"
 lib = { SS = "build/dsc_lane/views/dsc_lane_SS.lib", TT = "build/dsc_lane/views/dsc_lane_TT.lib", FF = "build/dsc_lane/views/dsc_lane_FF.lib" }
 
 [[inserted]]
