@@ -64,9 +64,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # asynchronous resets
-# a delay of 0 at the pins, so that every input has one; the bounds below replace the clock checks
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# a delay of 0 from the clock's edge at its source, not from the registers' mean arrival, because the
+# bound below ignores clock latency and would otherwise lose the whole insertion delay to it
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n reach only the dsc_reset_sync flops, which assert at once and release on their own clock
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # an asynchronous assertion has no removal requirement, and the release is retimed by the synchronizer
