@@ -594,6 +594,16 @@ module dsc_top (
   logic             lane_vox_ready [LANES];
   logic [7:0]       lane_scan_out [LANES];
 
+  // scan pipeline
+  // a plain register on each side of every lane chain, because the scan ports on the south edge lie
+  // up to 350 um from a lane's scan pins, more than the functional mode's port budget leaves
+  logic [47:0]      scan_in_stage;
+  logic [47:0]      scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[47:0];
+  end
+
   logic [LANES-1:0] row_done;
   logic [LANES-1:0] window_error;
   logic             pair_valid [LANES];
@@ -636,10 +646,13 @@ module dsc_top (
       end
     end
 
-    assign scan_out[8*lane+7:8*lane] = lane_scan_out[lane];
+    always_ff @(posedge clk) begin
+      scan_out_stage[8*lane+7:8*lane] <= lane_scan_out[lane];
+    end
   end
 
   assign error_window = |window_error;
+  assign scan_out[47:0] = scan_out_stage;
   assign scan_out[55:48] = 8'd0;
 
   dsc_lane u_lane0 (
@@ -680,7 +693,7 @@ module dsc_top (
     .stat_row_done     (lane_row_done[0]),
     .stat_window_error (lane_window_error[0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:0]),
+    .scan_in           (scan_in_stage[7:0]),
     .scan_out          (lane_scan_out[0])
   );
 
@@ -722,7 +735,7 @@ module dsc_top (
     .stat_row_done     (lane_row_done[1]),
     .stat_window_error (lane_window_error[1]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:8]),
+    .scan_in           (scan_in_stage[15:8]),
     .scan_out          (lane_scan_out[1])
   );
 
@@ -764,7 +777,7 @@ module dsc_top (
     .stat_row_done     (lane_row_done[2]),
     .stat_window_error (lane_window_error[2]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:16]),
+    .scan_in           (scan_in_stage[23:16]),
     .scan_out          (lane_scan_out[2])
   );
 
@@ -806,7 +819,7 @@ module dsc_top (
     .stat_row_done     (lane_row_done[3]),
     .stat_window_error (lane_window_error[3]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:24]),
+    .scan_in           (scan_in_stage[31:24]),
     .scan_out          (lane_scan_out[3])
   );
 
@@ -848,7 +861,7 @@ module dsc_top (
     .stat_row_done     (lane_row_done[4]),
     .stat_window_error (lane_window_error[4]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[39:32]),
+    .scan_in           (scan_in_stage[39:32]),
     .scan_out          (lane_scan_out[4])
   );
 
@@ -890,7 +903,7 @@ module dsc_top (
     .stat_row_done     (lane_row_done[5]),
     .stat_window_error (lane_window_error[5]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[47:40]),
+    .scan_in           (scan_in_stage[47:40]),
     .scan_out          (lane_scan_out[5])
   );
 

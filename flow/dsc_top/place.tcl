@@ -4,7 +4,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/set_rc.tcl
 
 # synchronizer flops stay plain
-set ::env(SCAN_EXCLUDE) {*sync*}
+set ::env(SCAN_EXCLUDE) {*sync* *scan_in_stage* *scan_out_stage*}
 source $::env(FLOW_DIR)/scan_swap.tcl
 global_connect
 

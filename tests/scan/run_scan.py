@@ -113,9 +113,14 @@ def main():
         lane_chains = read_chains(args.lane_chains)
         lane_flops, lane_problems = check_list(args.lane_netlist, lane_chains)
         problems += [f"lane: {problem}" for problem in lane_problems]
+        # the top's plain pipeline register on each side of a lane chain shifts with it
+        with open(args.netlist) as handle:
+            stages = re.findall(r"^\s*DFF\w+\s+\\scan_(?:in|out)_stage\[(\d+)\]\S*\s", handle.read(), re.M)
+        print(f"list: {len(stages)} scan pipeline registers at the lane chains")
         for lane in range(6):
             for chain, members in lane_chains.items():
-                lengths[8 * lane + chain] = len(members)
+                bit = 8 * lane + chain
+                lengths[bit] = len(members) + stages.count(str(bit))
         stub = os.path.join(args.work, "dsc_lane_stub.v")
         write_lane_stub(args.lane_netlist, lane_chains, stub)
         sources.append(stub)
