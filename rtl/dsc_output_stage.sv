@@ -151,9 +151,21 @@ module dsc_output_stage #(
     end
   end
 
+  // tlast and keep are reset, so that no control output is unknown before the first write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fo_tlast <= 1'b0;
+      out_keep <= '0;
+    end else if (queue_pop) begin
+      fo_tlast <= queue_entry[ENTRY_WIDTH-1];
+      out_keep <= queue_entry[203:192];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      {fo_tlast, fo_tuser, out_keep, fo_tdata} <= queue_entry;
+      fo_tuser <= queue_entry[228:204];
+      fo_tdata <= queue_entry[191:0];
     end
   end
 
