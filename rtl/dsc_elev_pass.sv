@@ -200,13 +200,18 @@ module dsc_elev_pass (
   end
 
   // window checks
-  logic [3:0] in_window;
-  logic [3:0] in_volume;
+  // tap t reads line + t, which must lie in 0 to 15 of the window and 0 to 63 of the volume
+  logic [3:0][13:0] window_tap_line;
+  logic [3:0][13:0] volume_tap_line;
+  logic [3:0]       in_window;
+  logic [3:0]       in_volume;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      in_window[t] = ($signed(read_window_line) >= $signed(-13'(t))) && ($signed(read_window_line) <= $signed(13'(15 - t)));
-      in_volume[t] = ($signed(read_line) >= $signed(-13'(t))) && ($signed(read_line) <= $signed(13'(63 - t)));
+      window_tap_line[t] = {read_window_line[12], read_window_line} + 14'(t);
+      volume_tap_line[t] = {read_line[12], read_line} + 14'(t);
+      in_window[t] = !window_tap_line[t][13] && (window_tap_line[t][12:0] <= 13'd15);
+      in_volume[t] = !volume_tap_line[t][13] && (volume_tap_line[t][12:0] <= 13'd63);
     end
   end
 

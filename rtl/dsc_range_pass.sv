@@ -76,10 +76,19 @@ module dsc_range_pass (
   assign window_samples = {window_beats, 3'd0};
   assign row_index = 2'(setup_step - 4'd9);
 
-  logic [4:0] row_phase      [4];
-  logic [5:0] row_select     [4][4];
-  logic [3:0] row_tap_flag   [4];
-  logic       row_out_flag   [4];
+  logic [4:0]       row_phase    [4];
+  logic [3:0][5:0]  row_select   [4];
+  logic [3:0]       row_tap_flag [4];
+  logic             row_out_flag [4];
+
+  // window sample of each tap, negative before the window
+  logic [3:0][14:0] row_tap;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      row_tap[t] = 15'(row_first) + 15'(t);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
@@ -110,9 +119,8 @@ module dsc_range_pass (
         position <= position + $signed(24'(range_step));
         row_phase[row_index] <= position[10:6];
         for (int t = 0; t < 4; t++) begin
-          row_select[row_index][t] <= 6'(row_first + 15'(t));
-          row_tap_flag[row_index][t] <= (row_first < -15'(t))
-            || (row_first >= $signed(15'(window_samples)) - 15'(t));
+          row_select[row_index][t] <= row_tap[t][5:0];
+          row_tap_flag[row_index][t] <= row_tap[t][14] || (row_tap[t][13:0] >= 14'(window_samples));
         end
         row_out_flag[row_index] <= (position_floor < 0)
           || (position_floor >= $signed({2'd0, samples}));
@@ -290,7 +298,7 @@ module dsc_range_pass (
   // the slot pipeline carries the beam from the line's last pop to its
   // results, eight cycles for rows 0 and 1 and nine for rows 2 and 3
   logic        result_second;
-  logic [15:0] gather [4][4];
+  logic [3:0][15:0] gather [4];
 
   always_ff @(posedge clk) begin
     beam_slot[0] <= fifo_beam[1:0];
