@@ -82,7 +82,7 @@ def main():
     for gds in args.gds:
         layout.read(gds, cell_options)
 
-    library_cells = {layout.cell(index).name for index in range(layout.cells()) if not layout.cell(index).is_empty()}
+    library_cells = {cell.name for cell in layout.each_cell() if not cell.is_empty()}
     for gds in args.block_gds:
         if not import_block(layout, gds, library_cells):
             return 1
