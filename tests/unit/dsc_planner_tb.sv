@@ -822,8 +822,10 @@ module dsc_planner_tb;
              volume_count, rows_expected, windows_checked, widest_window, words_checked);
     $display("dsc_planner: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "dsc_planner unit test failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -471,8 +471,10 @@ module dsc_range_pass_tb;
     end
     $display("dsc_range_pass: %0d passed, %0d failed", checked, failed);
     if (failed != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "dsc_range_pass unit test failed");
     end
+    $display("BENCH PASS");
     $finish;
   end
 
