@@ -73,3 +73,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out low"
+
+# the range pass on a free clock, where it also idles with no plan
+[[extra_bench]]
+top = "dsc_range_pass_tb"
+files = ["tests/unit/dsc_range_pass_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[coverage.exclude]]
+module = "dsc_beam_pass"
+text = ["default: begin"]
+reason = "the row sequencer is a two-bit state of three codes, reset to IDLE and assigned only IDLE, ISSUE and DRAIN, so its fourth code never occurs"

@@ -51,3 +51,24 @@ reason = "scan flops are swapped in and chained after synthesis; the RTL ties sc
 what = "latch"
 names = ["scan_lockup_55_1", "scan_lockup_55_2"]
 reason = "lockup latches where chain 55 passes from clk flops to reg_clk flops and back; they hold the shift data for half a cycle between the domains"
+
+# unit benches that reach what the top's ports cannot time or reach
+[[extra_bench]]
+top = "dsc_reg_abort_tb"
+files = ["tests/unit/dsc_reg_abort_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dsc_planner_tb"
+files = ["tests/unit/dsc_planner_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "dsc_range_pass_tb"
+files = ["tests/unit/dsc_range_pass_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[coverage.exclude]]
+module = "dsc_beam_pass"
+text = ["default: begin"]
+reason = "the row sequencer is a two-bit state of three codes, reset to IDLE and assigned only IDLE, ISSUE and DRAIN, so its fourth code never occurs"
