@@ -147,7 +147,7 @@ A core reset alone clears every core register: volumes in flight are lost, the c
 
 Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The receivers of the lane ports, the credit counters of beats, plans and output words, the row counters and the register block stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
 
-Scan. Every flop but the synchronizers is a scan flop, stitched by location after a first global placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. Shift runs at 100 MHz on both clocks.
+Scan. Every flop but the synchronizers is a scan flop, stitched by location after a first global placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. At the top each lane chain passes a plain register on ``clk`` on its way in and another on its way out, because a lane's scan pins lie up to 350 um from the scan ports on the south edge, farther than the functional mode's port budget reaches in one cycle. These 96 pipeline registers and the synchronizers are the only flops outside the chains' scan cells. Shift runs at 100 MHz on both clocks.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Scan chains
 ===========
 
-Every flop of ``dsc_lane`` and ``dsc_top`` except the synchronizers is a scan flop (``SDFHx1`` to ``SDFHx4``), with its scan enable on ``scan_en``. Each level has eight chains of its own, stitched by location at the end of placement. The scan flop has only an inverting output (``QN``), so every stage inverts, and a chain of odd length returns its input inverted.
+Every flop of ``dsc_lane`` and ``dsc_top`` except the synchronizers and the top's scan pipeline registers is a scan flop (``SDFHx1`` to ``SDFHx4``), with its scan enable on ``scan_en``. Each level has eight chains of its own, stitched by location at the end of placement. The scan flop has only an inverting output (``QN``), so every stage inverts, and a chain of odd length returns its input inverted.
 
 Chains
 ------
@@ -13,7 +13,7 @@ level            flops      ports                            chains   length    
 ``dsc_top``      16,860     ``scan_in[55:48]``, ``scan_out`` 8        2,107 or 2,108 the 2,107 (52 to 55)
 ================ ========== ================================ ======== ============== =================
 
-Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The top wires the eight chains of lane ``l`` to bits ``8 l`` to ``8 l + 7`` in its RTL, so a full top has 56 chains, the longest of 2,108 flops. Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` at 1, which also opens every clock gate.
+Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The top wires the eight chains of lane ``l`` to bits ``8 l`` to ``8 l + 7`` in its RTL, through a plain register on ``clk`` at each end (``scan_in_stage`` and ``scan_out_stage``), so a full top has 56 chains and each lane chain is two shift cycles longer at the top's ports than at the lane's. The pipeline registers do not invert and are left out of the scan swap. Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` at 1, which also opens every clock gate.
 
 The lane has ``clk`` alone. The top's 81 ``reg_clk`` flops of the register port stand in chain 55 between two lockup latches:
 
