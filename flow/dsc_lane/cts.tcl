@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/set_rc.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # a buffer behind every input that meets logic
+# each is kept from later repairs, since setup repair at global route took three of them out again
 # scan_en is left out, because it already drives its own buffer tree and a small cell
 # ahead of that tree broke the slew limit at the scan enables
 set port_buffers 0
@@ -24,6 +25,7 @@ foreach port [all_inputs -no_clocks] {
     set base [regsub -all {\W} $name _]
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${base}_port_buffer -net_name ${base}_port
+    set_dont_touch [get_cells ${base}_port_buffer]
     incr port_buffers
   }
 }

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/set_rc.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # a buffer behind every input that meets logic
+# each is kept from later repairs, since setup repair at global route took three of them out again
 # scan_en is left out, because it already drives its own buffer tree
 set port_buffers 0
 foreach port [all_inputs -no_clocks] {
@@ -23,6 +24,7 @@ foreach port [all_inputs -no_clocks] {
     set base [regsub -all {\W} $name _]
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${base}_port_buffer -net_name ${base}_port
+    set_dont_touch [get_cells ${base}_port_buffer]
     incr port_buffers
   }
 }
@@ -77,6 +79,15 @@ foreach table $tables {
   puts [format "table %s on leaf %s of %s, %.1f um away" [[$iterm getInst] getName] [$leaf getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# one buffer beside the tables drives both clock pins, because a leaf wire out to them broke the clock slew limit
+set table_clock_pins {}
+foreach table $tables {
+  set iterm [lindex $table 0]
+  lappend table_clock_pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == clk"]
+}
+insert_buffer -load_pins $table_clock_pins -buffer_cell BUFx8_ASAP7_75t_SL -buffer_name table_clock_buffer \
+  -net_name table_clock
 
 # port budgets from the built tree
 set ::clock_tree_built 1
