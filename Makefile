@@ -86,6 +86,7 @@ $(LANE)/6_final.odb: $(LANE)/final.inputs
 	$(LANE_ENV) $(PNR) -log $(LANE)/6_final.log flow/finish.tcl
 	for corner in SS TT FF; do \
 	  $(LANE_ENV) CORNER=$$corner $(PNR) -log $(LANE)/6_final_$$corner.log flow/final_timing.tcl || exit 1; \
+	  ! grep -E 'WARNING STA.*(not found|matches no|no match)' $(LANE)/6_final_$$corner.log || exit 1; \
 	done
 
 LANE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -157,6 +158,7 @@ $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
 	for corner in SS TT FF; do \
 	  $(TOP_ENV) CORNER=$$corner $(PNR) -log $(TOP)/6_final_$$corner.log flow/final_timing.tcl || exit 1; \
+	  ! grep -E 'WARNING STA.*(not found|matches no|no match)' $(TOP)/6_final_$$corner.log || exit 1; \
 	done
 
 # the lanes' layout comes from the lane's own GDS

@@ -37,3 +37,50 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts [format "clock pin slew: at most %.1f ps, at %s" $slowest $slowest_pin]
+
+# faults that the final report must not pass
+# negative slack stands only where signoff/pending lists the level's slack
+set design [[ord::get_db_block] getName]
+set faults {}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_text [string trim [sta::redirect_string_end]]
+# an input that nothing reads is listed as an unconstrained endpoint too, and is left to the
+# structure check of sign-off
+set setup_faults {}
+foreach line [split $setup_text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: There are *" $name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [get_property $port direction] eq "input"
+      && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+    puts "unread input: $name"
+    continue
+  }
+  lappend setup_faults $name
+}
+if {[llength $setup_faults]} {
+  puts $setup_text
+  lappend faults "[llength $setup_faults] unconstrained or unclocked objects, first [lrange $setup_faults 0 4]"
+}
+set pending_slack 0
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)} $line -> key] && $key eq "$design:slack"} {
+      set pending_slack 1
+    }
+  }
+  close $channel
+}
+foreach {kind worst} [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]] {
+  if {$worst < 0.0 && !$pending_slack} {
+    lappend faults [format "%s slack %.1f ps at %s" $kind $worst $corner]
+  }
+}
+if {[llength $faults]} {
+  error "final timing failed: [join $faults {; }]"
+}
+puts "final timing passed at $corner"

@@ -33,6 +33,18 @@ if {[catch {check_placement -verbose -report_file_name $results/6_final_placemen
   lappend faults "placement: $message"
 }
 
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unpowered]} {
+  lappend faults "[llength $unpowered] supply pins unconnected, first [lrange $unpowered 0 4]"
+}
+
 set unrouted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
