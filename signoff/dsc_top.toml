@@ -48,6 +48,11 @@ stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out low"
 
 [[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored as the interface states"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_55_1", "scan_lockup_55_2"]
 reason = "lockup latches where chain 55 passes from clk flops to reg_clk flops and back; they hold the shift data for half a cycle between the domains"
