@@ -5,8 +5,8 @@ EQUIV_WALL_S ?= 600
 EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 
 # netlist of each level under proof, by the stage that writes it
-EQUIV_LANE_STAGE ?= 3_place
-EQUIV_TOP_STAGE ?= 3_place
+EQUIV_LANE_STAGE ?= 6_final
+EQUIV_TOP_STAGE ?= 6_final
 
 comma := ,
 empty :=
