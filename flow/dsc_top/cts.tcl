@@ -24,9 +24,13 @@ foreach port [all_inputs -no_clocks] {
     set base [regsub -all {\W} $name _]
     insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R \
       -buffer_name ${base}_port_buffer -net_name ${base}_port
-    set_dont_touch [get_cells ${base}_port_buffer]
+    set_dont_touch [get_cells ${base}_port_buffer*]
     incr port_buffers
   }
+}
+set kept [llength [get_cells -quiet *_port_buffer*]]
+if {$kept != $port_buffers} {
+  error "$port_buffers port buffers inserted, $kept found by name"
 }
 puts "port buffers: $port_buffers"
 
