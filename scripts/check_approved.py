@@ -7,13 +7,11 @@ import re
 import subprocess
 import sys
 
-# cells that are not judged against the list
+# the project's macros are not judged against the list; taps, fill and decap are, since the list holds them
 ALLOWED = (
-    ("fakeram7_*", "memory macro"),
+    ("fakeram7_128x64", "lane SRAM"),
+    ("fakeram7_256x32", "table SRAM"),
     ("dsc_lane", "hardened lane partition"),
-    ("TAPCELL*", "physical-only cell"),
-    ("FILLER*", "physical-only cell"),
-    ("DECAP*", "physical-only cell"),
 )
 
 # the DEF reader turns every via into a cell of its own in the GDS
@@ -307,7 +305,7 @@ def check(design, approved, kind):
         print(f"not approved: {instance} {cell}")
     verdict = "FAIL" if offending else "PASS"
     print(f"check_approved: {verdict} {design}, {len(instances)} instances, {len(offending)} not approved, "
-          f"{by_rule} macros and physical cells")
+          f"{by_rule} macros")
     return not offending
 
 
