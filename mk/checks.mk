@@ -1,0 +1,103 @@
+.PHONY: checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane check-cases
+
+CHECKS := $(BUILD)/checks
+CHECK_LEFS := $(wildcard $(KIT)/lef/*.lef) $(LANE)/views/dsc_lane.lef
+
+# every netlist and layout of both levels; a file that is missing fails the check
+LANE_DESIGNS ?= $(LANE)/synth.v $(LANE)/3_place.v $(LANE)/3_place.def $(LANE)/6_final.v $(LANE)/6_final.def
+TOP_DESIGNS ?= $(TOP)/synth.v $(TOP)/3_place.v $(TOP)/3_place.def $(TOP)/6_final.v $(TOP)/6_final.def
+LAYOUT_GDS ?= $(LANE)/6_final.gds $(TOP)/6_final.gds
+
+checks: check-slvt check-approved-all check-idle-power check-ir-split
+
+check-slvt:
+	python3 scripts/check_slvt.py --limit 35 $(addprefix --lef ,$(CHECK_LEFS)) $(LANE_DESIGNS) $(TOP_DESIGNS)
+
+check-approved-all:
+	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_approved.py --approved $(KIT)/approved.txt \
+	  $(LANE_DESIGNS) $(TOP_DESIGNS) $(LAYOUT_GDS)
+
+# static drop of both levels from their sign-off reports, added on each rail
+LEVEL_REPORTS ?= $(BUILD)/signoff/dsc_lane/report.json $(BUILD)/signoff/dsc_top/report.json
+check-ir-split:
+	python3 scripts/check_ir_split.py --limit 3 $(LEVEL_REPORTS)
+
+# idle against full-load power of the standard cells: the workload runs with one level as its layout
+# netlist and the rest as RTL, and each window's activity is the difference of two runs that stop at its ends
+POWER := $(CHECKS)/power
+WORKLOAD_LOG ?= $(BUILD)/bench/logs/workload.log
+LANE_POWER_DB ?= $(LANE)/6_final.odb
+LANE_POWER_SPEF ?= $(LANE)/6_final.spef
+LANE_POWER_NETLIST ?= $(LANE)/6_final.v
+TOP_POWER_DB ?= $(TOP)/6_final.odb
+TOP_POWER_SPEF ?= $(TOP)/6_final.spef
+TOP_POWER_NETLIST ?= $(TOP)/6_final.v
+POWER_SCOPE_lane := power_window_tb/bench/dut/u_lane0
+POWER_SCOPE_top := power_window_tb/bench/dut
+POWER_NETLIST_lane = $(LANE_POWER_NETLIST)
+POWER_NETLIST_top = $(TOP_POWER_NETLIST)
+POWER_RTL_lane := $(filter-out rtl/dsc_lane.sv,$(RTL))
+POWER_RTL_top := $(filter-out rtl/dsc_top.sv,$(RTL))
+
+# the netlists' nets begin with an underscore, which the simulator traces only when told, and the trace code
+# of a whole netlist takes most of the build, so it is compiled with little optimization
+POWER_SIMULATOR := verilator --binary --timing --trace-saif --trace-underscore --trace-depth 4 -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-UNOPTFLAT -j 4 --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1"
+
+# with the lane's netlist the localize pass stops with an internal error on the testbench, and with the
+# top's netlist an optimization pass crashes, which -O0 avoids
+POWER_OPTIMIZE_lane := -O1 -fno-localize
+POWER_OPTIMIZE_top := -O0
+.PRECIOUS: $(POWER)/%/obj/Vpower_window_tb $(POWER)/%/netlist.v
+
+$(POWER)/cells.v: scripts/cell_models.py $(KIT)/approved.txt
+	mkdir -p $(POWER)
+	python3 scripts/cell_models.py --approved $(KIT)/approved.txt \
+	  $(addprefix --lib ,$(wildcard $(KIT)/lib/asap7sc7p5t_*_TT_*.lib)) \
+	  $(addprefix --lef ,$(wildcard $(KIT)/lef/asap7sc7p5t_*.lef)) --out $@
+$(POWER)/lane/netlist.v: $(LANE_POWER_NETLIST) scripts/power_windows.py
+	mkdir -p $(dir $@)
+	python3 scripts/power_windows.py netlist $< $@
+$(POWER)/top/netlist.v: $(TOP_POWER_NETLIST) scripts/power_windows.py
+	mkdir -p $(dir $@)
+	python3 scripts/power_windows.py netlist $< $@
+
+$(POWER)/%/obj/Vpower_window_tb: $(POWER)/cells.v $(POWER)/%/netlist.v $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv \
+  tb/dsc_tb.sv scripts/power_window_tb.sv
+	$(POWER_SIMULATOR) $(POWER_OPTIMIZE_$*) --top-module power_window_tb -Mdir $(POWER)/$*/obj $(POWER)/cells.v $(SIM_MODELS) \
+	  $(POWER)/$*/netlist.v $(POWER_RTL_$*) tb/dsc_tb_pkg.sv tb/dsc_tb.sv scripts/power_window_tb.sv \
+	  > $(POWER)/$*/build.log 2>&1 || { tail -30 $(POWER)/$*/build.log; exit 1; }
+
+$(POWER)/%/windows.txt: $(POWER)/%/obj/Vpower_window_tb $(WORKLOAD_LOG)
+	python3 scripts/power_windows.py run --bench $< --figures $(WORKLOAD_LOG) --threads 4 --out $(POWER)/$* \
+	  --scope $*=$(POWER_SCOPE_$*) --netlist $*=$(POWER_NETLIST_$*)
+
+POWER_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow
+$(POWER)/lane/lane_idle_power.json: $(POWER)/lane/windows.txt scripts/window_power.tcl
+	$(POWER_ENV) POWER_SAIF_DIR=$(POWER)/lane POWER_DB=$(LANE_POWER_DB) POWER_SPEF=$(LANE_POWER_SPEF) \
+	  POWER_SDC=constraints/dsc_lane.func.sdc POWER_SCOPE=u_lane0 POWER_LEVEL=lane \
+	  $(PNR) -log $(POWER)/lane/power.log scripts/window_power.tcl
+$(POWER)/top/top_idle_power.json: $(POWER)/top/windows.txt scripts/window_power.tcl
+	$(POWER_ENV) POWER_SAIF_DIR=$(POWER)/top POWER_DB=$(TOP_POWER_DB) POWER_SPEF=$(TOP_POWER_SPEF) \
+	  POWER_SDC=constraints/dsc_top.func.sdc BLOCK_LEFS=$(LANE)/views/dsc_lane.lef \
+	  BLOCK_LIBS=$(LANE)/views/dsc_lane_CORNER.lib POWER_SCOPE=dut POWER_LEVEL=top \
+	  $(PNR) -log $(POWER)/top/power.log scripts/window_power.tcl
+
+check-idle-power: $(POWER)/lane/lane_idle_power.json $(POWER)/top/top_idle_power.json
+	python3 scripts/check_idle_power.py --limit 15 lane=$(POWER)/lane/lane top=$(POWER)/top/top
+
+# estimate of the lane's drop at full load beside sign-off's figure, with the SRAMs at 2.5 mW
+IR := $(CHECKS)/ir
+ir-estimate-lane: $(POWER)/lane/windows.txt scripts/lane_ir.tcl
+	mkdir -p $(IR)
+	KIT_DIR=$(KIT) FLOW_DIR=flow POWER_DB=$(LANE_POWER_DB) POWER_SPEF=$(LANE_POWER_SPEF) \
+	  POWER_SDC=constraints/dsc_lane.func.sdc POWER_SCOPE=u_lane0 POWER_SAIF=$(POWER)/lane/lane_full.saif IR_DIR=$(IR) \
+	  $(PNR) -log $(IR)/lane_ir.log scripts/lane_ir.tcl
+	python3 scripts/ir_estimate.py --supply 0.7 --power $(IR)/VDD.voltage.csv --ground $(IR)/VSS.voltage.csv
+
+check-cases:
+	bash tests/cases/approved_check.sh
+	bash tests/cases/slvt_check.sh
+	bash tests/cases/ir_split_check.sh
+	bash tests/cases/idle_power_check.sh
+	bash tests/cases/ir_estimate_check.sh
