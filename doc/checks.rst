@@ -1,0 +1,101 @@
+Checks of the project's own
+===========================
+
+The sign-off command judges function, logic, timing, layout and the rule decks of each level, but four targets of the specification lie outside what it measures: the SLVT share, the idle power, the sum of the two levels' static drops, and the approved cell list in the layouts. Each of these has a short script in ``scripts/`` and a make target in ``mk/checks.mk``. A target fails when its figure is over the bar, and also when an input is missing, unreadable or incomplete.
+
+================================= ===================================== ========================= ======================
+target                            bar                                   make target               script
+================================= ===================================== ========================= ======================
+SLVT share of each level          at most 35% of the standard cells     ``check-slvt``            ``check_slvt.py``
+approved list, netlists, layouts  no instance of another cell           ``check-approved-all``    ``check_approved.py``
+idle power of each level          at most 15% of full-load power        ``check-idle-power``      ``check_idle_power.py``
+static drop, lane and top added   at most 3% on each rail               ``check-ir-split``        ``check_ir_split.py``
+================================= ===================================== ========================= ======================
+
+``make checks`` runs all four, and ``make check-cases`` runs the small bad inputs of ``tests/cases`` that each check must reject. Every target reads the level folders as they stand and never rebuilds them, so synthesis and layout must have run first.
+
+SLVT share
+----------
+
+The script counts the instances of a netlist or of the COMPONENTS of a DEF by the LEF class of their cell. Standard cells are those of class ``CORE`` with logic, and an SLVT cell is one whose name ends in ``_ASAP7_75t_SL``. Taps (``CORE WELLTAP``), fill and decap (``CORE SPACER``) have no logic and are counted apart, as are macros (``BLOCK``): the SRAMs in both levels and the six lanes in the top. The share at the top is that of the top's own cells, because each lane is judged at its own level. A cell that no LEF names fails the check.
+
+The inputs are the synthesized, placed and final netlists and DEFs of both levels (``LANE_DESIGNS`` and ``TOP_DESIGNS`` in ``mk/checks.mk``), with the top's final files still to come.
+
+Approved cell list
+------------------
+
+``check_approved.py`` reads gate netlists (synthesis and the router's ``3_place.v`` and ``6_final.v``), the COMPONENTS of a DEF, and GDS, and lists every instance whose cell is not in ``build/kit/approved.txt``. The three macros of the design (``fakeram7_128x64``, ``fakeram7_256x32`` and ``dsc_lane``) are not judged. Taps, fill and decap are, because the list holds the kit's physical cells of every threshold flavour. ``check-approved-all`` checks every netlist, DEF and GDS of both levels, and fails when one of them is missing. The ``check-approved`` target of the Makefile covers the two synthesized netlists alone.
+
+Idle power
+----------
+
+The workload run of the top-level testbench prints the full-load window (``full_start_ns`` to ``full_end_ns``, the middle half of the volume) and the idle window that follows the volume (``idle_start_ns`` to ``idle_end_ns``, 2,000 cycles with the clock running and no valid data). The sign-off power check takes the whole workload, or one window, so the ratio of the two is measured here.
+
+The activity comes from a simulation of the layout netlist of the level, not of the RTL. For the lane, the testbench runs on the top's RTL with the lane's final netlist in all six lanes, and for the top on the top's netlist with the lanes as RTL. The SRAMs run as their models and the cells as zero-delay models written from the approved typical Liberty (``cell_models.py``). Every net of the netlist is traced, so the activity is exact for the workload, but glitches are not counted. The simulator counts activity only from time zero to the end of a run, so each window is the difference of two runs that stop at its two ends (``power_windows.py``), and a fifth run must end in ``BENCH PASS`` with the same windows as the RTL run of ``make bench``. The power analysis reads activity for pins, so every cell pin of the window's file takes the activity of its net.
+
+The power of each window is then reported for the lane's ``u_lane0`` on its routed database and parasitics, and for the top on its own layout, at the typical corner with the approved Liberty, the functional constraints and the propagated tree (``window_power.tcl``, run as ``$(PNR)``). Standard-cell power is the total less the macro and pad groups, so the SRAMs and, at the top, the lanes are left out. The check fails when fewer than 90% of the pins take their activity from the simulation. The layouts are named by ``LANE_POWER_DB``, ``LANE_POWER_SPEF`` and ``LANE_POWER_NETLIST`` and the same for the top, whose defaults are the final files. For a placed top, ``TOP_POWER_SPEF`` is left empty, and the wires are then estimated from placement with ideal clocks.
+
+Static drop of both levels
+--------------------------
+
+The drops of the lane and the top add, and the specification shares the 3% of each rail as 1.0% in the lane and 2.0% at the top, with 2.5 mW for each SRAM. Sign-off holds each level to its own share (``ir_drop_pct`` in its limits file), so ``check_ir_split.py`` adds the worst drop of each rail over both levels from their ``report.json`` files and holds the sum to 3%. A level whose drop check did not run, a missing rail and a report that is missing all fail. With both levels within their shares the sum is within 3%, so the check mainly guards the shares and the presence of every figure.
+
+``make ir-estimate-lane`` estimates the lane's drop independently, as a cross-check of the sign-off figure and not as a judgement: it runs the power grid analysis on the routed lane with the activity of the full-load window, the SRAMs at 2.5 mW each, and sources along every supply pin shape on M6 (``lane_ir.tcl``), and reports the worst drop of each rail from the voltage files (``ir_estimate.py``).
+
+Bad inputs
+----------
+
+=============================== =================================================================== =======
+script                          cases                                                                expected
+=============================== =================================================================== =======
+``approved_check.sh``           a netlist, a DEF and a router netlist with cells outside the list     exit 1
+``slvt_check.sh``               3 SLVT of 7 standard cells (43%), in a netlist and a DEF              exit 1
+``slvt_check.sh``               a cell that no LEF names, and a missing file                          exit 2
+``idle_power_check.sh``         idle at 20% of full load                                              exit 1
+``idle_power_check.sh``         activity on the ports alone, and a level without reports              exit 2
+``ir_split_check.sh``           0.98% in the lane and 2.10% at the top on VSS                         exit 1
+``ir_split_check.sh``           a rail missing at one level, a drop check that did not run            exit 2
+``ir_estimate_check.sh``        a voltage file without voltages                                       exit 2
+=============================== =================================================================== =======
+
+Each script prints a line for every case and ends with the counts of passed and failed cases.
+
+Results
+-------
+
+The figures below come from the layouts in the build folders on the day of the runs: the lane synthesized at 16:49 and routed at 16:50 (``6_final``), an earlier routed lane of 15:18, and the top synthesized at 17:38 and placed at 17:42 (``3_place``). The top is not routed yet, so every target that names its final files fails for now.
+
+SLVT share, at most 35%:
+
+============================= ============ ============== ========== ========================
+layout                        SLVT cells   standard cells share      not counted
+============================= ============ ============== ========== ========================
+lane ``synth.v``              6,078        47,706         12.74%     32 SRAMs
+lane ``3_place.def`` and .v   12,548       51,498         24.37%     32 SRAMs, 4,743 taps
+lane ``6_final.def`` and .v   12,945       54,656         23.68%     also 349,469 fill, decap
+lane ``6_final.def`` (15:18)  10,479       56,375         18.59%     also 353,968 fill, decap
+top ``synth.v``               1,497        59,298         2.52%      6 lanes, 2 SRAMs
+top ``3_place.def`` and .v    2,119        65,681         3.23%      also 15,980 taps
+top ``final.def`` and .v      missing                     fails
+============================= ============ ============== ========== ========================
+
+In the lane, the share nearly doubles between synthesis and placement (12.7% to 24.4%) and changes little after that.
+
+Approved list: every netlist, DEF and GDS of the lane (``synth.v``, ``3_place.v``, ``3_place.def``, ``6_final.v``, ``6_final.def``, ``6_final.gds``, 47,738 to 408,900 instances) and the top's ``synth.v``, ``3_place.v`` and ``3_place.def`` hold no cell outside the list. The top's ``final.v``, ``final.def`` and ``final.gds`` are missing, so ``check-approved-all`` fails.
+
+Static drop: the lane's whole sign-off run (on a routed lane older than both above) gives 0.752% on VDD and 0.796% on VSS, each within its 1.0%. The top has no sign-off report yet, so ``check-ir-split`` fails on the missing figures.
+
+Idle power, at most 15% (lane routed at 15:18, ``6_final.odb`` with ``6_final.spef``, typical corner):
+
+============== ========== ============ ========== ========== ========= ===============
+window         length     sequential   clock      logic      standard  pins annotated
+============== ========== ============ ========== ========== ========= ===============
+full load      15,606 ns  15.217 mW    6.723 mW   6.796 mW   28.736 mW 98.3%
+idle           1,427 ns   4.455 mW     2.041 mW   0.160 mW   6.656 mW  98.3%
+============== ========== ============ ========== ========== ========= ===============
+
+The lane fails at 23.2%. Nearly all of its idle power is the clock into the registers (the clock pins count under sequential) and the tree, because the clock keeps running into the lane's registers between volumes. The netlist run ended in ``BENCH PASS`` with the RTL's windows. Every connected cell pin of the netlist took its net's activity, and the 1.7% of pins that the analysis still counts as unannotated were not examined.
+
+The top is not measured. The simulator stopped with an internal fault on the top's placed netlist at its default optimization, both with the lanes as RTL and as netlists. With ``-O0`` it passed that point, but that build and its runs were not finished, and the top's figure would come from a placed layout with ideal clocks in any case. ``check-idle-power`` therefore fails at the top.
+
+Lane drop estimate (``ir-estimate-lane``, lane of 15:18, full-load activity, 109 mW in all with the SRAMs at 2.5 mW each): 1.112% on VDD and 1.345% on VSS, both at the clock buffers near the middle of the lane. The sign-off figures above (0.752% and 0.796%) come from an older layout, the whole workload's activity and the sign-off command's own sources and resistances, so the two do not measure the same case. The estimate is over the lane's 1.0% share, which the next sign-off run of the lane should confirm or clear.
