@@ -17,6 +17,10 @@ module dsc_tb;
   // edges after rst_n rises at which bf_tready must still be low (the two-flop synchronizer)
   localparam int     RELEASE_HOLD_EDGES = 2;
 
+  // edges after a first beat at which bf_tready must still be low: the planner reads the table words of the
+  // group's four rows after the capture, one row a cycle, before it can give the first group
+  localparam longint FIRST_GROUP_EDGES  = 4;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         reg_clk = 1'b0;
@@ -93,6 +97,7 @@ module dsc_tb;
   bit          missing_last = 1'b0;
   int          garbage_accepted = 0;
   longint      beats_accepted = 0;
+  longint      first_beat_cycle = -1000;
 
   // output side
   dsc_volume   in_flight [$];
@@ -100,6 +105,7 @@ module dsc_tb;
   int          volumes_done = 0;
   int          ready_percent = 100;
   int          ready_stop_per_100k = 0;
+  int          hold_last_parity = -1;
 
   // reset tracking
   int          core_low_edges = 0;
@@ -175,7 +181,10 @@ module dsc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
     clk = 1'b0;
+    // the half period comes from a plusarg, so it is not a constant
+    /* verilator lint_off ZERODLY */
     forever #(period_ns / 2.0 * 1ns) clk = ~clk;
+    /* verilator lint_on ZERODLY */
   end
 
   initial begin
@@ -214,6 +223,10 @@ module dsc_tb;
       last_write_cycle = cycle;
     end else if (core_acted) begin
       check_streams();
+      if (bf_tready && cycle - first_beat_cycle <= FIRST_GROUP_EDGES) begin
+        fail($sformatf("bf_tready high %0d edges after a first beat, before the planner can give the group",
+                       cycle - first_beat_cycle));
+      end
       if (bf_tvalid && bf_tready) beat_accepted();
       if (fo_tvalid && fo_tready) begin
         write_seen();
@@ -252,7 +265,9 @@ module dsc_tb;
       return;
     end
     beats_accepted++;
+    if (bf_index == bf_volume.beats() - 1) bf_volume.input_done = 1'b1;
     if (bf_index == 0) begin
+      first_beat_cycle = cycle;
       if (in_flight.size() >= 2) fail($sformatf("volume %0d admitted while two volumes are in flight", bf_volume.number));
       bf_volume.started = 1'b1;
       bf_volume.parity = next_parity;
@@ -269,6 +284,8 @@ module dsc_tb;
     logic [15:0] value;
     int position;
     bit complete;
+    int count;
+    int last_x;
 
     parity = int'(fo_tuser[24]);
     volume = null;
@@ -305,6 +322,21 @@ module dsc_tb;
                            volume.expected[position], value));
           end
         end
+      end
+    end
+
+    // packing: whole voxels from voxel 0, and a word is short only at the end of a run, which is always x = X - 1
+    count = 0;
+    while (count < 12 && fo_tkeep[2 * count +: 2] == 2'b11) count++;
+    if (count == 0) begin
+      fail($sformatf("write at index 0x%06x with no voxel", fo_tuser[23:0]));
+    end else if (count < 12 && (fo_tkeep >> (2 * count)) != '0) begin
+      fail($sformatf("write at index 0x%06x keeps voxels after a gap (fo_tkeep %06x)", fo_tuser[23:0], fo_tkeep));
+    end else if (count < 12) begin
+      last_x = (int'(fo_tuser[7:0]) + count - 1) % 256;
+      if (last_x != volume.width - 1) begin
+        fail($sformatf("volume %0d write at index 0x%06x holds %0d voxels and ends at x=%0d, not at the end of a run",
+                       volume.number, fo_tuser[23:0], count, last_x));
       end
     end
 
@@ -624,6 +656,7 @@ module dsc_tb;
       end else begin
         fo_tready = (ready_percent >= 100 || random_range(0, 99) < ready_percent) ? 1'b1 : 1'b0;
       end
+      if (hold_last_parity >= 0 && fo_tvalid && fo_tlast && int'(fo_tuser[24]) == hold_last_parity) fo_tready = 1'b0;
     end
   end
 
@@ -780,6 +813,16 @@ module dsc_tb;
         check_error('0, "writes during a volume");
         if (third.started) fail("third volume started before its configuration was written");
       end
+      begin
+        // hold the first volume's last write until the second has sent its last beat, so that the third volume
+        // is offered while two are in flight
+        wait_started(first);
+        hold_last_parity = first.parity;
+        while (!second.input_done) @(posedge clk);
+        if (first.complete) fail("bench: first volume complete before the last beat of the second");
+        repeat (8) @(posedge clk);
+        hold_last_parity = -1;
+      end
     join
     final_checks();
   endtask
@@ -787,7 +830,7 @@ module dsc_tb;
   task automatic run_range_w5();
     dsc_volume volume;
     int bound;
-    volume = new_volume(128, 128, 8, 1024, 5, 966.3, 8.0, 'h0000, 0);
+    volume = new_volume(128, 128, 8, 1024, 5, 968.3, 8.0, 'h0000, 0);
     full_sector(volume);
     volume.compute();
     configure(volume);
@@ -873,6 +916,7 @@ module dsc_tb;
     logic [31:0] illegal_values [8][5];
     int illegal_count [8];
     logic [15:0] unmapped [10];
+    int table_rows [14] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 51, 102, 153, 204, 255};
 
     // reset values
     check_read(ADDR_ID, ID_VALUE, "ID");
@@ -979,18 +1023,16 @@ module dsc_tb;
     check_read(ADDR_HEIGHT, 32'd99, "HEIGHT after unmapped writes");
     check_read(ADDR_ID, ID_VALUE, "ID after unmapped writes");
 
-    // tables between volumes
-    for (int i = 0; i < 6; i++) begin
-      int z;
-      z = (i == 5) ? 255 : i * 51;
-      reg_write(ADDR_BEAM_TABLE + 16'(4 * z), 32'hA5A5_0000 ^ (32'(z) * 32'h0001_0203));
-      reg_write(ADDR_ELEV_TABLE + 16'(4 * z), 32'h5A5A_FFFF ^ (32'(z) * 32'h0102_0304));
+    // tables between volumes, with a row for each address bit so that no two rows alias
+    foreach (table_rows[i]) begin
+      reg_write(ADDR_BEAM_TABLE + 16'(4 * table_rows[i]), 32'hA5A5_0000 ^ (32'(table_rows[i]) * 32'h0001_0203));
+      reg_write(ADDR_ELEV_TABLE + 16'(4 * table_rows[i]), 32'h5A5A_FFFF ^ (32'(table_rows[i]) * 32'h0102_0304));
     end
-    for (int i = 0; i < 6; i++) begin
-      int z;
-      z = (i == 5) ? 255 : i * 51;
-      check_read(ADDR_BEAM_TABLE + 16'(4 * z), 32'hA5A5_0000 ^ (32'(z) * 32'h0001_0203), "beam table");
-      check_read(ADDR_ELEV_TABLE + 16'(4 * z), 32'h5A5A_FFFF ^ (32'(z) * 32'h0102_0304), "elevation table");
+    foreach (table_rows[i]) begin
+      check_read(ADDR_BEAM_TABLE + 16'(4 * table_rows[i]), 32'hA5A5_0000 ^ (32'(table_rows[i]) * 32'h0001_0203),
+                 "beam table");
+      check_read(ADDR_ELEV_TABLE + 16'(4 * table_rows[i]), 32'h5A5A_FFFF ^ (32'(table_rows[i]) * 32'h0102_0304),
+                 "elevation table");
     end
     check_error('0, "no error after table accesses");
 
@@ -1262,6 +1304,18 @@ module dsc_tb;
     for (int z = 0; z < 256; z++) begin
       volume.beam_word[z] = table_word(to_q6(62.5), 16383);
       volume.elev_word[z] = table_word(to_q6(elev_start[z % 4]), 16383);
+    end
+    volume.compute();
+    configure(volume);
+    send_volume(volume);
+    wait_done();
+
+    // the smallest width over a deep volume; in odd depth groups every value of y lies on line 0, so every window
+    // base is -1, and in even groups the rows span lines 30 to 100, so that no base is negative
+    volume = new_volume(2, 256, 36, 64, 3, 2.0, 1.5, 'h2E2E, 0);
+    for (int z = 0; z < 256; z++) begin
+      volume.beam_word[z] = table_word(to_q6(20.0) + 5 * z, 3 * 2048 + z);
+      volume.elev_word[z] = ((z / 4) % 2 == 1) ? table_word(0, 0) : table_word(to_q6(30.0), (70 * 2048) / 255);
     end
     volume.compute();
     configure(volume);
