@@ -205,7 +205,7 @@ module dsc_lane_tb;
     depth[0] = 8;
     depth[1] = 4;
     for (int v = 0; v < volumes; v++) begin
-      volume_range_start[v] = 17'((v == 0) ? 339 : -70);
+      volume_range_start[v] = 17'((v == 0) ? 2918 : -70);
       volume_range_step[v] = 15'((v == 0) ? 5530 : 6100);
       volume_background[v] = 16'((v == 0) ? 16'h1234 : 16'h0777);
       for (int g = 0; g < depth[v] / 4; g++) begin
