@@ -23,6 +23,9 @@ Checks in every run
 * Every voxel of a volume is written exactly once, and no voxel outside ``X``, ``Y``, ``Z`` is written.
 * ``fo_tlast`` marks exactly the write that completes each volume, and the parity alternates by volume.
 * ``fo_tkeep`` has equal bit pairs and the data of unwritten voxels are 0.
+* Every write holds a run of voxels from voxel 0, and a write of fewer than 12 voxels ends at ``x = X - 1``. Lane shares and background runs are whole values of y, so only the end of a run leaves a word short.
+* ``bf_tready`` stays low for four edges after a volume's first beat, because the planner reads the table words of the group's four rows after the capture before it can give the first group.
+* No first beat is accepted while two volumes are in flight.
 * AXI4-Stream rules on both streams: data stable while valid waits for ready.
 * No output is unknown after reset, and ``reg_ack`` follows the four-phase handshake.
 * A watchdog ends the run with a failure if no write is seen for 200,000 cycles.
@@ -43,11 +46,63 @@ workload      full sector, X = Y = 256, Z = 8, W = 3; prints the rate, then an i
 zoom          zoomed out: beam and elevation steps of 0.5, so half of each axis is outside the sector; prints the zoom rate
 zoom_in       elevation zoom-in: 256 values of y over four lines, and a beam zoom-in
 pyramid       both fans of a pyramid from close to its apex (elevation and beam steps 63 / (z + 8) centred on the middle of the output, the steepest that the 8-line step bound allows), where shares of equal count in each row would need windows of more than 16 lines
-back_to_back  three volumes without a gap, with the background value and range start changed during the first for the second; checks parity and ``fo_tlast`` on every write
-range_w5      128-cube view at range step 8.0 with W = 5 over 1,024 samples; its rate is printed against the input bound
-registers     every register: reset values, legal and illegal writes, W1C, unmapped addresses, a table write and a table read during a volume
+back_to_back  three volumes without a gap, with the background value and range start changed during the first for the second; checks parity and ``fo_tlast`` on every write. The last write of the first volume is held back (``fo_tready`` low for it alone) until the second has sent its last beat, so the third volume's first beat is offered while two volumes are in flight
+range_w5      128-cube view at range step 8.0 with W = 5 over 1,024 samples, whose last row lies just past the last sample (integer part 1,024, phase 9); its rate is printed against the input bound
+registers     every register: reset values, legal and illegal writes, W1C, unmapped addresses, table rows 0, 1, 2, 4 to 128 and 255 (one for each address bit, so that no two rows alias), a table write and a table read during a volume
 stalls        random ``bf_tvalid`` gaps and random ``fo_tready`` backpressure, including long stops
 malformed     garbage beats before a volume, a spurious ``bf_tuser``, an early and a missing ``bf_tlast``; the volume is still right and ERROR.FRAME is set
 resets        each reset alone in mid-traffic and both together, at the minimum length, from a random state, with an access in the first cycle after each reset ends, and the register reset in each cycle of a register transfer
 background    back-to-back volumes of a pyramid whose inside count grows from a few values of y to all, so that the background writer carries half of the writes
+limits        the smallest sizes (X = 2, Y = 1) at the widest steps, zero steps, a group with no inside value, and a volume of X = 2, Y = 256 and Z = 36 whose depth groups alternate between every value of y on line 0 (every window base -1) and rows from line 30 outward (no base negative)
 ============= ==========================================================================================
+
+The twelve runs take 22 s together in the sign-off command's Verilator build (limit 40 s), of which limits takes 4.9 s.
+
+Mutants
+-------
+
+The sign-off command draws mutants of the RTL (one bit of an operator, condition, constant or register, inverted or stuck, or a lost reset) and runs every bench against each. A mutant is caught when a run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic, at both levels. The top's draw is run against the twelve runs above, and the lane's against the same runs and the lane's own bench (``tests/unit/dsc_lane_tb.sv`` with three plusarg sets). A mutant can be repeated from ``mutants/runs/NUMBER.log.cmd`` in the output folder of its draw.
+
+============ ============ ================ ==============================
+draw         all (bar 26) control (bar 14) output folder
+============ ============ ================ ==============================
+top, before  22 of 30     11 of 20         build/h_mut/mut_top_before
+top, after   26 of 30     14 of 20         build/h_mut/mut_top_after
+lane, before 27 of 30     18 of 20         build/h_mut/lane_mutants
+lane, after  28 of 30   18 of 20   build/h_mut/lane_mutants_after
+============ ============ ================ ==============================
+
+Each check below was seen to fail on the mutant that it answers.
+
+==================================================== ======================================= ==========================
+mutant                                               change at the ports                     caught by
+==================================================== ======================================= ==========================
+top 8, gather slice 5 closes a word after every pair words of one pair from lane 5           packing check
+top 14, lane 1 plan queue reads row bit 5 as 0       rows 32 to 35 written over rows 0 to 3  limits (Z = 36)
+top 25, elevation table address bit 7 stuck at 1     rows z and z + 128 alias                registers (row walk)
+top 28, splitter window sign loaded every cycle      next group's window used during a group limits (alternating bases)
+top 94, admission sees a closing volume as open      third volume admitted beside two        back_to_back (held write)
+top 95, no wait for the first group                  bf_tready high after a first beat       first-group check
+top 106, lane 1 beam pass valid stuck at 1           stray buffer 2 writes at X = 2          limits (X = 2, Y = 256)
+lane 12, range pass sample count 4 too high          a row at integer part NS not background lane bench (seed 1)
+==================================================== ======================================= ==========================
+
+The survivors that stay are listed with the reason why no run shows them. None was proved equivalent by the sign-off command.
+
+==================================================== ============================================================================================================================================================================================================================
+survivor                                             reason
+==================================================== ============================================================================================================================================================================================================================
+top 2, register block waits 11 cycles after a reset  Shows only when a core reset cuts a done level in the last reg_clk cycles before the register port sees it, so that the access could be performed twice. No run places a reset that exactly against the port's synchronizer.
+top 3, merge head uses the neighbour lane's low byte Paired lanes differ in the high byte of their row counts only after 256 rows since a reset. The runs reach 48 rows (limits). A volume of 256 rows needs 786,432 input beats, beyond the bench's time.
+top 21, lane 0 root gate test enable inverted        The gate is forced on in functional mode. Only power changes.
+top 30, lane 3 range pass write enable not reset     The enable is recomputed every cycle from registers that the reset clears, so it falls within two cycles of a reset of at least 16. A write in those cycles lands in a buffer 1 half that the reset has marked empty.
+top 92, spine data registers load every cycle        Data of a cycle without a valid beat are never used by a lane. Only power changes.
+top 100, lane 4 range pass clock enable stuck on     Only power changes.
+top 101, splitter route register not reset           The credit counters are full during a reset, so the pending beat is sent and the register cleared in its first cycle, while the broadcast valid is held low by its own reset. No beat reaches a lane.
+top 104, planner overwrites a queued row record      The background writer's record queue (8 rows) never filled in any run. It needs the writer more than eight rows behind the planner with background left in each row. Open.
+top 105, lane 90, range pass flag loads every cycle  The background flag is read only in the cycle after a select, and it holds the same value then.
+top 107, gather slice 5 word state not reset         Shows only when a core reset cuts lane 5 inside a word and lane 5's first pair after the reset continues that word's index with the same parity. No run places a reset that exactly.
+lane 13, plan queue range start slot bit 1 stuck     The range pass reads the range start only from a group's first plan, which always lies in slot 0 or 4 because plans come four a group and the reset clears the pointer.
+lane 25, beam pass keeps line -1 of a window         The pass fills buffer 2 line 0 for volume line -1, which the elevation pass never reads (it takes the background there). Only X / 2 cycles a row are lost.
+lane 98, beam pass read valid not reset              It follows the issue valid, which the reset clears, one cycle later, so it is low after the first two cycles of a reset.
+==================================================== ============================================================================================================================================================================================================================
