@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place top-route top-final top-signoff views bench model check-model \
+.PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place top-route top-final top-signoff signoff views bench model check-model \
   check-approved check-floorplan early-lane early-top equiv clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -23,7 +23,7 @@ include tools/scan.mk
 include tools/equiv.mk
 include $(sort $(wildcard mk/*.mk))
 
-all: lane-place top-place
+all: top-final
 
 # a stage is redone when the content of its inputs changes, not their dates
 define inputs_stamp
@@ -174,6 +174,20 @@ top-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 
 top-signoff: top-final
 	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top
+
+# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own
+# checks, flat timing of the routed top among them; every part runs, and any failure fails the target
+SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split
+signoff: top-final
+	status=0; \
+	signoff run signoff/dsc_lane.toml --out $(BUILD)/signoff/dsc_lane || status=1; \
+	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top || status=1; \
+	for target in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DB=$(TOP)/6_final.odb FLAT_TOP_NETLIST=$(TOP)/6_final.v \
+	  FLAT_TOP_SPEF=$(TOP)/6_final.spef FLAT_TOP_CLOCKS=propagated || { echo "signoff: flat-timing failed"; status=1; }; \
+	exit $$status
 
 # layout pictures
 $(LANE)/3_place.png: $(LANE)/3_place.odb scripts/layout_picture.tcl
