@@ -77,3 +77,26 @@ plusargs = ["+seed=1"]
 module = "dsc_beam_pass"
 text = ["default: begin"]
 reason = "the row sequencer is a two-bit state of three codes, reset to IDLE and assigned only IDLE, ISSUE and DRAIN, so its fourth code never occurs"
+
+# crossings between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.done_level", "u_reg_port.request_level"]
+reason = "the request and done levels of the four-phase register handshake, each through a dsc_sync of two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_write_data"]
+reason = "the request's fields are held from reg_req until reg_ack falls, and the core loads them only after its synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.read_data"]
+reason = "the read data are held from before the done level rises until the next request, and reg_rdata loads only after the synchronized done level rises"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a dsc_reset_sync of its own clock"
