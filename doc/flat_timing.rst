@@ -23,7 +23,7 @@ variable              default                            content
 ``FLAT_CORNERS``      ``SS TT FF``                       corners, one session each
 ===================== ================================== ==========================================================
 
-For the routed top, set ``FLAT_TOP_DB``, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` to ``build/dsc_top/final.odb``, ``final.v`` and ``final.spef``, and ``FLAT_TOP_CLOCKS=propagated``. The run first copies every input into ``build/flat_timing/inputs/``, so that a rebuild of either level during the run cannot mix two layouts, and writes the commit, the date and an MD5 prefix of each file to ``inputs.txt``. A missing or unreadable input stops the run with ``flat timing: missing input``.
+For the routed top, set ``FLAT_TOP_DB``, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` to ``build/dsc_top/6_final.odb``, ``6_final.v`` and ``6_final.spef``, and ``FLAT_TOP_CLOCKS=propagated``. The run first copies every input into ``build/flat_timing/inputs/``, so that a rebuild of either level during the run cannot mix two layouts, and writes the commit, the date and an MD5 prefix of each file to ``inputs.txt``. A missing or unreadable input stops the run with ``flat timing: missing input``.
 
 Steps
 -----
@@ -202,10 +202,14 @@ FF     99.9         100.6         12.4         14.9          47.9 / 59.4       1
 
 The last two columns give flat and views. Hold passes at every corner, and the worst hold at FF is inside the lanes, as alone. Setup misses at SS on the scan path from ``scan_in[22]`` into lane 2 (-124.7 ps, -108.3 against the views) and on the top's own path into the address of ``u_planner.u_elev_table`` (-113.4 ps), and in ``shift`` at SS on the bound of ``rst_n`` to its synchronizer (-48.9 ps). With a real tree the views agree with flat timing on paths out of the lanes, within 0.3 ps of hold, and stay optimistic by 11 to 17 ps of hold on paths into them, which is the latency without derate in their check arcs. The top's constraints count their port budgets here from the mean arrival over all registers, lanes included. A flat session took 35 to 42 s and 3.9 GB at most.
 
+Routed top
+~~~~~~~~~~
+
+On the routed top of commit 2cf16dc with the signed-off lane the run passed at every corner in both modes, with +17.3 ps of setup at SS (inside a lane, as alone) and +11.8 ps of hold at FF (the top's output register to ``fo_tdata[7]``). runs/flat-timing-01.rst holds the figures.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* The routed top, since ``final.odb`` does not exist yet. Its options ran only on the trial above, with estimated wires.
 * Crosstalk, and the lane's parasitics at each corner apart, since there is one extraction.
 * Recovery and removal are among the checks of every path kind, but the resets were not reported on their own.
 * Path-based analysis, which the timer does not offer, so every figure is graph-based.

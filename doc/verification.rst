@@ -69,7 +69,7 @@ draw         all (bar 26) control (bar 14) output folder
 top, before  22 of 30     11 of 20         build/h_mut/mut_top_before
 top, after   26 of 30     14 of 20         build/h_mut/mut_top_after
 lane, before 27 of 30     18 of 20         build/h_mut/lane_mutants
-lane, after  28 of 30   18 of 20   build/h_mut/lane_mutants_after
+lane, after  28 of 30     18 of 20         build/h_mut/lane_mutants_after
 ============ ============ ================ ==============================
 
 Each check below was seen to fail on the mutant that it answers.

@@ -14,3 +14,9 @@ mutants-01,9c2bb6b,dsc_top,mutants,,,,,,,22 of 30 and 11 of 20 caught; listed in
 lane-place-05,8330589,dsc_lane,placement,0.013,0.000,,,,,range pass window slot from a one-hot pop count; twelve bench runs pass and the equivalence check proves the placed lane
 lane-route-02,3c746c9,dsc_lane,sign-off,0.024,0.000,0.013,0,28,20451,whole sign-off FAIL on rtl structure routing electrical and record
 lane-route-03,c0b5fad,dsc_lane,final,0.021,0.000,0.013,0,28,20472,port buffers and slew repair with scan_en free pass electrical
+lane-route-04,fa8b437,dsc_lane,final,0.019,0.000,0.011,0,0,,one row between stacked macros; no router markers; rtl check passes on this RTL
+lane-signoff-01,2cf16dc,dsc_lane,sign-off,0.020,0.000,0.009,0,0,20373,SIGNOFF PASS; port buffers kept from repair
+top-route-01,2cf16dc,dsc_top,final,0.038,0.000,0.014,0,0,207874,reset input delay from the source; scan pipeline registers; M8 and M9 pairs 1.2 um apart; table clock buffer; 30 ps setup margin at global route
+mutants-02,b08d726,dsc_top,mutants,,,,,,,26 of 30 and 14 of 20 caught
+mutants-02,5bb983b,dsc_lane,mutants,,,,,,,28 of 30 and 18 of 20 caught
+flat-timing-01,2cf16dc,dsc_top,flat timing,0.017,0.000,0.012,,,,top with six routed lanes flat at SS TT FF in both modes; PASS
