@@ -189,8 +189,13 @@ def check_top(path, sizes, report):
                      f"top {name} on the west edge at the spine")
     high = [name for name, (_, layer) in design["pins"].items() if layer not in ("M4", "M5", "M6", "M7")]
     report.check(not high, f"top pins above M7: {high[:5]}")
-    flops = [c for c in design["components"] if re.match(r"DFF[HL]Q", c[1]) and "sync" not in c[0]]
-    report.check(not flops, f"top plain flops outside synchronizers: {len(flops)} {[f[0] for f in flops[:3]]}")
+    # the scan pipeline registers at each end of a lane chain are plain flops by design
+    pipeline = [c for c in design["components"] if re.match(r"DFF[HL]Q", c[1])
+                and re.match(r"scan_(in|out)_stage\[\d+\]", c[0])]
+    report.check(len(pipeline) == 96, f"top scan pipeline registers: {len(pipeline)} of 96")
+    flops = [c for c in design["components"] if re.match(r"DFF[HL]Q", c[1]) and "sync" not in c[0]
+             and c not in pipeline]
+    report.check(not flops, f"top plain flops outside synchronizers and the scan pipeline: {len(flops)} {[f[0] for f in flops[:3]]}")
     halo_breaks = keepout_breaks(design, sizes, 0.0)
     report.check(not halo_breaks, f"top cells over a lane or table: {len(halo_breaks)} {halo_breaks[:3]}")
 
