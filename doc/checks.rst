@@ -81,7 +81,16 @@ top ``final.def`` and .v      missing                     fails
 
 In the lane, the share nearly doubles between synthesis and placement (12.7% to 24.4%) and changes little after that.
 
-Approved list: every netlist, DEF and GDS of the lane (``synth.v``, ``3_place.v``, ``3_place.def``, ``6_final.v``, ``6_final.def``, ``6_final.gds``, 47,738 to 408,900 instances) and the top's ``synth.v``, ``3_place.v`` and ``3_place.def`` hold no cell outside the list. The top's ``final.v``, ``final.def`` and ``final.gds`` are missing, so ``check-approved-all`` fails.
+On the final layouts of commit 2cf16dc (the signed-off lane and the routed top) the check passes at both levels:
+
+============================= ============ ============== ==========
+layout                        SLVT cells   standard cells share
+============================= ============ ============== ==========
+lane ``6_final.def`` and .v   10,517       54,444         19.32%
+top ``6_final.def`` and .v    6,083        80,515         7.56%
+============================= ============ ============== ==========
+
+Approved list: every netlist, DEF and GDS of the lane (``synth.v``, ``3_place.v``, ``3_place.def``, ``6_final.v``, ``6_final.def``, ``6_final.gds``, 47,738 to 408,900 instances) and the top's ``synth.v``, ``3_place.v`` and ``3_place.def`` hold no cell outside the list. On the final layouts of commit 2cf16dc ``check-approved-all`` passes at both levels, the top's ``6_final.v``, ``6_final.def`` and ``6_final.gds`` (1,421,741 instances with fill) included.
 
 Static drop: the lane's whole sign-off run (on a routed lane older than both above) gives 0.752% on VDD and 0.796% on VSS, each within its 1.0%. The top has no sign-off report yet, so ``check-ir-split`` fails on the missing figures.
 
