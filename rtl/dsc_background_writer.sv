@@ -1,6 +1,7 @@
 module dsc_background_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bg_row_valid,
   output logic        bg_row_ready,
@@ -49,6 +50,7 @@ module dsc_background_writer (
   ) u_row_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .push      (queue_push),
     .push_data ({bg_row, bg_parity, lower_limit, upper_limit}),
     .pop       (queue_pop),

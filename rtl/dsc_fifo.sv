@@ -5,6 +5,7 @@ module dsc_fifo #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -20,8 +21,20 @@ module dsc_fifo #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
 
+  // the storage is clocked through a gate that opens only for a push,
+  // so that an idle FIFO's entries take no clock; in shift mode the
+  // gate stays open for the scan chains
+  logic storage_clk;
+
+  dsc_clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (storage_clk)
+  );
+
   // storage is not reset: only the pointers and count are control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       storage[write_pointer] <= push_data;
     end

@@ -1,6 +1,7 @@
 module dsc_gather (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         pair_valid,
   input  logic [31:0]  pair_data,
   input  logic [23:0]  pair_index,
@@ -87,6 +88,7 @@ module dsc_gather (
   ) u_pair_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .push      (pair_valid),
     .push_data ({pair_last, pair_slot, pair_parity, pair_index, pair_data}),
     .pop       (pop),

@@ -167,6 +167,7 @@ module dsc_lane (
   ) u_input_fifo (
     .clk       (clk),
     .rst_n     (rst_n_q),
+    .test_enable (scan_en),
     .push      (in_valid_q),
     .push_data ({in_last_q, in_beam_q, in_line_q, in_data_q}),
     .pop       (fifo_pop),
@@ -487,6 +488,7 @@ module dsc_lane (
   ) u_output_queue (
     .clk       (root_clk),
     .rst_n     (rst_n_q),
+    .test_enable (scan_en),
     .push      (pair_valid),
     .push_data ({pair_end, pair_parity, pair_index, pair_data}),
     .pop       (output_pop),

@@ -3,6 +3,7 @@ module dsc_output_stage #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         volume_start,
   input  logic         snap_parity,
   input  logic [24:0]  volume_total,
@@ -132,6 +133,7 @@ module dsc_output_stage #(
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .push      (tail_valid),
     .push_data ({tail_last, tail_parity, tail_index, tail_keep, tail_data}),
     .pop       (queue_pop),

@@ -327,6 +327,7 @@ module dsc_top (
   dsc_background_writer u_background_writer (
     .clk             (background_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .bg_row_valid    (bg_row_valid),
     .bg_row_ready    (bg_row_ready),
     .bg_row          (bg_row),
@@ -920,6 +921,7 @@ module dsc_top (
     dsc_gather u_gather (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .pair_valid     (pair_valid[lane]),
       .pair_data      (pair_data[lane]),
       .pair_index     (pair_index[lane]),
@@ -1027,6 +1029,7 @@ module dsc_top (
   ) u_output_stage (
     .clk                (merge_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .volume_start       (volume_start_late),
     .snap_parity        (snap_parity),
     .volume_total       (volume_total),

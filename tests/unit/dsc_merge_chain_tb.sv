@@ -267,6 +267,7 @@ module dsc_merge_chain_tb;
     dsc_gather u_gather (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .pair_valid     (pair_valid[l]),
       .pair_data      (pair_data[l]),
       .pair_index     (pair_index[l]),
@@ -361,6 +362,7 @@ module dsc_merge_chain_tb;
   dsc_output_stage u_output (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .volume_start       (volume_start),
     .snap_parity        (snap_parity),
     .volume_total       (volume_total),

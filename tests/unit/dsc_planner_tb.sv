@@ -129,6 +129,7 @@ module dsc_planner_tb;
   dsc_background_writer writer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .bg_row_valid    (bg_row_valid),
     .bg_row_ready    (bg_row_ready),
     .bg_row          (record.row),
