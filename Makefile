@@ -177,11 +177,13 @@ top-signoff: top-final
 
 # the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own
 # checks, flat timing of the routed top among them; every part runs, and any failure fails the target
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split
+SIGNOFF_FLAGS ?=
 signoff: top-final
 	status=0; \
-	signoff run signoff/dsc_lane.toml --out $(BUILD)/signoff/dsc_lane || status=1; \
-	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top || status=1; \
+	signoff run signoff/dsc_lane.toml --out $(BUILD)/signoff/dsc_lane $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
