@@ -151,3 +151,53 @@ Review of the specification
      - low
      - Halves alternate on running counts that only the core reset clears.
      - back_to_back
+
+Review of the scan pipeline registers
+-------------------------------------
+
+The registers that each lane chain passes at the top (``scan_in_stage`` and ``scan_out_stage``, doc/scan.rst) were reviewed on their own, from the requirements, the plan, the RTL, the constraints, the scan flow and the run records. No simulation or sign-off run was part of the review. The fixes marked open are listed under Known weaknesses in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The registers depart from the plan's scan structure to mend a functional-mode setup miss (``scan_in[22]`` to ``u_lane2/scan_in[6]``, -102.9 ps at placement) on a path that only shift mode uses. The lane's timing views carry the scan arcs without a condition on ``scan_en``, so the top's functional mode times them.
+     - medium
+     - Kept. A setup exception on the scan ports in functional mode would need its own proof and reason, and the registers cost two shift cycles a lane chain. The plan (doc/plan.rst, Scan) states the change and its reason.
+     - sign-off timing in both modes, flat timing of the routed top
+   * - P2
+     - A chip team had no chain table for the top's ports: lengths, inversion and the registers' behaviour in capture were not stated, and the top's chain list holds only chains 48 to 55.
+     - high
+     - doc/scan.rst now gives every port's chain length, inversion and the registers' capture behaviour. A single chain list of all 56 chains is still open.
+     - reading only
+   * - P3
+     - Capture is never simulated. The shift harness holds ``scan_en`` at 1, and the lane stub holds its chain when ``scan_en`` is 0, while the pipeline registers load on every edge.
+     - low
+     - Open: a load, one capture pulse and an unload, expecting one stale bit on each lane chain.
+     - none yet
+   * - P4
+     - The shift test takes its expected lengths from the netlist, so a netlist that lacked one pipeline register would still pass, at 1,294 cycles.
+     - low
+     - Open: expect 1,295 cycles on ports 0 to 47 and one register in and out for each bit.
+     - none yet
+   * - P5
+     - Shift is simulated only on the placed netlist, not on the final one with the clock tree, hold buffers and ECO.
+     - low
+     - Open: run the shift test on the final netlist too.
+     - none yet
+   * - P6
+     - The sign-off configuration said that the RTL ties ``scan_out`` low, which holds only for bits 55 to 48.
+     - low
+     - The reason in signoff/dsc_top.toml now says so.
+     - reading only
+   * - P7
+     - doc/plan.rst said that chains are stitched after a first global placement; they are stitched after detailed placement.
+     - low
+     - Corrected.
+     - reading only

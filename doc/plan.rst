@@ -145,9 +145,9 @@ Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously 
 
 A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. They are the output registers ANDed with the synchronized reset, which asserts asynchronously, so neither port transfers at the first clock edge of a reset. ``reg_ack`` is gated by the register domain's synchronized reset in the same way. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
 
-Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The receivers of the lane ports, the credit counters of beats, plans and output words, the row counters and the register block stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
+Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The receivers of the lane ports, the credit counters of beats, plans and output words, the row counters and the register block stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. Every FIFO clocks its entries through a gate of its own, enabled by a push, so that an idle FIFO's storage takes no clock. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
 
-Scan. Every flop but the synchronizers is a scan flop, stitched by location after a first global placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. At the top each lane chain passes a plain register on ``clk`` on its way in and another on its way out, because a lane's scan pins lie up to 350 um from the scan ports on the south edge, farther than the functional mode's port budget reaches in one cycle. These 96 pipeline registers and the synchronizers are the only flops outside the chains' scan cells. Shift runs at 100 MHz on both clocks.
+Scan. Every flop but the synchronizers is a scan flop, stitched by location after detailed placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. At the top each lane chain passes a plain register on ``clk`` on its way in and another on its way out, because a lane's scan pins lie up to 350 um from the scan ports on the south edge, farther than the functional mode's port budget reaches in one cycle. These 96 pipeline registers and the synchronizers are the only flops outside the chains' scan cells. Shift runs at 100 MHz on both clocks.
 
 Floorplan
 ---------
@@ -159,7 +159,7 @@ A lane is about 160 x 206 um. Its 32 macros stand in four columns of eight: buff
 Power grid
 ----------
 
-The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The top has rails, M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
+The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The top has rails, M5 straps, M6 straps at a 10.8 um pitch that join them to the M7 straps (M5 and M7 both run vertically), M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. The top's own straps keep 1.08 um from each lane's outline. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
 
 Timing budgets
 --------------

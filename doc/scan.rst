@@ -10,8 +10,25 @@ Chains
 level            flops      ports                            chains   length         inverting
 ================ ========== ================================ ======== ============== =================
 ``dsc_lane``     10,344     ``scan_in[7:0]``, ``scan_out``   8        1,293          all
-``dsc_top``      16,860     ``scan_in[55:48]``, ``scan_out`` 8        2,107 or 2,108 the 2,107 (52 to 55)
+``dsc_top``      16,884     ``scan_in[55:48]``, ``scan_out`` 8        2,110 or 2,111 the 2,111 (48 to 51)
 ================ ========== ================================ ======== ============== =================
+
+Chains at the top's ports
+-------------------------
+
+A tester sees 56 chains at the top. The lengths below are shift cycles from ``scan_in[c]`` to ``scan_out[c]``, from the chain lists of the build of commit 19bcfd1 and later.
+
+============ ============================================ ============== ==========
+ports        content                                      shift cycles   inverting
+============ ============================================ ============== ==========
+0 to 47      pipeline register, lane chain of 1,293 scan  1,295          yes
+             flops, pipeline register
+48 to 51     top chain of 2,111 scan flops                2,111          yes
+52 to 55     top chain of 2,110 scan flops (55 also holds 2,110          no
+             the two lockup latches, which add no cycle)
+============ ============================================ ============== ==========
+
+The pipeline registers have no scan enable and load on every ``clk`` edge, so in a capture cycle each one takes the bit in front of it like any shift cycle. After capture, the first bit unloaded from a lane chain is the pipeline register's own shifted bit, and the lane's captured bits follow it. Pattern generation must model the two registers as non-scan stages of the chain.
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The top wires the eight chains of lane ``l`` to bits ``8 l`` to ``8 l + 7`` in its RTL, through a plain register on ``clk`` at each end (``scan_in_stage`` and ``scan_out_stage``), so a full top has 56 chains and each lane chain is two shift cycles longer at the top's ports than at the lane's. The pipeline registers do not invert and are left out of the scan swap. Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` at 1, which also opens every clock gate.
 
@@ -20,8 +37,8 @@ The lane has ``clk`` alone. The top's 81 ``reg_clk`` flops of the register port 
 ==================== ============== ================= =====================================
 latch                after flop     clock             between
 ==================== ============== ================= =====================================
-``scan_lockup_55_1`` 366            ``clk``           ``clk`` flop 366 and ``reg_clk`` flop 367
-``scan_lockup_55_2`` 447            ``reg_clk``       ``reg_clk`` flop 447 and ``clk`` flop 448
+``scan_lockup_55_1`` 249            ``clk``           ``clk`` flop 249 and ``reg_clk`` flop 250
+``scan_lockup_55_2`` 330            ``reg_clk``       ``reg_clk`` flop 330 and ``clk`` flop 331
 ==================== ============== ================= =====================================
 
 Each latch is a ``DLLx1``, transparent while the launching flop's clock is low, which gives the next flop half a period of hold. A latch adds no shift cycle. Every scan port therefore sees ``clk`` flops only, because the constraints time ``scan_in`` and ``scan_out`` on ``clk``, and a ``reg_clk`` flop next to a port would meet a bound of one core period across the clocks. The synchronizer flops are not scan flops, so no chain starts or ends on one.

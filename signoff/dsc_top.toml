@@ -45,7 +45,7 @@ lib = { SS = "build/dsc_lane/views/dsc_lane_SS.lib", TT = "build/dsc_lane/views/
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out low"
+reason = "scan flops are swapped in and chained after synthesis; the RTL ties scan_out[55:48] low, and bits 47:0 come from the lanes through pipeline registers"
 
 [[allow]]
 what = "unread_input"
