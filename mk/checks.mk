@@ -1,4 +1,4 @@
-.PHONY: checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane check-cases
+.PHONY: checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane ir-estimate-top check-cases
 
 CHECKS := $(BUILD)/checks
 CHECK_LEFS := $(wildcard $(KIT)/lef/*.lef) $(LANE)/views/dsc_lane.lef
@@ -72,6 +72,13 @@ $(POWER)/%/windows.txt: $(POWER)/%/obj/Vpower_window_tb $(WORKLOAD_LOG)
 	python3 scripts/power_windows.py run --bench $< --figures $(WORKLOAD_LOG) --threads 4 --out $(POWER)/$* \
 	  --scope $*=$(POWER_SCOPE_$*) --netlist $*=$(POWER_NETLIST_$*)
 
+# the workload run of the top-level testbench gives the windows' ends
+$(BUILD)/bench/logs/workload.log: $(BUILD)/bench/obj/Vdsc_tb
+	mkdir -p $(dir $@)
+	timeout 600 $< +test=workload +seed=1 +period_ns=0.714 > $@.new 2>&1
+	grep -q "^BENCH PASS" $@.new
+	mv $@.new $@
+
 POWER_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow
 $(POWER)/lane/lane_idle_power.json: $(POWER)/lane/windows.txt scripts/window_power.tcl
 	$(POWER_ENV) POWER_SAIF_DIR=$(POWER)/lane POWER_DB=$(LANE_POWER_DB) POWER_SPEF=$(LANE_POWER_SPEF) \
@@ -86,14 +93,25 @@ $(POWER)/top/top_idle_power.json: $(POWER)/top/windows.txt scripts/window_power.
 check-idle-power: $(POWER)/lane/lane_idle_power.json $(POWER)/top/top_idle_power.json
 	python3 scripts/check_idle_power.py --limit 15 lane=$(POWER)/lane/lane top=$(POWER)/top/top
 
-# estimate of the lane's drop at full load beside sign-off's figure, with the SRAMs at 2.5 mW
+# estimates of each level's drop at full load beside sign-off's figures, with the SRAMs at 2.5 mW
+# and, at the top, each lane at the power of its own sign-off run
 IR := $(CHECKS)/ir
-ir-estimate-lane: $(POWER)/lane/windows.txt scripts/lane_ir.tcl
-	mkdir -p $(IR)
+LANE_REPORT ?= $(BUILD)/signoff/dsc_lane/report.json
+ir-estimate-lane: $(POWER)/lane/windows.txt scripts/level_ir.tcl
+	mkdir -p $(IR)/lane
 	KIT_DIR=$(KIT) FLOW_DIR=flow POWER_DB=$(LANE_POWER_DB) POWER_SPEF=$(LANE_POWER_SPEF) \
-	  POWER_SDC=constraints/dsc_lane.func.sdc POWER_SCOPE=u_lane0 POWER_SAIF=$(POWER)/lane/lane_full.saif IR_DIR=$(IR) \
-	  $(PNR) -log $(IR)/lane_ir.log scripts/lane_ir.tcl
-	python3 scripts/ir_estimate.py --supply 0.7 --power $(IR)/VDD.voltage.csv --ground $(IR)/VSS.voltage.csv
+	  POWER_SDC=constraints/dsc_lane.func.sdc POWER_SCOPE=u_lane0 POWER_SAIF=$(POWER)/lane/lane_full.saif IR_DIR=$(IR)/lane \
+	  $(PNR) -log $(IR)/lane/level_ir.log scripts/level_ir.tcl
+	python3 scripts/ir_estimate.py --supply 0.7 --power $(IR)/lane/VDD.voltage.csv --ground $(IR)/lane/VSS.voltage.csv
+ir-estimate-top: $(POWER)/top/windows.txt scripts/level_ir.tcl
+	mkdir -p $(IR)/top
+	lane_watts=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000.0)' \
+	  $(LANE_REPORT)) || exit 1; \
+	KIT_DIR=$(KIT) FLOW_DIR=flow POWER_DB=$(TOP_POWER_DB) POWER_SPEF=$(TOP_POWER_SPEF) \
+	  POWER_SDC=constraints/dsc_top.func.sdc BLOCK_LEFS=$(LANE)/views/dsc_lane.lef BLOCK_LIBS=$(LANE)/views/dsc_lane_CORNER.lib \
+	  POWER_SCOPE=dut POWER_SAIF=$(POWER)/top/top_full.saif BLOCK_POWER="dsc_lane $$lane_watts" IR_DIR=$(IR)/top \
+	  $(PNR) -log $(IR)/top/level_ir.log scripts/level_ir.tcl
+	python3 scripts/ir_estimate.py --supply 0.7 --limit 2.0 --power $(IR)/top/VDD.voltage.csv --ground $(IR)/top/VSS.voltage.csv
 
 check-cases:
 	bash tests/cases/approved_check.sh

@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply of the corner, volts")
     parser.add_argument("--ground", action="append", default=[], help="voltage file of a ground rail (repeat)")
     parser.add_argument("--power", action="append", default=[], help="voltage file of a power rail (repeat)")
+    parser.add_argument("--limit", type=float, help="highest drop on a rail, percent of the supply; fail (exit 1) above it")
     arguments = parser.parse_args()
     if not arguments.ground or not arguments.power:
         print("ir_estimate: FAIL, give the voltage files of a power and a ground rail", file=sys.stderr)
@@ -49,8 +50,12 @@ def main():
             print(f"ir_estimate: FAIL, cannot read {error}", file=sys.stderr)
             status = 2
             continue
-        print(f"ir_estimate: {rail}: {100.0 * drop / arguments.supply:.3f}% of {arguments.supply:g} V, "
+        percent = 100.0 * drop / arguments.supply
+        print(f"ir_estimate: {rail}: {percent:.3f}% of {arguments.supply:g} V, "
               f"{1000.0 * drop:.2f} mV at {instance} ({x}, {y}), over {pins} pins")
+        if arguments.limit is not None and round(percent, 3) > arguments.limit:
+            print(f"ir_estimate: FAIL {rail}: {percent:.3f}% over {arguments.limit:g}%")
+            status = max(status, 1)
     return status
 
 

@@ -27,5 +27,21 @@ else
   failed=$((failed + 1)); echo "FAIL: a voltage file without voltages fails"
 fi
 
+python3 scripts/ir_estimate.py --supply 0.7 --power "$work/VDD.voltage.csv" --ground "$work/VSS.voltage.csv" \
+  --limit 0.8
+if [ $? -eq 1 ]; then
+  passed=$((passed + 1)); echo "pass: a rail over the limit fails"
+else
+  failed=$((failed + 1)); echo "FAIL: a rail over the limit fails"
+fi
+
+python3 scripts/ir_estimate.py --supply 0.7 --power "$work/VDD.voltage.csv" --ground "$work/VSS.voltage.csv" \
+  --limit 1.0
+if [ $? -eq 0 ]; then
+  passed=$((passed + 1)); echo "pass: rails at the limit pass"
+else
+  failed=$((failed + 1)); echo "FAIL: rails at the limit pass"
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -16,6 +16,24 @@ foreach inst [get_cells -filter "ref_name =~ fakeram7_*"] {
   set_pdnsim_inst_power -inst [get_full_name $inst] -power 0.0025
 }
 
+# hardened blocks draw their own level's figure, given as master and watts
+set block_power [expr {[info exists ::env(BLOCK_POWER)] ? $::env(BLOCK_POWER) : ""}]
+foreach {master watts} $block_power {
+  set blocks [get_cells -quiet -filter "ref_name == $master"]
+  if {[llength $blocks] == 0 || !($watts > 0)} {
+    error "block power: no instance of $master, or no power above zero ($watts W)"
+  }
+  foreach inst $blocks {
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $watts
+  }
+  puts "$master: [llength $blocks] instances at $watts W each"
+}
+
+# the platform gives M8 and M9 no resistance, so they take the extraction rules' sheet values
+foreach {layer ohms} {M8 8.4e-3 M9 8.9e-3} {
+  set_layer_rc -layer $layer -resistance $ohms
+}
+
 # fed at the block pins on their highest layer, as the parent feeds them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
