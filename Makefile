@@ -178,7 +178,8 @@ top-signoff: top-final
 # the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own
 # checks, flat timing of the routed top among them; every part runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
-SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split
+SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
+  ir-estimate-top
 SIGNOFF_FLAGS ?=
 signoff: top-final
 	status=0; \
