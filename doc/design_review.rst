@@ -184,13 +184,13 @@ The registers that each lane chain passes at the top (``scan_in_stage`` and ``sc
    * - P4
      - The shift test takes its expected lengths from the netlist, so a netlist that lacked one pipeline register would still pass, at 1,294 cycles.
      - low
-     - Open: expect 1,295 cycles on ports 0 to 47 and one register in and out for each bit.
-     - none yet
+     - The shift test now requires one register in and one out for each of bits 0 to 47, and was seen to fail on a netlist that lacked one.
+     - ``scan-top``
    * - P5
      - Shift is simulated only on the placed netlist, not on the final one with the clock tree, hold buffers and ECO.
      - low
-     - Open: run the shift test on the final netlist too.
-     - none yet
+     - The shift test now runs on the final netlists of both levels as well.
+     - ``scan-lane``, ``scan-top``
    * - P6
      - The sign-off configuration said that the RTL ties ``scan_out`` low, which holds only for bits 55 to 48.
      - low

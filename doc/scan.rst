@@ -60,9 +60,9 @@ The stage writes ``build/<level>/scan_chains.txt`` with one line for each flop (
 Shift test
 ----------
 
-``make scan-lane`` and ``make scan-top`` simulate the placed netlist (``build/<level>/3_place.v``) with the platform's cell models, run without timing (a renamed copy for each threshold voltage, since the platform has RVT models only), and the behavioural models of ``fakeram7_128x64`` and ``fakeram7_256x32`` in ``sim/``. The simulator and its options are in ``tools/scan.mk``. The harness ``tests/scan/scan_tb.sv`` holds ``scan_en`` and the resets at 1, leaves the other inputs open, and runs both clocks in phase at 10 ns.
+``make scan-lane`` and ``make scan-top`` simulate the placed netlist (``build/<level>/3_place.v``) and then the final one (``6_final.v``, with the clock tree, hold buffers and ECO cells) with the platform's cell models, run without timing (a renamed copy for each threshold voltage, since the platform has RVT models only), and the behavioural models of ``fakeram7_128x64`` and ``fakeram7_256x32`` in ``sim/``. The simulator and its options are in ``tools/scan.mk``. The harness ``tests/scan/scan_tb.sv`` holds ``scan_en`` and the resets at 1, leaves the other inputs open, and runs both clocks in phase at 10 ns.
 
-The runner ``tests/scan/run_scan.py`` first checks that every scan flop of the netlist stands in the chain list exactly once, at positions 1 to n. It then passes the chain lengths to the harness, which shifts a 31-bit sequence of its own seed into every chain for three times the longest chain (so the longest is filled twice over) and compares each ``scan_out`` just before the rising edge with the bit sent exactly the chain's length earlier, inverted for an odd length. A chain fails on any wrong or unknown bit. The runner prints one line a chain and ends with ``N passed, N failed``, and it fails a run that reports fewer chains than the level has.
+The runner ``tests/scan/run_scan.py`` first checks that every scan flop of the netlist stands in the chain list exactly once, at positions 1 to n. It then passes the chain lengths to the harness, which shifts a 31-bit sequence of its own seed into every chain for three times the longest chain (so the longest is filled twice over) and compares each ``scan_out`` just before the rising edge with the bit sent exactly the chain's length earlier, inverted for an odd length. A chain fails on any wrong or unknown bit. At the top the runner also requires exactly one ``scan_in_stage`` and one ``scan_out_stage`` register for each of bits 0 to 47, so a lane chain that lost a pipeline register fails even where the simulated length would agree. The runner prints one line a chain and ends with ``N passed, N failed``, and it fails a run that reports fewer chains than the level has.
 
 At the top the lane is a stub, written from the lane netlist's ports, whose chains are shift registers of the lengths in the lane's list. The top's own chains are thus shifted through the real netlist, lockups included, and the lane chains through the top's wiring to its ports. The lane's own netlist was tried below the top, but the simulator stopped on an internal fault and then ran for 20 minutes without a result. Icarus took 17.5 minutes for the lane alone, which puts the top with six lanes at hours.
 
@@ -80,13 +80,15 @@ dsc_top     25.4 ps                        21.5 ps      189.4 ps      60.8 ps   
 
 The unstitched figures come from a trial placement of the same floorplan that stopped ahead of the stage. The ``scan_in`` and ``scan_out`` columns give the worst slack of a path from or to the scan ports. Run times are of the simulation alone.
 
-The test was seen to fail on two copies of the placed lane netlist, which were then deleted:
+The test was seen to fail on two copies of the placed lane netlist and one of the top's final netlist, which were then deleted:
 
 ============================================================ =================================================================
 bad input                                                    result
 ============================================================ =================================================================
 chain 3, flop 600 with its scan input tied to its own output chain 3: 2,602 of 2,602 bits wrong, the first at cycle 1,293 (x)
 scan inputs of flop 100 of chains 5 and 6 swapped            chains 5 and 6: 1,251 of 2,602 bits wrong each, from cycle 1,296
+top final netlist, ``scan_in_stage[5]`` renamed              list: scan_in_stage[5] found 0 times; chain 5: 2,493 of 5,055 bits
+                                                             wrong; 55 passed, 2 failed
 ============================================================ =================================================================
 
 Neither the lane's chains below the top nor the shift mode's timing was checked here. The crossings of chain 55 have no hold check at sign-off, because hold is false between ``clk`` and ``reg_clk``. Sign-off must allow the two latches (``[[allow]]``, ``what = "latch"``, ``scan_lockup_*``).

@@ -115,8 +115,15 @@ def main():
         problems += [f"lane: {problem}" for problem in lane_problems]
         # the top's plain pipeline register on each side of a lane chain shifts with it
         with open(args.netlist) as handle:
-            stages = re.findall(r"^\s*DFF\w+\s+\\scan_(?:in|out)_stage\[(\d+)\]\S*\s", handle.read(), re.M)
+            found = re.findall(r"^\s*DFF\w+\s+\\scan_(in|out)_stage\[(\d+)\]\S*\s", handle.read(), re.M)
+        stages = [bit for _, bit in found]
         print(f"list: {len(stages)} scan pipeline registers at the lane chains")
+        # every lane chain bit has exactly one register in and one out
+        for bit in range(48):
+            for side in ("in", "out"):
+                count = found.count((side, str(bit)))
+                if count != 1:
+                    problems.append(f"scan_{side}_stage[{bit}] found {count} times, expected once")
         for lane in range(6):
             for chain, members in lane_chains.items():
                 bit = 8 * lane + chain
