@@ -40,7 +40,9 @@ Static drop of both levels
 
 The drops of the lane and the top add, and the specification shares the 3% of each rail as 1.0% in the lane and 2.0% at the top, with 2.5 mW for each SRAM. Sign-off holds each level to its own share (``ir_drop_pct`` in its limits file), so ``check_ir_split.py`` adds the worst drop of each rail over both levels from their ``report.json`` files and holds the sum to 3%. A level whose drop check did not run, a missing rail and a report that is missing all fail. With both levels within their shares the sum is within 3%, so the check mainly guards the shares and the presence of every figure.
 
-``make ir-estimate-lane`` estimates the lane's drop independently, as a cross-check of the sign-off figure and not as a judgement: it runs the power grid analysis on the routed lane with the activity of the full-load window, the SRAMs at 2.5 mW each, and sources along every supply pin shape on M6 (``lane_ir.tcl``), and reports the worst drop of each rail from the voltage files (``ir_estimate.py``).
+``make ir-estimate-lane`` estimates the lane's drop independently, as a cross-check of the sign-off figure and not as a judgement. It runs the power grid analysis on the routed lane with the activity of the full-load window, the SRAMs at 2.5 mW each, and sources along every supply pin shape on M6 (``level_ir.tcl``), and reports the worst drop of each rail from the voltage files (``ir_estimate.py``).
+
+The sign-off command does not measure the top's drop (signoff/pending, ``dsc_top:ir``), so ``make ir-estimate-top`` stands in for it and fails above the top's 2.0% share. It runs the same analysis on the routed top with the top's full-load activity, the two tables at 2.5 mW, each lane at the total power of the lane's own sign-off run (``power_mw`` in its ``report.json``, drawn at the lane's M6 supply pins), M8 and M9 at the extraction rules' sheet resistance, and sources along every M9 pin shape, which is how the sign-off command feeds a block. The drop inside each lane comes on top of this figure and is the lane's own sign-off figure.
 
 Bad inputs
 ----------
@@ -56,6 +58,7 @@ script                          cases                                           
 ``ir_split_check.sh``           0.98% in the lane and 2.10% at the top on VSS                         exit 1
 ``ir_split_check.sh``           a rail missing at one level, a drop check that did not run            exit 2
 ``ir_estimate_check.sh``        a voltage file without voltages                                       exit 2
+``ir_estimate_check.sh``        a rail at 1.000% against a limit of 0.8%                              exit 1
 =============================== =================================================================== =======
 
 Each script prints a line for every case and ends with the counts of passed and failed cases.
