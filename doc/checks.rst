@@ -66,6 +66,43 @@ Each script prints a line for every case and ends with the counts of passed and 
 Results
 -------
 
+Results at commit 19bcfd1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of make-signoff-01 (RTL of commit 19bcfd1, flow of commit ff3cb0b) gave the figures below. The clean clone of that run and the working tree built the same layouts (equal MD5 of each DEF), and the idle power and the top's drop estimate were measured on the working tree's copy (runs/make-signoff-01.rst says why).
+
+============================= ================================================================ ==========
+check                         figure                                                           verdict
+============================= ================================================================ ==========
+SLVT share                    lane 11,400 of 55,490 standard cells (20.54%), top 6,375 of      pass
+                              82,402 (7.74%), in each final netlist and DEF
+approved list                 12 netlists, DEFs and GDS files of both levels, 49,233 to        pass
+                              1,420,212 instances, no cell outside the list
+idle power, lane              1.375 mW idle of 23.694 mW full load (5.8%)                      pass
+idle power, top               13.243 mW idle of 49.432 mW full load (26.8%)                    fail
+drop split                    lane 0.67% VDD and 0.99% VSS; the top's sign-off has no figure   fail
+top drop estimate             1.852% VDD and 1.824% VSS, both at ``u_planner.u_elev_table``    pass
+lane drop estimate            1.137% VDD and 1.602% VSS, at the root clock buffers             not judged
+============================= ================================================================ ==========
+
+Idle power, at most 15% (typical corner, final layouts with their parasitics; standard cells alone):
+
+========== ========== ============ ========== ========== ========= ===============
+level      window     sequential   clock      logic      standard  pins annotated
+========== ========== ============ ========== ========== ========= ===============
+lane       full load  11.526 mW    5.324 mW   6.843 mW   23.694 mW 98.3%
+lane       idle       0.687 mW     0.517 mW   0.171 mW   1.375 mW  98.3%
+top        full load  26.279 mW    11.362 mW  11.791 mW  49.432 mW 99.2%
+top        idle       8.629 mW     4.502 mW   0.111 mW   13.243 mW 99.2%
+========== ========== ============ ========== ========== ========= ===============
+
+The FIFO storage gates took the lane from 23.2% to 5.8%. The top fails at 26.8%. In its idle window 5,094 of its 16,990 flops still take the clock: the assembly and word registers of the six gather slices (2,934), the spine columns (495), the lane pair registers (336), the column and lane plan registers (573), the register block and port (303) and smaller groups. These were counted from the clock nets' toggles in the idle window's activity. Gating the gather slices' assembly and word registers by their load enables, and the spine and column registers by their valid, is the change that this figure calls for. The top's netlist simulation took 2 hours 5 minutes to build and 25 minutes to run.
+
+The top's drop estimate takes each lane at 200.08 mW, the power of the lane's own sign-off run, and feeds both rails over 11,640 points on the 24 M9 pin shapes. The drop inside the lanes comes on top of it.
+
+Earlier results
+~~~~~~~~~~~~~~~
+
 The figures below come from the layouts in the build folders on the day of the runs: the lane synthesized at 16:49 and routed at 16:50 (``6_final``), an earlier routed lane of 15:18, and the top synthesized at 17:38 and placed at 17:42 (``3_place``). The top is not routed yet, so every target that names its final files fails for now.
 
 SLVT share, at most 35%:

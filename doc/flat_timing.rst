@@ -126,7 +126,7 @@ All three were seen to fail as expected. The lengthened path read -1,074.8 ps in
 Results
 -------
 
-The run of record used commit abac30d with the script and checker described here, and these inputs:
+The first run used commit abac30d, before the scan pipeline registers, with the script and checker described here, and these inputs:
 
 =========================================== =================== ==============
 file                                        date (UTC)          MD5 prefix
@@ -205,7 +205,7 @@ The last two columns give flat and views. Hold passes at every corner, and the w
 Routed top
 ~~~~~~~~~~
 
-On the routed top of commit 2cf16dc with the signed-off lane the run passed at every corner in both modes, with +17.3 ps of setup at SS (inside a lane, as alone) and +11.8 ps of hold at FF (the top's output register to ``fo_tdata[7]``). runs/flat-timing-01.rst holds the figures.
+On the routed top of commit 2cf16dc with the signed-off lane the run passed at every corner in both modes, with +17.3 ps of setup at SS (inside a lane, as alone) and +11.8 ps of hold at FF (the top's output register to ``fo_tdata[7]``). runs/flat-timing-01.rst holds the figures. On the routed top of make-signoff-01 (RTL of commit 19bcfd1, with the FIFO storage gates and the scan pipeline registers) it passed again, with +5.6 ps of setup at SS (the input ``bf_tuser`` into the splitter) and +12.5 ps of hold at FF. runs/flat-timing-02.rst holds the figures.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~

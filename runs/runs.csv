@@ -23,3 +23,5 @@ flat-timing-01,2cf16dc,dsc_top,flat timing,0.017,0.000,0.012,,,,top with six rou
 top-signoff-01,2cf16dc,dsc_top,sign-off,0.043,0.000,0.013,0,2,207874,SIGNOFF FAIL on crossings (since listed) drc (2 M6 width markers) power and ir (locked limit names an SRAM inside the lanes)
 lane-signoff-02,19bcfd1,dsc_lane,sign-off,0.020,0.000,0.013,0,0,,SIGNOFF PASS; FIFO storage gates; idle 5.8% of full load
 top-signoff-02,d734f88,dsc_top,sign-off,0.001,0.000,0.012,0,0,,SIGNOFF OPEN on power and ir; M6 straps join M5 to M7 and DRC passes
+flat-timing-02,d734f88,dsc_top,flat timing,0.006,0.000,0.013,,,,PASS in both modes at every corner; six routed lanes under the routed top
+make-signoff-01,d734f88,both,make signoff,,,,,,,lane PASS and top OPEN; top idle power 26.8% fails; top drop estimate 1.85%

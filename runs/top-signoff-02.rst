@@ -1,7 +1,7 @@
 Top sign-off: second whole run, SIGNOFF OPEN
 ============================================
 
-The top was rebuilt in a clean clone by ``make signoff`` (make-signoff-01) from the RTL of commit 19bcfd1 and the flow of commit ff3cb0b, against the lane of lane-signoff-02, and signed off whole with ``signoff run signoff/dsc_top.toml --record --out build/signoff/dsc_top`` at commit d734f88, whose pending list no longer holds the DRC row. The run took 55 minutes, about half of it in DRC, and ended::
+The top was rebuilt in a clean clone by ``make signoff`` (make-signoff-01) from the RTL of commit 19bcfd1 and the flow of commit ff3cb0b, against the lane of lane-signoff-02, and signed off whole with ``signoff run signoff/dsc_top.toml --record --out build/signoff/dsc_top`` at commit d734f88, whose pending list no longer holds the DRC row. The run took 52 minutes and ended::
 
    SIGNOFF OPEN dsc_top (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
