@@ -174,8 +174,8 @@ The registers that each lane chain passes at the top (``scan_in_stage`` and ``sc
    * - P2
      - A chip team had no chain table for the top's ports: lengths, inversion and the registers' behaviour in capture were not stated, and the top's chain list holds only chains 48 to 55.
      - high
-     - doc/scan.rst now gives every port's chain length, inversion and the registers' capture behaviour. A single chain list of all 56 chains is still open.
-     - reading only
+     - doc/scan.rst now gives every port's chain length, inversion and the registers' capture behaviour, and ``make chain-list`` writes all 56 chains in shift order.
+     - ``make chain-list``
    * - P3
      - Capture is never simulated. The shift harness holds ``scan_en`` at 1, and the lane stub holds its chain when ``scan_en`` is 0, while the pipeline registers load on every edge.
      - low

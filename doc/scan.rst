@@ -28,7 +28,7 @@ ports        content                                      shift cycles   inverti
              the two lockup latches, which add no cycle)
 ============ ============================================ ============== ==========
 
-The pipeline registers have no scan enable and load on every ``clk`` edge, so in a capture cycle each one takes the bit in front of it like any shift cycle. After capture, the first bit unloaded from a lane chain is the pipeline register's own shifted bit, and the lane's captured bits follow it. Pattern generation must model the two registers as non-scan stages of the chain.
+The pipeline registers have no scan enable and load on every ``clk`` edge, so in a capture cycle each one takes the bit in front of it like any shift cycle. After capture, the first bit unloaded from a lane chain is the pipeline register's own shifted bit, and the lane's captured bits follow it. Pattern generation must model the two registers as non-scan stages of the chain. ``make chain-list`` writes every one of the 56 chains in shift order to ``build/dsc_top/scan_chains_ports.txt`` (port, shift cycle, element, kind, clock), with the pipeline registers, the lane flops under their instance (``u_lane2/...``), the top's flops and the lockup latches, which share the cycle of the flop before them. It stops with exit 2 where a chain list is missing or has a gap, or where a pipeline register of bits 0 to 47 is not found exactly once in the top's final netlist, as on the copy with ``scan_in_stage[5]`` renamed below.
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The top wires the eight chains of lane ``l`` to bits ``8 l`` to ``8 l + 7`` in its RTL, through a plain register on ``clk`` at each end (``scan_in_stage`` and ``scan_out_stage``), so a full top has 56 chains and each lane chain is two shift cycles longer at the top's ports than at the lane's. The pipeline registers do not invert and are left out of the scan swap. Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` at 1, which also opens every clock gate.
 
