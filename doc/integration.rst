@@ -37,4 +37,4 @@ The two resets are independent. A core reset loses the volumes in flight and ret
 Views handed over
 -----------------
 
-The Makefile builds, for each level: the netlist, the DEF and GDS of the routed layout, a LEF abstract, Liberty timing views at the slow, typical and fast corners (each written in a session of its own, from constraints without a driving cell), extracted parasitics (SPEF) and the constraints of both modes. The lane's views are those that the top reads. Figures that rest on the SRAM models, which have a typical view only, are estimates.
+The Makefile builds, for each level: the netlist, the DEF and GDS of the routed layout, a LEF abstract, Liberty timing views at the slow, typical and fast corners (each written in a session of its own, from constraints without a driving cell), extracted parasitics (SPEF) and the constraints of both modes. For test, ``make chain-list`` writes the top's 56 scan chains in shift order, and doc/scan.rst gives each port's shift length and inversion and the two pipeline registers of every lane chain. The lane's views are those that the top reads. Figures that rest on the SRAM models, which have a typical view only, are estimates.
