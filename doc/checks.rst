@@ -96,7 +96,7 @@ top        full load  26.279 mW    11.362 mW  11.791 mW  49.432 mW 99.2%
 top        idle       8.629 mW     4.502 mW   0.111 mW   13.243 mW 99.2%
 ========== ========== ============ ========== ========== ========= ===============
 
-The FIFO storage gates took the lane from 23.2% to 5.8%. The top fails at 26.8%. In its idle window 5,094 of its 16,990 flops still take the clock: the assembly and word registers of the six gather slices (2,934), the spine columns (495), the lane pair registers (336), the column and lane plan registers (573), the register block and port (303) and smaller groups. These were counted from the clock nets' toggles in the idle window's activity. Gating the gather slices' assembly and word registers by their load enables, and the spine and column registers by their valid, is the change that this figure calls for. At the idle window's 1.69 uW of sequential power for each clocked flop, the gather slices alone account for about 5.0 mW of the 13.2 mW, so gating them should bring the top near 14% before any saving in the tree. This is an estimate from the figures above, not a measurement. The top's netlist simulation took 2 hours 5 minutes to build and 25 minutes to run.
+The FIFO storage gates took the lane from 23.2% to 5.8%. The top fails at 26.8%. In its idle window 5,094 of its 16,990 flops still take the clock: the assembly and word registers of the six gather slices (2,934), the spine columns (495), the lane pair registers (336), the column and lane plan registers (573), the register block and port (303) and smaller groups. These were counted from the clock nets' toggles in the idle window's activity. Gating the gather slices' assembly and word registers by their load enables, and the spine and column registers by their valid, is the change that this figure calls for. At the idle window's 1.69 uW of sequential power for each clocked flop, the gather slices account for about 5.0 mW of the 13.2 mW, which would leave about 17% before any saving in the clock tree. The spine, lane pair and plan registers (1,404 flops, about 2.4 mW) take it to about 12%. This is an estimate from the figures above, not a measurement. The top's netlist simulation took 2 hours 5 minutes to build and 25 minutes to run.
 
 The top's drop estimate takes each lane at 200.08 mW, the power of the lane's own sign-off run, and feeds both rails over 11,640 points on the 24 M9 pin shapes. The drop inside the lanes comes on top of it.
 
