@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_128x64 = 2.5
+
+# outline at RTL freeze: about 1.3:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33000

@@ -96,8 +96,8 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 2.5 mW a macro: the top's own tables; each lane counts with its own run's power, its 32 SRAMs included
 [power]
-macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeram7_256x32 = 2.5
 
 # sustained rate at P = 2 (12 voxels a cycle, about 1.4 million cycles a 256-cube volume)
@@ -109,3 +109,8 @@ min = 11600
 [[goal]]
 figure = "bench_zoom_voxels_per_kcycle"
 min = 6000
+
+# outline at RTL freeze: six lanes of about 1.3:1 at 62% starting utilization, two channels of at most 12 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 257000
