@@ -1,4 +1,4 @@
-.PHONY: checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane ir-estimate-top check-cases
+.PHONY: unit-counts checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane ir-estimate-top check-cases
 
 CHECKS := $(BUILD)/checks
 CHECK_LEFS := $(wildcard $(KIT)/lef/*.lef) $(LANE)/views/dsc_lane.lef
@@ -119,3 +119,9 @@ check-cases:
 	bash tests/cases/ir_split_check.sh
 	bash tests/cases/idle_power_check.sh
 	bash tests/cases/ir_estimate_check.sh
+	bash tests/cases/unit_counts_check.sh
+
+# cells of each level's synthesized netlist by unit, registers and logic apart
+unit-counts: $(LANE)/synth.v $(TOP)/synth.v $(LANE)/views/dsc_lane.lef
+	python3 scripts/unit_counts.py $(addprefix --lef ,$(wildcard $(KIT)/lef/*.lef)) $(LANE)/synth.v | tee $(LANE)/unit_counts.txt
+	python3 scripts/unit_counts.py $(addprefix --lef ,$(CHECK_LEFS)) $(TOP)/synth.v | tee $(TOP)/unit_counts.txt
