@@ -25,3 +25,4 @@ lane-signoff-02,19bcfd1,dsc_lane,sign-off,0.020,0.000,0.013,0,0,,SIGNOFF PASS; F
 top-signoff-02,d734f88,dsc_top,sign-off,0.001,0.000,0.012,0,0,,SIGNOFF OPEN on power and ir; M6 straps join M5 to M7 and DRC passes
 flat-timing-02,d734f88,dsc_top,flat timing,0.006,0.000,0.013,,,,PASS in both modes at every corner; six routed lanes under the routed top
 make-signoff-01,d734f88,both,make signoff,,,,,,,lane PASS and top OPEN; top idle power 26.8% fails; top drop estimate 1.85%
+scan-capture-01,d734f88,both,scan,,,,,,,trace 56 of 56; capture 8 and 56 of 56 with six real lanes; top shift with six real lanes 56 of 56

@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lane-netlist", help="the lane's own netlist, for the top's stub of the lane")
     parser.add_argument("--lane-chains", help="the lane's chain list, for the top")
+    parser.add_argument("--real-lanes", action="store_true",
+                        help="simulate the lane netlist itself below the top instead of the stub")
     parser.add_argument("--memories", nargs="+", required=True)
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
@@ -128,9 +130,12 @@ def main():
             for chain, members in lane_chains.items():
                 bit = 8 * lane + chain
                 lengths[bit] = len(members) + stages.count(str(bit))
-        stub = os.path.join(args.work, "dsc_lane_stub.v")
-        write_lane_stub(args.lane_netlist, lane_chains, stub)
-        sources.append(stub)
+        if args.real_lanes:
+            sources.append(args.lane_netlist)
+        else:
+            stub = os.path.join(args.work, "dsc_lane_stub.v")
+            write_lane_stub(args.lane_netlist, lane_chains, stub)
+            sources.append(stub)
         scan_flops += 6 * lane_flops
     width = 56 if args.level == "top" else 8
     for problem in problems:
