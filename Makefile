@@ -45,7 +45,7 @@ synth: $(LANE)/synth.v $(TOP)/synth.v
 LANE_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow RESULTS_DIR=$(LANE) SDC_FILE=constraints/dsc_lane.func.sdc
 
 $(LANE)/floorplan.inputs: $(LANE)/synth.v flow/read_kit.tcl flow/set_rc.tcl flow/dsc_lane/floorplan.tcl \
-  flow/dsc_lane/power_grid.tcl constraints/dsc_lane.func.sdc $(KIT)/approved.txt FORCE
+  flow/dsc_lane/power_grid.tcl flow/dsc_lane/supply_pins.tcl constraints/dsc_lane.func.sdc $(KIT)/approved.txt FORCE
 	$(inputs_stamp)
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.inputs
 	$(LANE_ENV) NETLIST=$(LANE)/synth.v $(PNR) -log $(LANE)/2_floorplan.log flow/dsc_lane/floorplan.tcl

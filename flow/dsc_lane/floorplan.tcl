@@ -119,6 +119,7 @@ set_io_pin_constraint -pin_names [port_names {stat_* vox_* scan_*}] -region [pin
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
 source $::env(FLOW_DIR)/dsc_lane/power_grid.tcl
+source $::env(FLOW_DIR)/dsc_lane/supply_pins.tcl
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_floorplan.def
