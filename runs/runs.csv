@@ -26,3 +26,4 @@ top-signoff-02,d734f88,dsc_top,sign-off,0.001,0.000,0.012,0,0,,SIGNOFF OPEN on p
 flat-timing-02,d734f88,dsc_top,flat timing,0.006,0.000,0.013,,,,PASS in both modes at every corner; six routed lanes under the routed top
 make-signoff-01,d734f88,both,make signoff,,,,,,,lane PASS and top OPEN; top idle power 26.8% fails; top drop estimate 1.85%
 scan-capture-01,d734f88,both,scan,,,,,,,trace 56 of 56; capture 8 and 56 of 56 with six real lanes; top shift with six real lanes 56 of 56
+top-ir-01,d734f88,dsc_top,power and ir,,,,,,,power 1249 mW passes; drop 7.02% VDD 6.01% VSS fails at the lanes' pin centres; with the lane's pins cut at its M5 straps 1.65% and 1.53%
