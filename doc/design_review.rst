@@ -155,7 +155,7 @@ Review of the specification
 Review of the scan pipeline registers
 -------------------------------------
 
-The registers that each lane chain passes at the top (``scan_in_stage`` and ``scan_out_stage``, doc/scan.rst) were reviewed on their own, from the requirements, the plan, the RTL, the constraints, the scan flow and the run records. No simulation or sign-off run was part of the review. The fixes marked open are listed under Known weaknesses in the README.
+The registers that each lane chain passes at the top (``scan_in_stage`` and ``scan_out_stage``, doc/scan.rst) were reviewed on their own, from the requirements, the plan, the RTL, the constraints, the scan flow and the run records. No simulation or sign-off run was part of the review. The fixes marked open are listed under Known weaknesses in the README. P3 was closed later by the capture test (doc/scan.rst).
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,8 @@ The registers that each lane chain passes at the top (``scan_in_stage`` and ``sc
    * - P3
      - Capture is never simulated. The shift harness holds ``scan_en`` at 1, and the lane stub holds its chain when ``scan_en`` is 0, while the pipeline registers load on every edge.
      - low
-     - Open: a load, one capture pulse and an unload, expecting one stale bit on each lane chain.
-     - none yet
+     - Closed. The capture test loads a pattern, gives one capture pulse with ``scan_en`` low and unloads, against the values that the netlist's logic gives through the kit's Liberty functions, at both levels and at the top over six real lane netlists. Every pipeline register captures as in a shift, so each lane chain unloads one stale bit ahead of its captured bits (run scan-capture-01: 8 of 8 and 56 of 56 chains). It was seen to fail at both levels on a copy with one gate inverted.
+     - ``capture-lane``, ``capture-top``
    * - P4
      - The shift test takes its expected lengths from the netlist, so a netlist that lacked one pipeline register would still pass, at 1,294 cycles.
      - low
