@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place top-route top-final top-signoff signoff views bench model check-model \
-  check-approved check-floorplan early-lane early-top equiv clean FORCE
+  check-approved check-floorplan early-lane early-top equiv compare-timing-lane compare-timing-top clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -41,6 +41,10 @@ $(KIT)/approved.txt: scripts/cut_library.py
 # synthesis (rules in tools/tools.mk)
 synth: $(LANE)/synth.v $(TOP)/synth.v
 
+# routed parasitics come from OpenROAD's extraction on the DEF, with the platform's rules and via values,
+# because the router's own extraction reads about 8% more wire capacitance than sign-off's
+EXTRACT = openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl
+
 # lane placement
 LANE_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow RESULTS_DIR=$(LANE) SDC_FILE=constraints/dsc_lane.func.sdc
 
@@ -67,10 +71,12 @@ $(LANE)/4_2_hold.odb: $(LANE)/cts.inputs
 	$(LANE_ENV) PLACED_DB=$(LANE_PLACED) $(PNR) -log $(LANE)/4_1_cts.log flow/dsc_lane/cts.tcl
 	$(LANE_ENV) CORNER=FF $(PNR) -log $(LANE)/4_2_hold.log flow/hold.tcl
 
-$(LANE)/route.inputs: $(LANE)/4_2_hold.odb flow/dsc_lane/route.tcl FORCE
+$(LANE)/route.inputs: $(LANE)/4_2_hold.odb flow/dsc_lane/route.tcl flow/extract.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/5_2_route.odb: $(LANE)/route.inputs
 	$(LANE_ENV) $(PNR) -log $(LANE)/5_route.log flow/dsc_lane/route.tcl
+	$(LANE_ENV) DEF_FILE=$(LANE)/5_2_route.def SPEF_FILE=$(LANE)/5_2_route.spef $(EXTRACT) > $(LANE)/5_2_extract.log 2>&1 \
+	  || { tail -20 $(LANE)/5_2_extract.log; exit 1; }
 
 # hold again at the fast corner on the routed wires, then an incremental route
 $(LANE)/eco.inputs: $(LANE)/5_2_route.odb flow/dsc_lane/eco.tcl FORCE
@@ -80,14 +86,18 @@ $(LANE)/5_3_eco.odb: $(LANE)/eco.inputs
 
 lane-route: $(LANE)/5_3_eco.odb
 
-$(LANE)/final.inputs: $(LANE)/5_3_eco.odb flow/finish.tcl flow/final_timing.tcl FORCE
+$(LANE)/final.inputs: $(LANE)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/6_final.odb: $(LANE)/final.inputs
 	$(LANE_ENV) $(PNR) -log $(LANE)/6_final.log flow/finish.tcl
-	for corner in SS TT FF; do \
-	  $(LANE_ENV) CORNER=$$corner $(PNR) -log $(LANE)/6_final_$$corner.log flow/final_timing.tcl || exit 1; \
-	  ! grep -E 'WARNING STA.*(not found|matches no|no match)' $(LANE)/6_final_$$corner.log || exit 1; \
-	done
+	$(LANE_ENV) DEF_FILE=$(LANE)/6_final.def SPEF_FILE=$(LANE)/6_final.spef $(EXTRACT) > $(LANE)/6_final_extract.log 2>&1 \
+	  || { tail -20 $(LANE)/6_final_extract.log; exit 1; }
+	for mode in func shift; do for corner in SS TT FF; do \
+	  log=$(LANE)/6_final_$${mode}_$$corner.log; \
+	  $(LANE_ENV) MODE=$$mode SDC_FILE=constraints/dsc_lane.$$mode.sdc CORNER=$$corner $(PNR) -log $$log \
+	    flow/final_timing.tcl || exit 1; \
+	  ! grep -E 'WARNING STA.*(not found|matches no|no match)' $$log || exit 1; \
+	done; done
 
 LANE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(KIT)/lef/fakeram7_128x64.lef
@@ -140,10 +150,12 @@ $(TOP)/4_2_hold.odb: $(TOP)/cts.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/4_1_cts.log flow/dsc_top/cts.tcl
 	$(TOP_ENV) CORNER=FF $(PNR) -log $(TOP)/4_2_hold.log flow/hold.tcl
 
-$(TOP)/route.inputs: $(TOP)/4_2_hold.odb flow/dsc_top/route.tcl FORCE
+$(TOP)/route.inputs: $(TOP)/4_2_hold.odb flow/dsc_top/route.tcl flow/extract.tcl FORCE
 	$(inputs_stamp)
 $(TOP)/5_2_route.odb: $(TOP)/route.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/5_route.log flow/dsc_top/route.tcl
+	$(TOP_ENV) DEF_FILE=$(TOP)/5_2_route.def SPEF_FILE=$(TOP)/5_2_route.spef $(EXTRACT) > $(TOP)/5_2_extract.log 2>&1 \
+	  || { tail -20 $(TOP)/5_2_extract.log; exit 1; }
 
 $(TOP)/eco.inputs: $(TOP)/5_2_route.odb flow/dsc_top/eco.tcl FORCE
 	$(inputs_stamp)
@@ -152,14 +164,24 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.inputs
 
 top-route: $(TOP)/5_3_eco.odb
 
-$(TOP)/final.inputs: $(TOP)/5_3_eco.odb flow/finish.tcl flow/final_timing.tcl FORCE
+$(TOP)/final.inputs: $(TOP)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl FORCE
 	$(inputs_stamp)
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
-	for corner in SS TT FF; do \
-	  $(TOP_ENV) CORNER=$$corner $(PNR) -log $(TOP)/6_final_$$corner.log flow/final_timing.tcl || exit 1; \
-	  ! grep -E 'WARNING STA.*(not found|matches no|no match)' $(TOP)/6_final_$$corner.log || exit 1; \
-	done
+	$(TOP_ENV) DEF_FILE=$(TOP)/6_final.def SPEF_FILE=$(TOP)/6_final.spef $(EXTRACT) > $(TOP)/6_final_extract.log 2>&1 \
+	  || { tail -20 $(TOP)/6_final_extract.log; exit 1; }
+	for mode in func shift; do for corner in SS TT FF; do \
+	  log=$(TOP)/6_final_$${mode}_$$corner.log; \
+	  $(TOP_ENV) MODE=$$mode SDC_FILE=constraints/dsc_top.$$mode.sdc CORNER=$$corner $(PNR) -log $$log \
+	    flow/final_timing.tcl || exit 1; \
+	  ! grep -E 'WARNING STA.*(not found|matches no|no match)' $$log || exit 1; \
+	done; done
+
+# the final timing of each mode and corner against sign-off's last run of the level
+compare-timing-lane:
+	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_lane/timing --flow $(LANE)
+compare-timing-top:
+	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_top/timing --flow $(TOP)
 
 # the lanes' layout comes from the lane's own GDS
 TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

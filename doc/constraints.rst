@@ -36,7 +36,7 @@ Every input, the clock ports included, is driven by ``BUFx4_ASAP7_75t_R``. Every
 Port budgets
 ------------
 
-Every port delay counts from the mean clock arrival at the registers. Each file sources ``/opt/signoff/sdc.tcl`` after the clocks, case analysis, loads and derates, and takes the clock words of every delay from ``at_mean_arrival``. Before the clock tree these are ``-clock CLOCK``. After it they add ``-reference_pin`` at the register nearest the mean, so the layout must read the file again after clock tree synthesis with ``clock_tree_built`` set to 1. Every minimum delay is 0.
+Every port delay counts from the mean clock arrival at the registers. Each file sources ``/opt/signoff/sdc.tcl`` after the clocks, case analysis, loads and derates, and takes the clock words of every delay from ``at_mean_arrival``. Before the clock tree these are ``-clock CLOCK``. After it they add ``-reference_pin`` at the register nearest the mean, so the layout must read the file again after clock tree synthesis with ``clock_tree_built`` set to 1. The register is chosen from the arrivals as they stand when the file is read, so every stage after the tree reads it only once the wires it times with are estimated or extracted, and reads or estimates the parasitics again afterwards for the port loads. Read ahead of the parasitics, the reference moved the worst input paths of the routed top by up to 5.7 ps (runs/timing-correlation-01.rst). Every minimum delay is 0.
 
 The top's budgets are those of the limits:
 
@@ -93,7 +93,9 @@ The views files are the functional constraints less three things. They have no d
 Known limits
 ------------
 
-OpenSTA passes no rising edge through an ICG cell whose ``SE`` or ``ENA`` is held at 1. In a session of the team's own, the shift files therefore leave the registers behind every ``dsc_clock_gate`` unclocked, and ``check_setup`` lists their paths as unconstrained (seen on a trial netlist). Sign-off times these registers.
+The router's timer times an output delay with ``-reference_pin`` against the reference register's early arrival for setup and its late arrival for hold, where sign-off's OpenSTA does the opposite. The six output ports that were compared read 24 to 35 ps worse in the flow's final timing than at sign-off, in setup and in hold (runs/timing-correlation-01.rst). The outputs are not among the ten worst paths of either level at SS, but the lane's ``scan_out[1]`` is among the flow's ten worst at FF.
+
+OpenSTA passes no rising edge through an ICG cell whose ``SE`` or ``ENA`` is held at 1. In a session of the team's own, the shift files therefore leave the registers behind every ``dsc_clock_gate`` unclocked, and ``check_setup`` lists their paths as unconstrained (seen on a trial netlist and again on the routed top). Sign-off times these registers, and so does the router's timer, whose shift-mode final timing lists no unconstrained endpoint.
 
 Libraries
 ---------

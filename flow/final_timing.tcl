@@ -1,14 +1,21 @@
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+
+# checks that sign-off times beside setup and hold
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # the parasitics go in ahead of the constraints, so that the port budgets count from the
 # routed tree's mean arrival, and again after them, so that the port loads are timed
+set parasitics $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $parasitics
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $parasitics
 
 report_design_area
 report_clock_skew
@@ -23,9 +30,17 @@ report_checks -path_delay min -group_path_count 5 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # slew with scan_en free, as the shift mode sees the scan enables
-unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -violators
-set_case_analysis 0 [get_ports scan_en]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -violators
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# worst endpoints of each path group, for the comparison with sign-off
+set endpoints $::env(RESULTS_DIR)/6_final_${mode}_${corner}.ends
+report_units > $endpoints
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 3 >> $endpoints
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -digits 3 >> $endpoints
 
 # clock pin slew
 set slowest 0.0
@@ -77,10 +92,10 @@ if {[file exists signoff/pending]} {
 }
 foreach {kind worst} [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]] {
   if {$worst < 0.0 && !$pending_slack} {
-    lappend faults [format "%s slack %.1f ps at %s" $kind $worst $corner]
+    lappend faults [format "%s slack %.1f ps in %s at %s" $kind $worst $mode $corner]
   }
 }
 if {[llength $faults]} {
   error "final timing failed: [join $faults {; }]"
 }
-puts "final timing passed at $corner"
+puts "final timing passed in $mode at $corner"

@@ -76,9 +76,10 @@ if {![file exists $drc_report]} {
   }
 }
 
-# parasitics for timing and views
+# opens and shorts
+# the extraction stops on either, and only for that is it run here, because timing and views read the
+# parasitics of OpenROAD's extraction (flow/extract.tcl), which match sign-off's
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $results/6_final.spef
 
 if {[llength $faults]} {
   error "final checks failed: [join $faults {; }]"

@@ -1,9 +1,13 @@
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
+source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
+
+# wires ahead of the constraints, so that the port budgets count from the estimated tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/set_rc.tcl
 estimate_parasitics -placement
 
 # hold at the fast corner

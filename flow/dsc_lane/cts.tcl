@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # a buffer behind every input that meets logic
@@ -43,7 +44,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL -max_skew 30
 
 # port budgets from the built tree
+# the tree's wires are estimated first, since the constraints take their reference register from the
+# arrivals as they stand when the file is read
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,15 +1,22 @@
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(RESULTS_DIR)/4_2_hold.odb
+source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/set_rc.tcl
 
 # global route
 # M1 carries only the rails and M7 and up belong to the top, so signals stay on M2 to M6
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $::env(RESULTS_DIR)/5_1_congestion.rpt
+
+# port budgets again on the global routes
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -44,3 +51,4 @@ if {$setup_worst < $setup_floor} {
 # markers left here are counted by the final checks, after the routed hold repair
 detailed_route -output_drc $::env(RESULTS_DIR)/5_2_route_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(VIEW_SOURCE)
 source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
 
 # routed parasitics before and after the constraints, as for the final timing; a placed
 # database has no tree and takes the placement's wire estimate

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # a buffer behind every input that meets logic
@@ -94,7 +95,10 @@ insert_buffer -load_pins $table_clock_pins -buffer_cell BUFx8_ASAP7_75t_SL -buff
   -net_name table_clock
 
 # port budgets from the built tree
+# the tree's wires are estimated first, since the constraints take their reference register from the
+# arrivals as they stand when the file is read
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,12 +1,11 @@
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source $::env(FLOW_DIR)/set_rc.tcl
+source $::env(TIMER_SETUP)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# routed parasitics
-set parasitics $::env(RESULTS_DIR)/5_3_eco_$corner.spef
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $parasitics
+# routed parasitics, extracted from the DEF as for the final timing
+set parasitics $::env(RESULTS_DIR)/5_2_route.spef
 set ::clock_tree_built 1
 read_spef $parasitics
 read_sdc $::env(SDC_FILE)
