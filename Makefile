@@ -198,7 +198,8 @@ top-signoff: top-final
 	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top
 
 # the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own
-# checks, flat timing of the routed top among them; every part runs, and any failure fails the target
+# checks, flat timing of the routed top among them, and the views for chip integration; every part
+# runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
   ir-estimate-top
@@ -212,6 +213,7 @@ signoff: top-final
 	done; \
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DB=$(TOP)/6_final.odb FLAT_TOP_NETLIST=$(TOP)/6_final.v \
 	  FLAT_TOP_SPEF=$(TOP)/6_final.spef FLAT_TOP_CLOCKS=propagated || { echo "signoff: flat-timing failed"; status=1; }; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
 
 # layout pictures

@@ -1,7 +1,168 @@
 Integration notes
 =================
 
-Bridle-DSC is delivered as a hardened top level, ``dsc_top``, with six copies of the hardened lane partition ``dsc_lane`` inside it. This page lists what the chip around it must do, and what it receives.
+Bridle-DSC is delivered as a hardened top level, ``dsc_top``, with six copies of the hardened lane partition ``dsc_lane`` inside it. The chip places ``dsc_top`` as one block of 520.668 x 488.160 um, with its own supply mesh on M8 and M9. This page gives what the chip around it must do and what it receives. The ports and registers, and the outcome where requests meet, are specified in doc/interface.rst.
+
+The block is not signed off as a whole. The lane passed sign-off (lane-signoff-02), and the top ended OPEN on power and IR drop alone (top-signoff-02), for the reason given in the README.
+
+Views handed over
+-----------------
+
+``make handoff`` writes the views of each level from the final database of the same build into ``build/handoff/dsc_lane/`` and ``build/handoff/dsc_top/``. ``make signoff`` builds them too, after the sign-off runs and the project's own checks. Every view is read back once before the target passes: the LEF and GDS in KLayout, the Liberty, netlists and SPEF in OpenSTA, each linking and timing the level against its constraints. A view that cannot be read back fails the target.
+
+==================== ================================= ======================================================= =====================================================
+view                 file                              written from                                            read back
+==================== ================================= ======================================================= =====================================================
+layout               ``LEVEL.gds``                     the final GDS; the top's holds the lanes merged from    KLayout: one top cell inside the outline, no empty
+                                                       the lane's own GDS                                      cell but the SRAMs, six lanes with their own layout
+abstract             ``LEVEL.lef``                     the final database, in the SS session                   KLayout: outline, ``VDD`` and ``VSS`` on the supply
+                                                                                                               layer, obstructions, pin names equal to the
+                                                                                                               netlist's and the Liberty's
+timing models        ``LEVEL_SS.lib``, ``_TT``,        the final database and its extraction, one corner a     OpenSTA: linked in a wrapper of the same ports and
+                     ``_FF``                           session, from ``constraints/LEVEL.views.sdc``           timed against the boundary constraints, both modes
+netlist              ``LEVEL.v``                       the final stage's netlist                               OpenSTA: linked, annotated and timed at each corner
+netlist with supply  ``LEVEL_supply.v``                the final database, in the SS session                   OpenSTA: linked
+parasitics           ``LEVEL_SS.spef``, ``_TT``,       the final stage's extraction                            OpenSTA: every loaded net annotated whole
+                     ``_FF``
+constraints          ``LEVEL_MODE_CORNER.sdc``         ``constraints/LEVEL.MODE.sdc`` by                       OpenSTA: read with the model and with the netlist
+                                                       ``scripts/boundary_sdc.tcl``
+scan chains          ``dsc_top_scan_chains.txt``       ``make chain-list``                                     the list's own check of gaps and pipeline registers
+==================== ================================= ======================================================= =====================================================
+
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The timing models are written from constraints without a driving cell on the clock port and without derates, so that the chip derates the block's arcs with its own cells and no port driver is counted into every arc. Each is written in a session with its corner alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses. ASAP7 has one set of wire values, so the three parasitics files are copies of one extraction. The SRAM macros have typical views only, so every timing figure through them is an estimate.
+
+The lane's views are byte for byte those that the top was built and signed off against (``build/dsc_lane/views/``). The lane's abstract and models serve where the chip wants to time or place the lanes on their own, and the lane's netlist and parasitics serve flat timing of the block.
+
+``build/handoff/LEVEL/readback.txt`` gives the read-back of each level. The figures on this page come from run handoff-01 (runs/handoff-01.rst), on the layouts of make-signoff-01, unless another run is named.
+
+Outline and pins
+----------------
+
+The top's pins lie on its four edges, on the layers below. Positions are in um from the block's lower left corner (handoff-01, from the abstract).
+
+===== ================================================== ====== ============= =======================
+edge  ports                                              layers pin shapes    position along the edge
+===== ================================================== ====== ============= =======================
+west  ``clk``, ``rst_n``, ``reg_rst_n``, ``bf_*``        M4, M6 80 M4, 55 M6  y = 239.8 to 269.9
+east  ``fo_*``                                           M4, M6 153 M4, 91 M6 y = 218.6 to 268.1
+north ``reg_clk`` and the register port                  M5, M7 48 M5, 36 M7  x = 169.3 to 341.8
+south ``scan_en``, ``scan_in[55:0]``, ``scan_out[55:0]`` M5, M7 64 M5, 49 M7  x = 169.3 to 351.4
+===== ================================================== ====== ============= =======================
+
+``clk`` is on M4 at y = 244.3 um, ``rst_n`` on M6 at y = 254.0 um and ``reg_rst_n`` on M4 at y = 269.9 um. The north and south pins stand over the two channels between lanes (x = 169.2 to 181.1 um and 339.6 to 351.4 um).
+
+The block's standard cells keep 1.08 um inside its outline, and the block keeps its own straps and taps 1.08 um from each lane. The chip must keep the same 1.08 um between the block's outline and its own cells, rails and straps on M1 to M7, and reach each pin on its own layer from outside the outline.
+
+Nothing of the chip may be routed over the block. The abstract blocks M1 to M9 over the whole outline: M1 to M7 carry the block's signals and straps, and M8 and M9 are its supply mesh.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9, each 24 upright straps of 1.6 um, 21.6 um apart, running from y = 1.071 to 487.089 um. The ``VDD`` straps are centred at x = 502.68 - 21.6 k um (k = 0 to 23), and each ``VSS`` strap lies 2.8 um west of its ``VDD`` strap. The chip's supply must meet every one of these straps along its length. The block's drop figures take the supply as fed along the whole of every M9 strap (11,640 points on the 24 straps, doc/checks.rst). A sparser feed, such as bumps at a wide pitch, adds drop that no run here has measured.
+
+The static drop is held to 3% of the supply on each rail for the block, shared as 1.0% inside the lane and 2.0% at the top, with 2.5 mW taken for each SRAM. The chip's own drop down to the M9 straps comes on top of this.
+
+===== ===== ============================================= =====================================
+level share measured                                      run
+===== ===== ============================================= =====================================
+lane  1.0%  0.67% on ``VDD``, 0.99% on ``VSS``            lane-signoff-02
+top   2.0%  1.85% on ``VDD``, 1.82% on ``VSS`` (estimate) make-signoff-01 (``ir-estimate-top``)
+===== ===== ============================================= =====================================
+
+Sign-off did not measure the top's drop (signoff/pending, ``dsc_top:ir``), so the top's figure is the project's own estimate (doc/checks.rst).
+
+The block's current is estimated from the power runs below, at 0.70 V (TT). Each lane counts at the total power of its own sign-off run, its 32 SRAMs at 2.5 mW each included, and the top at its standard-cell power in the testbench's full-load and idle windows, with its two tables at 2.5 mW.
+
+========= ==================================================== ======== ======= ======================================
+state     parts                                                power    current runs
+========= ==================================================== ======== ======= ======================================
+full load 6 x 200.1 mW lanes, 49.4 mW top cells, 5.0 mW tables 1,255 mW 1.79 A  lane-signoff-02, make-signoff-01
+idle      6 x 1.375 mW lane cells, 13.2 mW top cells           21.5 mW  31 mA   make-signoff-01 (``check-idle-power``)
+========= ==================================================== ======== ======= ======================================
+
+Both are estimates. The idle figure leaves out the SRAMs' standby power, which their models do not give, and the lanes' power other than that of their standard cells. The lane's full-load standard-cell power in the window (23.7 mW, make-signoff-01) with 80 mW for its SRAMs is about half the sign-off run's 200.1 mW. The cause was not examined, and the larger figure is used here. The top's idle power is over its bar (26.8% against 15%, signoff/pending ``idle_power``), and gating more of its registers is the change planned for it (README, Status).
+
+Clocks
+------
+
+``clk`` enters on the west edge at the spine, runs east along the spine to its centre and branches there to the six lanes and the spine's registers. ``reg_clk`` enters on the north edge and clocks only the register port (81 scan flops and the synchronizers of its domain).
+
+==================== ============== ============================================================
+signal               requirement    note
+==================== ============== ============================================================
+``clk``              0.714 ns       a quarter of the volume store's 5.6 GT/s; uncertainty 21 ps setup, 8 ps hold
+``reg_clk``          5.0 ns         asynchronous to ``clk``; uncertainty 150 ps
+``scan_en``          0 in function  1 during scan shift at 100 MHz on both clocks
+==================== ============== ============================================================
+
+The insertion delay from each clock pin, with no driver on the pin (handoff-01), is given below. The mean is that of the top's own registers, from which the port budgets count. The range is that of the timing model's clock tree arcs at a 0 ps slew on the pin, and reaches the registers inside the lanes.
+
+========== ============= ======================= ============= =======================
+corner     ``clk`` mean  ``clk`` range           ``reg_clk``   ``reg_clk`` range
+                                                 mean
+========== ============= ======================= ============= =======================
+SS         437.9 ps      415.8 to 511.7 ps       217.9 ps      209.5 to 222.0 ps
+TT         336.1 ps      319.5 to 390.2 ps       170.1 ps      165.3 to 174.1 ps
+FF         280.2 ps      266.2 to 323.2 ps       143.7 ps      139.1 to 147.5 ps
+========== ============= ======================= ============= =======================
+
+The mean insertion of ``clk`` moves by 157.7 ps between FF and SS. The chip's tree must bring the edge to ``clk`` early by the mean at each corner, so that the block's registers and their neighbours across the ports see one edge. A chip tree of other cells tracks the corners differently, and the difference counts against the port budgets below. The models' minimum period is 639.4 ps at SS for ``clk`` and 1,580.7 ps for ``reg_clk``.
+
+The two clocks have no phase relation, and need none. Every crossing between them passes a two-flop synchronizer (``dsc_sync``) with its data held stable, and is bounded at 714 ps without clock latency. In scan shift both run at 100 MHz, in phase.
+
+Resets
+------
+
+==================== ============== ============================================================
+signal               requirement    note
+==================== ============== ============================================================
+``rst_n``            16 ``clk``     minimum low time with ``clk`` running; asynchronous assertion
+``reg_rst_n``        4 ``reg_clk``  minimum low time with ``reg_clk`` running; asynchronous assertion
+==================== ============== ============================================================
+
+Each reset asserts at once and is released through a synchronizer of its own clock. The 16 cycles of ``rst_n`` cover the synchronizer, the two register stages that take the reset to the lanes, the clock gates' latency and two clock edges. The two resets are independent and may come in either order or together. A core reset loses the volumes in flight and returns the configuration to its reset values. The geometry tables keep their contents through both resets and have no reset values, so software must write every row that a volume uses before its first volume. The release needs no timing from the chip, because each synchronizer retimes it. Inside the block the path from each reset port to its synchronizer is bounded at 714 ps.
+
+Port budgets
+------------
+
+Each budget counts from the mean arrival of the port's clock at the top's registers, as the constraints give it (doc/constraints.rst). Seen from the block's clock pin, an input budget is later and an output budget earlier by the mean insertion delay of the corner. ``LEVEL_MODE_CORNER.sdc`` gives every budget so, with the clock defined on the block's pin. The functional mode's maximum delays at the pin (handoff-01) are:
+
+============================================ ======= ============= ========== ========== ==========
+ports                                        clock   budget        SS         TT         FF
+============================================ ======= ============= ========== ========== ==========
+``bf_tvalid``, ``bf_tdata``, ``bf_tlast``,   clk     in 285 ps     722.9 ps   621.1 ps   565.2 ps
+``bf_tuser``
+``bf_tready``                                clk     out 285 ps    -152.9 ps  -51.1 ps   4.8 ps
+``fo_tready``                                clk     in 357 ps     794.9 ps   693.1 ps   637.2 ps
+``fo_tvalid``, ``fo_tdata``, ``fo_tkeep``,   clk     out 357 ps    -80.9 ps   20.9 ps    76.8 ps
+``fo_tuser``, ``fo_tlast``
+``reg_req``, ``reg_we``, ``reg_addr``,       reg_clk in 2,250 ps   2,467.9 ps 2,420.1 ps 2,393.7 ps
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                   reg_clk out 2,250 ps  2,032.1 ps 2,079.9 ps 2,106.3 ps
+``scan_en``, ``scan_in``                     clk     in 215 ps     652.9 ps   551.1 ps   495.2 ps
+``scan_out``                                 clk     out 215 ps    -222.9 ps  -121.1 ps  -65.2 ps
+============================================ ======= ============= ========== ========== ==========
+
+Every minimum delay is 0 from the mean arrival, so an input must hold until the mean insertion delay after the edge at the pin, and an output may change from the same time on. In scan shift every port has 30% of the 10 ns period. The budgets take each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF (8 fF on ``fo_*``).
+
+With data at exactly these budgets, flat timing of the block with its six routed lanes gave +42.5 ps of setup at SS on ``bf_tuser``, the worst input, and +27.3 ps of hold at FF on ``fo_tdata``, the worst output (handoff-01). Sign-off gave +0.9 ps on the ``bf_tuser`` path (top-signoff-02), because it counts the budget from the reference register's late, derated arrival with a driver on ``clk``. The chip should keep the margin that sign-off shows.
+
+Scan
+----
+
+A tester sees 56 chains, from ``scan_in[c]`` to ``scan_out[c]``, all on ``clk``. Chains 0 to 47 are the lanes' chains (lane ``l`` on bits ``8 l`` to ``8 l + 7``), each with a plain pipeline register on ``clk`` at each end, and chains 48 to 55 are the top's own.
+
+============ ========================================== ============== ==========
+ports        content                                    shift cycles   inverting
+============ ========================================== ============== ==========
+0 to 47      pipeline register, lane chain of 1,293     1,295          yes
+             scan flops, pipeline register
+48 to 51     top chain of 2,111 scan flops              2,111          yes
+52 to 55     top chain of 2,110 scan flops; 55 holds    2,110          no
+             two lockup latches, which add no cycle
+============ ========================================== ============== ==========
+
+During shift the tester must hold ``scan_en`` at 1, which also opens every clock gate, hold ``rst_n`` and ``reg_rst_n`` high, and run ``clk`` and ``reg_clk`` at 100 MHz in phase, because chain 55 passes the 81 ``reg_clk`` flops between its two lockup latches. ``scan_en`` must be 0 in function. The pipeline registers have no scan enable and load at every ``clk`` edge, so in a capture cycle each takes the bit in front of it, and pattern generation must model them as non-scan stages. ``dsc_top_scan_chains.txt`` lists every chain in shift order (port, shift cycle, element, kind, clock), and doc/scan.rst describes the chains.
 
 Sender of the input stream
 --------------------------
@@ -19,22 +180,36 @@ Memory fabric
 
 Every write is 12 voxels of consecutive index starting at ``fo_tuser[23:0]``, with byte qualifiers in ``fo_tkeep``. The fabric must file each write by the parity in ``fo_tuser[24]``, because the writes of two volumes can interleave. ``fo_tlast`` marks the write that completes a volume, whichever lane or the background writer made it. The voxel index is ``z * 65536 + y * 256 + x`` whatever the volume's size, so a volume of fewer than 256 values of x or y leaves gaps in the address space.
 
-Clocks and resets
------------------
+Known weaknesses
+----------------
 
-==================== ============== ============================================================
-signal               requirement    note
-==================== ============== ============================================================
-``clk``              0.714 ns       a quarter of the volume store's 5.6 GT/s, enters at the west end of the spine
-``reg_clk``          5.0 ns         asynchronous to ``clk``, enters on the north edge
-``rst_n``            16 ``clk``     minimum low time with ``clk`` running; asynchronous assertion
-``reg_rst_n``        4 ``reg_clk``  minimum low time with ``reg_clk`` running; asynchronous assertion
-``scan_en``          0 in function  1 during scan shift at 100 MHz on both clocks
-==================== ============== ============================================================
+* The top's timing models are optimistic against flat timing on every path into the block, in setup and hold alike (handoff-01, ``flat_check.txt``). On the ``clk`` inputs the models read 24.6 to 34.7 ps better at SS, 18.4 to 25.8 ps at TT and 15.0 to 20.4 ps at FF, and on the register port up to 76.1 ps better (``reg_req`` at SS). Outputs agree within 0.7 ps. As with the lane's views, the models' check arcs hold the clock insertion without the 5% derate that flat timing puts on every clock buffer. The chip must allow for this on the block's inputs, or time the block flat.
+* The models credit the clock insertion to the reset inputs, whose bound ignores clock latency. ``rst_n`` reads 458.7 ps better in the model at SS and ``reg_rst_n`` 212.3 ps (handoff-01). The reset bound must be timed on the netlist with the boundary constraints, not on the model.
+* The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
+* The top's setup slack at sign-off is +0.9 ps at SS on the input from ``bf_tuser`` (top-signoff-02).
+* The lane's views, which the top was built against, are 11 to 38 ps optimistic on paths across the lane's pins (doc/flat_timing.rst). Flat timing of the routed top passed with +5.6 ps of setup and +12.5 ps of hold (flat-timing-02).
+* The top's drop was not measured by sign-off. The estimate of 1.85% on ``VDD`` leaves 0.15% of the top's share, and the lane's 0.99% on ``VSS`` leaves 0.01% of its own.
+* The top's idle power is 26.8% of its full-load standard-cell power against 15% (make-signoff-01), so the block draws more between volumes than the target allows.
+* The scan capture cycle was not simulated, and the lane's chains were shifted below the top only as a stub of the right lengths (doc/scan.rst).
+* One extraction serves all three corners, and crosstalk was not analysed.
+* Every figure through the SRAMs, timing and power, rests on their typical-only views and is an estimate.
 
-The two resets are independent. A core reset loses the volumes in flight and returns the configuration to its reset values. The geometry tables keep their contents through both resets and have no reset values, so software must write every row that a volume uses before its first volume.
+Renewing the figures
+--------------------
 
-Views handed over
------------------
+A change of the RTL or the flow moves most figures on this page, among them a register slice on the ``bf_`` input, which adds one cycle of latency, more clock gates at the top and a new power grid in the lane. Each table is renewed from these files after ``make handoff`` (or ``make signoff``):
 
-The Makefile builds, for each level: the netlist, the DEF and GDS of the routed layout, a LEF abstract, Liberty timing views at the slow, typical and fast corners (each written in a session of its own, from constraints without a driving cell), extracted parasitics (SPEF) and the constraints of both modes. For test, ``make chain-list`` writes the top's 56 scan chains in shift order, and doc/scan.rst gives each port's shift length and inversion and the two pipeline registers of every lane chain. The lane's views are those that the top reads. Figures that rest on the SRAM models, which have a typical view only, are estimates.
+=============================== ==================================================================================
+table                           source
+=============================== ==================================================================================
+outline and pins                ``build/handoff/dsc_top/check/layout.log`` (``lef_pin_shapes``); the positions from
+                                the top's final DEF
+supply pins                     ``build/handoff/dsc_top/dsc_top.lef``, pins ``VDD`` and ``VSS``
+drop                            the level's sign-off ``report.json``; ``make ir-estimate-top``
+current                         the lane's sign-off ``power_mw``; ``make check-idle-power``
+insertion delay                 ``dsc_top_CORNER.latency``; ``min_clock_tree_path``, ``max_clock_tree_path`` and
+                                ``minimum_period`` of ``clk`` and ``reg_clk`` in ``dsc_top_CORNER.lib``
+port budgets                    ``dsc_top_func_CORNER.sdc``
+models against flat timing      ``build/handoff/dsc_top/flat_check.txt``
+scan                            ``make chain-list``
+=============================== ==================================================================================

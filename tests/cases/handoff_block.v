@@ -1,0 +1,8 @@
+module blk (data_in,
+    data_out);
+ input [1:0] data_in;
+ output data_out;
+
+ BUFx2_ASAP7_75t_R u_buffer (.A(data_in[0]),
+    .Y(data_out));
+endmodule
