@@ -40,9 +40,30 @@ Static drop of both levels
 
 The drops of the lane and the top add, and the specification shares the 3% of each rail as 1.0% in the lane and 2.0% at the top, with 2.5 mW for each SRAM. Sign-off holds each level to its own share (``ir_drop_pct`` in its limits file), so ``check_ir_split.py`` adds the worst drop of each rail over both levels from their ``report.json`` files and holds the sum to 3%. A level whose drop check did not run, a missing rail and a report that is missing all fail. With both levels within their shares the sum is within 3%, so the check mainly guards the shares and the presence of every figure.
 
-``make ir-estimate-lane`` estimates the lane's drop independently, as a cross-check of the sign-off figure and not as a judgement. It runs the power grid analysis on the routed lane with the activity of the full-load window, the SRAMs at 2.5 mW each, and sources along every supply pin shape on M6 (``level_ir.tcl``), and reports the worst drop of each rail from the voltage files (``ir_estimate.py``).
+``make ir-estimate-lane`` estimates the lane's drop independently, as a cross-check of the sign-off figure and not as a judgement. It runs the router's power grid analysis on the routed lane with the activity of the full-load window, the SRAMs at 2.5 mW each, and sources along every supply pin shape on M6 (``level_ir.tcl``), and reports the worst drop of each rail from the voltage files (``ir_estimate.py``).
 
-The sign-off command does not measure the top's drop (signoff/pending, ``dsc_top:ir``), so ``make ir-estimate-top`` stands in for it and fails above the top's 2.0% share. It runs the same analysis on the routed top with the top's full-load activity, the two tables at 2.5 mW, each lane at the total power of the lane's own sign-off run (``power_mw`` in its ``report.json``, drawn at the lane's M6 supply pins), M8 and M9 at the extraction rules' sheet resistance, and sources along every M9 pin shape, which is how the sign-off command feeds a block. The drop inside each lane comes on top of this figure and is the lane's own sign-off figure.
+The sign-off command does not measure the top's drop (signoff/pending, ``dsc_top:ir``), so ``make ir-estimate-top`` stands in for it and fails above the top's 2.0% share. It runs the same analysis on the routed top with the top's full-load activity, the two tables at 2.5 mW, each lane at the total power of the lane's own sign-off run (``power_mw`` in its ``report.json``, drawn at the lane's M6 supply pins), M8 and M9 at 8.4 and 8.9 ohm/um, and sources along every M9 pin shape. The drop inside each lane comes on top of this figure and is the lane's own sign-off figure.
+
+Estimate against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both analyses feed a level over its supply pin shapes on their highest layer, along their whole length, and both take the same resistances on M1 to M7 and their vias. The estimate's per-micron values of the platform are turned into sheet resistances at each layer's minimum width, which gives the sign-off command's own figures (1.268 ohm/sq on M1, 0.832 on M2, 0.463 on M5, 0.380 on M6, 17.2 ohm for each V1 to V3 cut and 11.8 for V4 and V5). On the lane, feeding the whole pin shapes in place of the estimate's sources every micron moved neither rail's worst drop by more than 0.03 mV. Three things differ:
+
+* Power. Sign-off takes the activity of the whole workload and gives each SRAM its Liberty power plus 2.5 mW (5.6 mW, 200.1 mW for the lane in all). The estimate takes the full-load window and 2.5 mW for each SRAM (104 mW for the lane). Because the gated clock branches are open longer in the full-load window, the cells around the lane's worst point draw 1.35 times the power of the whole workload there (825 against 610 uW over the 16 x 16 um around it, 192 against 148 uW in the clock buffers).
+* The solver. The estimate runs the router's analysis and sign-off runs OpenROAD's. Given sign-off's own instance powers and the same feed and resistances, the router's analysis read 0.86% on VDD and 1.22% on VSS on the lane of lane-signoff-02, 1.28 and 1.24 times sign-off's figures. No third solution was made, so it is not known which of the two is closer.
+* M8 and M9, at the top only. At the 0.04 um minimum width, 8.4 and 8.9 ohm/um are 0.336 and 0.356 ohm/sq. Sign-off takes 0.401 ohm/sq on M8 and M9 and 6.3 ohm for each V8 and V9 cut, so its mesh is 19% and 13% more resistive than the estimate's.
+
+On the lane the first two account for the whole gap (runs/lane-ir-01.rst):
+
+================================================================ ============ ============
+analysis, lane of lane-signoff-02                                VDD          VSS
+================================================================ ============ ============
+sign-off (whole workload, SRAMs at Liberty plus 2.5 mW)          0.67%        0.99%
+router's analysis, sign-off's powers, feed and resistances       0.86%        1.22%
+``ir-estimate-lane`` (full-load window, SRAMs at 2.5 mW)         1.137%       1.602%
+================================================================ ============ ============
+
+At the top, sign-off would take the same feed (signoff/dsc_top.toml gives no sources) and the same lane power, so from the scripts its figure can be expected to differ from ``ir-estimate-top`` in four ways. The full-load activity of the top's own cells and the router's solver make the estimate the higher figure. The tables, which sign-off takes at their Liberty power plus 2.5 mW, and the lower M8 and M9 resistances make it the lower one. The sign of the difference is therefore not known until sign-off runs there. Two further points were not examined. The voltage files list each macro and lane at one point, so how each solver spreads a block's current over its pins is not known. The lane's figure is taken with its M6 pins fed along their whole length, while the top joins them only where its M7 straps cross, every 10.8 um, and whether the top's analysis counts the lane's M6 between those crossings was not checked.
 
 Bad inputs
 ----------

@@ -159,7 +159,7 @@ A lane is about 160 x 206 um. Its 32 macros stand in four columns of eight: buff
 Power grid
 ----------
 
-The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The top has rails, M5 straps, M6 straps at a 10.8 um pitch that join them to the M7 straps (M5 and M7 both run vertically), M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. The top's own straps keep 1.08 um from each lane's outline. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
+The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The M5 straps stand in VDD and VSS pairs at a 5.4 um pitch. Rows end at the macro halos and at the core's east edge, where the nearest regular pair can lie in the halo or beyond the core, and a rail there would be fed from one end only over up to 4.6 um. Each such row end without a regular pair within 1.5 um gets a pair of its own, 0.2 um inside it (seven pairs in the lane), because the clock tree places its root buffers in the channels. The top has rails, M5 straps, M6 straps at a 10.8 um pitch that join them to the M7 straps (M5 and M7 both run vertically), M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. The top's own straps keep 1.08 um from each lane's outline. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
 
 Timing budgets
 --------------

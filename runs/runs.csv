@@ -29,3 +29,4 @@ scan-capture-01,d734f88,both,scan,,,,,,,trace 56 of 56; capture 8 and 56 of 56 w
 top-ir-01,d734f88,dsc_top,power and ir,,,,,,,power 1249 mW passes; drop 7.02% VDD 6.01% VSS fails at the lanes' pin centres; with the lane's pins cut at its M5 straps 1.65% and 1.53%
 timing-correlation-01,ce4a69b,dsc_top,final timing,0.002,,0.012,,,,working tree; final timing of the top-signoff-02 layout within 1.2 ps of sign-off on its 120 worst endpoints; the lane within 0.4 ps but for scan_out[1] at FF (17.8 ps)
 handoff-01,ce4a69b,both,hand-off views,0.043,,0.013,,,,make handoff passes; top model 15 to 35 ps optimistic on clk inputs against flat timing, outputs within 0.7 ps
+lane-ir-01,ce4a69b,dsc_lane,sign-off groups,0.030,0.000,0.010,0,0,,M5 pairs at the row ends; drop 0.65% on both rails at the SRAMs; timing layout drc and goals only, working tree
