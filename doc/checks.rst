@@ -31,7 +31,7 @@ Idle power
 
 The workload run of the top-level testbench prints the full-load window (``full_start_ns`` to ``full_end_ns``, the middle half of the volume) and the idle window that follows the volume (``idle_start_ns`` to ``idle_end_ns``, 2,000 cycles with the clock running and no valid data). The sign-off power check takes the whole workload, or one window, so the ratio of the two is measured here.
 
-The activity comes from a simulation of the layout netlist of the level, not of the RTL. For the lane, the testbench runs on the top's RTL with the lane's final netlist in all six lanes, and for the top on the top's netlist with the lanes as RTL. The SRAMs run as their models and the cells as zero-delay models written from the approved typical Liberty (``cell_models.py``). Every net of the netlist is traced, so the activity is exact for the workload, but glitches are not counted. The simulator counts activity only from time zero to the end of a run, so each window is the difference of two runs that stop at its two ends (``power_windows.py``), and a fifth run must end in ``BENCH PASS`` with the same windows as the RTL run of ``make bench``. The power analysis reads activity for pins, so every cell pin of the window's file takes the activity of its net.
+The activity comes from a simulation of the layout netlist of the level, not of the RTL. For the lane, the testbench runs on the top's RTL with the lane's final netlist in all six lanes, and for the top on the top's netlist with the lanes as RTL. The SRAMs run as their models and the cells as zero-delay models written from the approved typical Liberty (``cell_models.py``). Every net of the netlist is traced, so the activity is exact for the workload, but glitches are not counted. The simulator counts the activity of the level's instance from a given time, so each window takes one run that counts from the window's start and stops at its end, and a third run of the whole workload must end in ``BENCH PASS`` with the same windows as the RTL run of ``make bench``. The three runs go side by side (``power_windows.py``, three threads). The simulation is four-state with every register starting at 0, and a window fails when one of its nets is unknown for any part of it, or when the file does not cover exactly the window. The power analysis reads activity for pins, so every cell pin of the window's file takes the activity of its net. The simulator and its options are set in ``tools/power.mk``. On 3 threads, with 4 for the power analysis, the lane's measurement takes about 4 minutes and the top's about 5, mostly the window runs (idle-power-01).
 
 The power of each window is then reported for the lane's ``u_lane0`` on its routed database and parasitics, and for the top on its own layout, at the typical corner with the approved Liberty, the functional constraints and the propagated tree (``window_power.tcl``, run as ``$(PNR)``). Standard-cell power is the total less the macro and pad groups, so the SRAMs and, at the top, the lanes are left out. The check fails when fewer than 90% of the pins take their activity from the simulation. The layouts are named by ``LANE_POWER_DB``, ``LANE_POWER_SPEF`` and ``LANE_POWER_NETLIST`` and the same for the top, whose defaults are the final files. For a placed top, ``TOP_POWER_SPEF`` is left empty, and the wires are then estimated from placement with ideal clocks.
 
@@ -76,6 +76,9 @@ script                          cases                                           
 ``slvt_check.sh``               a cell that no LEF names, and a missing file                          exit 2
 ``idle_power_check.sh``         idle at 20% of full load                                              exit 1
 ``idle_power_check.sh``         activity on the ports alone, and a level without reports              exit 2
+``power_windows_check.sh``      a file longer than its window, a net unknown for part of it, states   exit 2
+                                that do not fill it, an unreadable net line, a file without its
+                                duration or the scope, and a simulator that fails
 ``ir_split_check.sh``           0.98% in the lane and 2.10% at the top on VSS                         exit 1
 ``ir_split_check.sh``           a rail missing at one level, a drop check that did not run            exit 2
 ``ir_estimate_check.sh``        a voltage file without voltages                                       exit 2
@@ -117,7 +120,20 @@ top        full load  26.279 mW    11.362 mW  11.791 mW  49.432 mW 99.2%
 top        idle       8.629 mW     4.502 mW   0.111 mW   13.243 mW 99.2%
 ========== ========== ============ ========== ========== ========= ===============
 
-The FIFO storage gates took the lane from 23.2% to 5.8%. The top fails at 26.8%. In its idle window 5,094 of its 16,990 flops still take the clock: the assembly and word registers of the six gather slices (2,934), the spine columns (495), the lane pair registers (336), the column and lane plan registers (573), the register block and port (303) and smaller groups. These were counted from the clock nets' toggles in the idle window's activity. Gating the gather slices' assembly and word registers by their load enables, and the spine and column registers by their valid, is the change that this figure calls for. At the idle window's 1.69 uW of sequential power for each clocked flop, the gather slices account for about 5.0 mW of the 13.2 mW, which would leave about 17% before any saving in the clock tree. The spine, lane pair and plan registers (1,404 flops, about 2.4 mW) take it to about 12%. This is an estimate from the figures above, not a measurement. The top's netlist simulation took 2 hours 5 minutes to build and 25 minutes to run.
+The FIFO storage gates took the lane from 23.2% to 5.8%. The top fails at 26.8%. In its idle window 5,094 of its 16,990 flops still take the clock: the assembly and word registers of the six gather slices (2,934), the spine columns (495), the lane pair registers (336), the column and lane plan registers (573), the register block and port (303) and smaller groups. These were counted from the clock nets' toggles in the idle window's activity. Gating the gather slices' assembly and word registers by their load enables, and the spine and column registers by their valid, is the change that this figure calls for. At the idle window's 1.69 uW of sequential power for each clocked flop, the gather slices account for about 5.0 mW of the 13.2 mW, which would leave about 17% before any saving in the clock tree. The spine, lane pair and plan registers (1,404 flops, about 2.4 mW) take it to about 12%. This is an estimate from the figures above, not a measurement.
+
+These figures came from a two-state compiled simulation (Verilator) that traced every net from time zero, with each window taken as the difference of two runs. At the top its build took 2 hours 5 minutes and its runs 33 minutes. Its optimizations stopped with internal faults on the top's netlist, so the model was built without them, which kept every cell as an object of its own and gave two precompiled headers of 239 MB (about an hour) and 762 MB of C++ (about another hour). Tracing made each run five times slower. The present method (above) measured the same layouts again on the working tree of commit ce4a69b (idle-power-01). Every figure of the table came out the same to the third decimal, with the same share of annotated pins, and the whole check of both levels took 9.2 and 10.4 minutes in two runs:
+
+========== ========== ================ ================ ====================
+level      window     earlier method   present method   nets, equal toggles
+========== ========== ================ ================ ====================
+lane       full load  23.694 mW        23.694 mW        60,039 of 60,039
+lane       idle       1.375 mW         1.375 mW         60,039 of 60,039
+top        full load  49.432 mW        49.432 mW        83,665 of 83,665
+top        idle       13.243 mW        13.243 mW        83,665 of 83,665
+========== ========== ================ ================ ====================
+
+Each net of both levels toggled exactly as often in each window as in the earlier runs. The lane's window files are identical line for line. At the top, 35 nets that never toggle in either window (the ``QN`` of flops that are never loaded, such as ``u_output_stage.total[1][0]``, and nets driven from them) hold the opposite level, so only their leakage moves, by 13 nW in the idle window.
 
 The top's drop estimate takes each lane at 200.08 mW, the power of the lane's own sign-off run, and feeds both rails over 11,640 points on the 24 M9 pin shapes. The drop inside the lanes comes on top of it.
 

@@ -23,7 +23,8 @@ check-ir-split:
 	python3 scripts/check_ir_split.py --limit 3 $(LEVEL_REPORTS)
 
 # idle against full-load power of the standard cells: the workload runs with one level as its layout
-# netlist and the rest as RTL, and each window's activity is the difference of two runs that stop at its ends
+# netlist and the rest as RTL, and each window's activity is counted from its start to its end
+include tools/power.mk
 POWER := $(CHECKS)/power
 WORKLOAD_LOG ?= $(BUILD)/bench/logs/workload.log
 LANE_POWER_DB ?= $(LANE)/6_final.odb
@@ -32,23 +33,14 @@ LANE_POWER_NETLIST ?= $(LANE)/6_final.v
 TOP_POWER_DB ?= $(TOP)/6_final.odb
 TOP_POWER_SPEF ?= $(TOP)/6_final.spef
 TOP_POWER_NETLIST ?= $(TOP)/6_final.v
-POWER_SCOPE_lane := power_window_tb/bench/dut/u_lane0
-POWER_SCOPE_top := power_window_tb/bench/dut
+POWER_SCOPE_lane := power_window_tb.bench.dut.u_lane0
+POWER_SCOPE_top := power_window_tb.bench.dut
 POWER_NETLIST_lane = $(LANE_POWER_NETLIST)
 POWER_NETLIST_top = $(TOP_POWER_NETLIST)
 POWER_RTL_lane := $(filter-out rtl/dsc_lane.sv,$(RTL))
 POWER_RTL_top := $(filter-out rtl/dsc_top.sv,$(RTL))
-
-# the netlists' nets begin with an underscore, which the simulator traces only when told, and the trace code
-# of a whole netlist takes most of the build, so it is compiled with little optimization
-POWER_SIMULATOR := verilator --binary --timing --trace-saif --trace-underscore --trace-depth 4 -Wno-fatal -Wno-lint \
-  -Wno-style -Wno-UNOPTFLAT -j 4 --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1"
-
-# with the lane's netlist the localize pass stops with an internal error on the testbench, and with the
-# top's netlist an optimization pass crashes, which -O0 avoids
-POWER_OPTIMIZE_lane := -O1 -fno-localize
-POWER_OPTIMIZE_top := -O0
-.PRECIOUS: $(POWER)/%/obj/Vpower_window_tb $(POWER)/%/netlist.v
+POWER_BENCH := tb/dsc_tb_pkg.sv tb/dsc_tb.sv scripts/power_window_tb.sv
+.PRECIOUS: $(POWER)/%/netlist.v
 
 $(POWER)/cells.v: scripts/cell_models.py $(KIT)/approved.txt
 	mkdir -p $(POWER)
@@ -62,15 +54,13 @@ $(POWER)/top/netlist.v: $(TOP_POWER_NETLIST) scripts/power_windows.py
 	mkdir -p $(dir $@)
 	python3 scripts/power_windows.py netlist $< $@
 
-$(POWER)/%/obj/Vpower_window_tb: $(POWER)/cells.v $(POWER)/%/netlist.v $(RTL) $(SIM_MODELS) tb/dsc_tb_pkg.sv \
-  tb/dsc_tb.sv scripts/power_window_tb.sv
-	$(POWER_SIMULATOR) $(POWER_OPTIMIZE_$*) --top-module power_window_tb -Mdir $(POWER)/$*/obj $(POWER)/cells.v $(SIM_MODELS) \
-	  $(POWER)/$*/netlist.v $(POWER_RTL_$*) tb/dsc_tb_pkg.sv tb/dsc_tb.sv scripts/power_window_tb.sv \
-	  > $(POWER)/$*/build.log 2>&1 || { tail -30 $(POWER)/$*/build.log; exit 1; }
-
-$(POWER)/%/windows.txt: $(POWER)/%/obj/Vpower_window_tb $(WORKLOAD_LOG)
-	python3 scripts/power_windows.py run --bench $< --figures $(WORKLOAD_LOG) --threads 4 --out $(POWER)/$* \
-	  --scope $*=$(POWER_SCOPE_$*) --netlist $*=$(POWER_NETLIST_$*)
+# three runs side by side: the whole workload, and one for each window
+$(POWER)/%/windows.txt: $(POWER)/cells.v $(POWER)/%/netlist.v $(RTL) $(SIM_MODELS) $(POWER_BENCH) $(WORKLOAD_LOG) \
+  scripts/power_windows.py
+	printf '%s\n' $(POWER)/cells.v $(SIM_MODELS) $(POWER)/$*/netlist.v $(POWER_RTL_$*) $(POWER_BENCH) > $(POWER)/$*/files.f
+	python3 scripts/power_windows.py run --simulator "$(POWER_SIMULATOR) -f $(POWER)/$*/files.f" \
+	  --activity "$(POWER_ACTIVITY)" --figures $(WORKLOAD_LOG) --threads 3 --out $(POWER)/$* \
+	  --scope $*=$(POWER_SCOPE_$*) --netlist $(POWER_NETLIST_$*)
 
 # the workload run of the top-level testbench gives the windows' ends
 $(BUILD)/bench/logs/workload.log: $(BUILD)/bench/obj/Vdsc_tb
@@ -118,6 +108,7 @@ check-cases:
 	bash tests/cases/slvt_check.sh
 	bash tests/cases/ir_split_check.sh
 	bash tests/cases/idle_power_check.sh
+	bash tests/cases/power_windows_check.sh
 	bash tests/cases/ir_estimate_check.sh
 	bash tests/cases/unit_counts_check.sh
 	bash tests/cases/scan_trace_check.sh

@@ -30,3 +30,4 @@ top-ir-01,d734f88,dsc_top,power and ir,,,,,,,power 1249 mW passes; drop 7.02% VD
 timing-correlation-01,ce4a69b,dsc_top,final timing,0.002,,0.012,,,,working tree; final timing of the top-signoff-02 layout within 1.2 ps of sign-off on its 120 worst endpoints; the lane within 0.4 ps but for scan_out[1] at FF (17.8 ps)
 handoff-01,ce4a69b,both,hand-off views,0.043,,0.013,,,,make handoff passes; top model 15 to 35 ps optimistic on clk inputs against flat timing, outputs within 0.7 ps
 lane-ir-01,ce4a69b,dsc_lane,sign-off groups,0.030,0.000,0.010,0,0,,M5 pairs at the row ends; drop 0.65% on both rails at the SRAMs; timing layout drc and goals only, working tree
+idle-power-01,ce4a69b,both,idle power,,,,,,,check-idle-power in 9.2 min; lane 5.8% and top 26.8% as in make-signoff-01; four-state simulator

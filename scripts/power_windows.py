@@ -68,14 +68,9 @@ def saif_name(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
 
 
-def run_bench(executable, plusargs, log, saif=None, stop_ns=None):
-    command = [executable] + plusargs.split()
-    if saif:
-        command.append(f"+saif={saif}")
-    if stop_ns is not None:
-        command.append(f"+stop_ns={stop_ns}")
+def run_bench(command, log):
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         text = handle.read()
     return result.returncode, text
@@ -92,14 +87,17 @@ def figures_of(text, log):
 
 
 def read_saif(path, scope):
-    """Return the duration and the nets of one instance path of a SAIF file, as name: (T1, TC)."""
-    wanted = scope.split("/")
+    """Return the duration in ps and the nets of one instance of a SAIF file, as name: (T0, T1, TX, TC).
+    The scope is a dotted instance path."""
+    wanted = scope.split(".")
     stack = []
     in_net = False
     nets = {}
     duration = None
+    timescale = False
     found = False
-    net_line = re.compile(r"\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)\s*$")
+    state = re.compile(r"\((T0|T1|TZ|TX|TB|TC) (\d+)\)")
+    net_line = re.compile(r"\s*\((\S+)((?: \((?:T0|T1|TZ|TX|TB|TC) \d+\))+)\)\s*$")
     with open(path, encoding="utf-8", errors="strict") as handle:
         for line in handle:
             stripped = line.strip()
@@ -110,7 +108,10 @@ def read_saif(path, scope):
                     match = net_line.match(line)
                     if not match:
                         raise Failure(f"{path}: unreadable line '{stripped[:80]}'")
-                    nets[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+                    values = dict((key, int(value)) for key, value in state.findall(match.group(2)))
+                    if not {"T0", "T1", "TC"} <= set(values):
+                        raise Failure(f"{path}: no T0, T1 or TC in '{stripped[:80]}'")
+                    nets[match.group(1)] = (values["T0"], values["T1"], values.get("TX", 0), values["TC"])
             elif stripped.startswith("(INSTANCE "):
                 stack.append(stripped.split()[1])
                 found = found or stack == wanted
@@ -120,8 +121,12 @@ def read_saif(path, scope):
                 stack.pop()
             elif stripped.startswith("(DURATION "):
                 duration = int(stripped[len("(DURATION "):].rstrip(")"))
-    if duration is None:
-        raise Failure(f"{path}: no DURATION, the run did not close its activity file")
+            elif stripped.startswith("(TIMESCALE "):
+                if not re.fullmatch(r"\(TIMESCALE 1 ?ps\)", stripped):
+                    raise Failure(f"{path}: '{stripped}', where the bench counts in 1 ps")
+                timescale = True
+    if duration is None or not timescale:
+        raise Failure(f"{path}: no DURATION or TIMESCALE, the run did not close its activity file")
     if not found:
         raise Failure(f"{path}: no instance {scope}")
     if not nets:
@@ -129,28 +134,28 @@ def read_saif(path, scope):
     return duration, nets
 
 
-def write_window(start_file, end_file, scope, name, target, timescale_ps, pins=None):
-    start_duration, start_nets = read_saif(start_file, scope)
-    end_duration, end_nets = read_saif(end_file, scope)
-    duration = end_duration - start_duration
-    if duration <= 0:
-        raise Failure(f"{end_file} does not end after {start_file}")
-    if set(start_nets) != set(end_nets):
-        raise Failure(f"{start_file} and {end_file} hold different nets of {scope}")
+def write_window(source, scope, length_ns, target, pins=None):
+    """Write the activity of one window, read from the scope of a file that covers exactly the window, with
+    every cell pin of the netlist given the activity of its net."""
+    duration, nets = read_saif(source, scope)
+    if duration != length_ns * 1000:
+        raise Failure(f"{source}: covers {duration / 1000:g} ns, not the window's {length_ns} ns")
+    unknown = 0
     activity = {}
-    for net, (end_high, end_toggles) in end_nets.items():
-        start_high, start_toggles = start_nets[net]
-        high = end_high - start_high
-        toggles = end_toggles - start_toggles
-        if high < 0 or high > duration or toggles < 0:
-            raise Failure(f"{net}: activity of {start_file} is not a prefix of {end_file}")
-        activity[net] = f"(T0 {duration - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles})"
+    for net, (low, high, unknown_time, toggles) in nets.items():
+        if low + high + unknown_time != duration:
+            raise Failure(f"{source}: {net}: T0, T1 and TX do not add up to the duration")
+        if unknown_time:
+            unknown += 1
+        activity[net] = f"(T0 {low}) (T1 {high}) (TZ 0) (TX {unknown_time}) (TB 0) (TC {toggles})"
+    if unknown:
+        raise Failure(f"{source}: {unknown} nets of {scope} are unknown (x) for part of the window")
     lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )",
-             f"(TIMESCALE {timescale_ps}ps)", f"(DURATION {duration})", f" (INSTANCE {name}", "  (NET"]
+             "(TIMESCALE 1ps)", f"(DURATION {duration})", f" (INSTANCE {scope.split('.')[-1]}", "  (NET"]
     lines += [f"   ({net} {value})" for net, value in activity.items()]
     lines.append("  )")
 
-    # activity is read for pins, so every cell gets its pins' nets; the simulator writes bus bits as name\[i\]
+    # activity is read for pins, so every cell gets its pins' nets; bus bits are written as name\[i\]
     known = {net.replace("\\", ""): value for net, value in activity.items()}
     annotated = missed = 0
     for instance, connections in (pins or {}).items():
@@ -169,7 +174,7 @@ def write_window(start_file, end_file, scope, name, target, timescale_ps, pins=N
     if pins is not None:
         print(f"power_windows: {target}: {annotated} cell pins from the nets, {missed} on nets the simulator "
               f"did not trace")
-    return duration, len(end_nets)
+    return len(nets)
 
 
 def windows(arguments):
@@ -180,39 +185,49 @@ def windows(arguments):
         raise Failure(f"{arguments.figures}: windows out of order: {figures}")
     print("power_windows: " + ", ".join(f"{name} {value}" for name, value in figures.items()))
 
-    # the whole run proves the netlists and the windows; each other run stops at one end of a window
-    stops = sorted(set(figures.values()))
-    saifs = {stop: os.path.join(arguments.out, f"to_{stop}.saif") for stop in stops}
+    # the whole run proves the netlists and the windows; each window's run counts activity from the window's
+    # start and stops at its end
+    label, scope = arguments.scope.split("=", 1)
+    bench = f"{arguments.simulator} {arguments.plusargs}"
     whole_log = os.path.join(arguments.out, "whole.log")
+    raw = {window: os.path.join(arguments.out, f"{label}_{window}_run.saif") for window in WINDOWS}
+    for path in raw.values():
+        if os.path.exists(path):
+            os.remove(path)
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        whole = pool.submit(run_bench, arguments.bench, arguments.plusargs, whole_log)
-        jobs = {stop: pool.submit(run_bench, arguments.bench, arguments.plusargs,
-                                  os.path.join(arguments.out, f"to_{stop}.log"), saifs[stop], stop)
-                for stop in stops}
+        jobs = {}
+        for window, (start, end) in WINDOWS.items():
+            activity = arguments.activity.format(file=raw[window], scope=scope, start_ps=figures[start] * 1000)
+            jobs[window] = pool.submit(run_bench, f"{bench} +stop_ns={figures[end]} {activity}",
+                                       os.path.join(arguments.out, f"{label}_{window}_run.log"))
+        whole = pool.submit(run_bench, bench, whole_log)
         status, text = whole.result()
         last = re.findall(r"^BENCH (PASS|FAIL)\b", text, re.M)
         if status != 0 or not last or last[-1] != "PASS" or "BENCH FAIL" in text:
             raise Failure(f"{whole_log}: the workload did not end in BENCH PASS (exit {status})")
         if figures_of(text, whole_log) != figures:
             raise Failure(f"{whole_log}: the windows differ from those of {arguments.figures}")
-        for stop, job in jobs.items():
+        for window, job in jobs.items():
             status, text = job.result()
+            stop = figures[WINDOWS[window][1]]
             if status != 0 or f"WINDOW stop_ns {stop}" not in text or "BENCH FAIL" in text:
-                raise Failure(f"{arguments.out}/to_{stop}.log: the run did not stop cleanly at {stop} ns "
+                raise Failure(f"{arguments.out}/{label}_{window}_run.log: the run did not stop cleanly at {stop} ns "
                               f"(exit {status})")
 
+    pins = netlist_pins(arguments.netlist) if arguments.netlist else None
+    for window, (start, end) in WINDOWS.items():
+        target = os.path.join(arguments.out, f"{label}_{window}.saif")
+        count = write_window(raw[window], scope, figures[end] - figures[start], target, pins)
+        print(f"power_windows: {target}: {count} nets over {figures[end] - figures[start]} ns")
     with open(os.path.join(arguments.out, "windows.txt"), "w") as handle:
         for window, (start, end) in WINDOWS.items():
             handle.write(f"{window} {figures[start]} {figures[end]}\n")
-    netlists = dict(entry.split("=", 1) for entry in arguments.netlist)
-    for scope in arguments.scope:
-        label, path = scope.split("=", 1)
-        pins = netlist_pins(netlists[label]) if label in netlists else None
-        for window, (start, end) in WINDOWS.items():
-            target = os.path.join(arguments.out, f"{label}_{window}.saif")
-            duration, count = write_window(saifs[figures[start]], saifs[figures[end]], path,
-                                           path.split("/")[-1], target, 1, pins)
-            print(f"power_windows: {target}: {count} nets over {duration / 1000:.1f} ns")
+
+
+def window(arguments):
+    pins = netlist_pins(arguments.netlist) if arguments.netlist else None
+    count = write_window(arguments.source, arguments.scope, arguments.length_ns, arguments.target, pins)
+    print(f"power_windows: {arguments.target}: {count} nets over {arguments.length_ns} ns")
 
 
 def main():
@@ -221,22 +236,32 @@ def main():
     netlist = commands.add_parser("netlist", help="prepare a layout netlist for simulation")
     netlist.add_argument("source")
     netlist.add_argument("target")
-    run = commands.add_parser("run", help="run the bench and write one SAIF file for each window and scope")
-    run.add_argument("--bench", required=True, help="the built simulation")
+    run = commands.add_parser("run", help="run the bench and write one activity file for each window")
+    run.add_argument("--simulator", required=True, help="command that compiles and runs the bench")
+    run.add_argument("--activity", required=True,
+                     help="options that make the simulator write activity, with the fields {file}, {scope} and "
+                          "{start_ps}")
     run.add_argument("--figures", required=True, help="log of the workload on the RTL, with its FIGURE lines")
     run.add_argument("--plusargs", default="+test=workload +seed=1 +period_ns=0.714")
-    run.add_argument("--scope", action="append", required=True, help="LABEL=INSTANCE/PATH of the SAIF")
-    run.add_argument("--netlist", action="append", default=[],
-                     help="LABEL=NETLIST whose cell pins take the activity of their nets")
-    run.add_argument("--threads", type=int, default=4)
+    run.add_argument("--scope", required=True, help="LABEL=INSTANCE.PATH of the activity")
+    run.add_argument("--netlist", help="netlist whose cell pins take the activity of their nets")
+    run.add_argument("--threads", type=int, default=3)
     run.add_argument("--out", required=True)
+    single = commands.add_parser("window", help="write the file of one window from the simulator's activity")
+    single.add_argument("--scope", required=True, help="INSTANCE.PATH in the simulator's file")
+    single.add_argument("--length-ns", type=int, required=True, help="length of the window")
+    single.add_argument("--netlist", help="netlist whose cell pins take the activity of their nets")
+    single.add_argument("source")
+    single.add_argument("target")
     arguments = parser.parse_args()
     try:
         if arguments.command == "netlist":
             simulation_netlist(arguments.source, arguments.target)
-        else:
+        elif arguments.command == "run":
             windows(arguments)
-    except (Failure, OSError, UnicodeDecodeError) as error:
+        else:
+            window(arguments)
+    except (Failure, OSError, UnicodeDecodeError, KeyError, IndexError, ValueError) as error:
         print(f"power_windows: FAIL, {error}", file=sys.stderr)
         return 2
     return 0
