@@ -85,6 +85,8 @@ module dsc_tb;
   longint      cycle = 0;
   longint      last_write_cycle = 0;
   int          volume_counter = 0;
+  logic [23:0] watch_index = '1;
+  longint      watch_cycle = -1;
 
   // input side
   dsc_volume   bf_volume = null;
@@ -265,10 +267,20 @@ module dsc_tb;
       return;
     end
     beats_accepted++;
-    if (bf_index == bf_volume.beats() - 1) bf_volume.input_done = 1'b1;
+    if (bf_index == bf_volume.beats() - 1) begin
+      bf_volume.input_done = 1'b1;
+      bf_volume.last_beat_cycle = cycle;
+    end
     if (bf_index == 0) begin
       first_beat_cycle = cycle;
       if (in_flight.size() >= 2) fail($sformatf("volume %0d admitted while two volumes are in flight", bf_volume.number));
+      foreach (in_flight[i]) begin
+        if (in_flight[i].parity == next_parity) begin
+          fail($sformatf("volume %0d admitted while volume %0d of the same parity is in flight", bf_volume.number,
+                         in_flight[i].number));
+        end
+      end
+      bf_volume.first_beat_cycle = cycle;
       bf_volume.started = 1'b1;
       bf_volume.parity = next_parity;
       next_parity ^= 1;
@@ -278,6 +290,7 @@ module dsc_tb;
 
   function automatic void write_seen();
     dsc_volume volume;
+    dsc_volume other;
     int parity;
     logic [24:0] index;
     logic [1:0] keep;
@@ -287,15 +300,32 @@ module dsc_tb;
     int count;
     int last_x;
 
+    // the fabric files a write under the oldest open volume of its parity
     parity = int'(fo_tuser[24]);
     volume = null;
+    other = null;
     foreach (in_flight[i]) begin
-      if (volume == null && in_flight[i].parity == parity) volume = in_flight[i];
+      if (in_flight[i].parity == parity) begin
+        if (volume == null) volume = in_flight[i];
+        else if (other == null) other = in_flight[i];
+      end
     end
     if (volume == null) begin
       fail($sformatf("write at index 0x%06x with parity %0d and no such volume in flight", fo_tuser[23:0], parity));
       return;
     end
+    if (other != null) begin
+      if (volume.shared_parity_writes == 0) begin
+        fail($sformatf("write at index 0x%06x with parity %0d while volumes %0d and %0d of that parity are in flight",
+                       fo_tuser[23:0], parity, volume.number, other.number));
+      end
+      volume.shared_parity_writes++;
+    end
+    if (volume.first_write_cycle < 0) volume.first_write_cycle = cycle;
+    if (!volume.is_inside(int'(fo_tuser[23:16]), int'(fo_tuser[15:8])) && int'(fo_tuser[23:16]) > volume.writer_row) begin
+      volume.writer_row = int'(fo_tuser[23:16]);
+    end
+    if (fo_tuser[23:0] == watch_index) watch_cycle = cycle;
 
     for (int i = 0; i < 12; i++) begin
       keep = fo_tkeep[2 * i +: 2];
@@ -357,6 +387,11 @@ module dsc_tb;
     if (complete && !fo_tlast) fail($sformatf("write completing volume %0d has no fo_tlast", volume.number));
     if (complete) begin
       volume.complete = 1'b1;
+      volume.complete_cycle = cycle;
+      if (volume.shared_parity_writes > 0) begin
+        $display("volume %0d: %0d writes while another volume of parity %0d was in flight", volume.number,
+                 volume.shared_parity_writes, parity);
+      end
       foreach (in_flight[i]) begin
         if (in_flight[i] == volume) begin
           in_flight.delete(i);
@@ -396,6 +431,12 @@ module dsc_tb;
     if (!reg_rst_n || (!reg_req && !reg_ack)) reg_ack_given = 1'b0;
     reg_ack_previous = reg_ack;
   end
+
+  longint      reg_edges = 0;
+  longint      ack_rise_edge = -1;
+
+  always @(posedge reg_clk) reg_edges++;
+  always @(posedge reg_ack) ack_rise_edge = reg_edges;
 
   // register access, four-phase on reg_clk, driven at the falling edge
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
@@ -700,8 +741,8 @@ module dsc_tb;
   // figures
   function automatic int rate(dsc_volume volume);
     if (volume.three_quarter_count < 0 || volume.three_quarter_cycle <= volume.quarter_cycle) return 0;
-    return (volume.three_quarter_count - volume.quarter_count) * 1000
-           / (volume.three_quarter_cycle - volume.quarter_cycle);
+    return int'((longint'(volume.three_quarter_count) - longint'(volume.quarter_count)) * 1000
+                / (longint'(volume.three_quarter_cycle) - longint'(volume.quarter_cycle)));
   endfunction
 
   task automatic final_checks();
@@ -732,18 +773,29 @@ module dsc_tb;
     final_checks();
   endtask
 
-  task automatic run_zoom();
+  // a zoomed-out volume of X = Y = 256 centred near the sector's middle, at a step in lines an output element
+  task automatic zoom_volume(real step_lines, real beam_start, real elev_start, int background, string figure);
     dsc_volume volume;
-    volume = new_volume(256, 256, 8, 512, 3, 37.7, 2.6, 'h0800, 0);
+    int step;
+    step = to_q11(step_lines);
+    if (step > 16383) step = 16383;
+    volume = new_volume(256, 256, 8, 512, 3, 37.7, 2.6, background, 0);
     for (int z = 0; z < 256; z++) begin
-      volume.beam_word[z] = table_word(to_q6(-32.3) + z, 1024);
-      volume.elev_word[z] = table_word(to_q6(-31.6) - z, 1024);
+      volume.beam_word[z] = table_word(to_q6(beam_start) + z, step);
+      volume.elev_word[z] = table_word(to_q6(elev_start) - z, step);
     end
     volume.compute();
     configure(volume);
     send_volume(volume);
     wait_done();
-    $display("FIGURE zoom_voxels_per_kcycle %0d", rate(volume));
+    $display("FIGURE %s %0d", figure, rate(volume));
+  endtask
+
+  // steps 0.5, 1.0 and the largest the tables hold (0x3FFF, 7.9995); the last gives the zoom figure
+  task automatic run_zoom();
+    zoom_volume(0.5, -32.3, -31.6, 'h0800, "zoom2_voxels_per_kcycle");
+    zoom_volume(1.0, -96.3, -95.6, 'h0801, "zoom4_voxels_per_kcycle");
+    zoom_volume(8.0, -988.3, -987.6, 'h0802, "zoom_voxels_per_kcycle");
     final_checks();
   endtask
 
@@ -824,6 +876,80 @@ module dsc_tb;
         hold_last_parity = -1;
       end
     join
+    final_checks();
+  endtask
+
+  // The second volume has no background and lane 5, which takes its last beats, has few of its writes, so the
+  // volume completes while the writer still works on the first. fo_tready stays low for the first volume's input to
+  // keep the writer from running ahead while the lanes wait.
+  task automatic run_admission();
+    dsc_volume older;
+    dsc_volume faster;
+    dsc_volume third;
+    older = new_volume(256, 256, 4, 256, 3, 20.0, 3.0, 'h0202, 0);
+    faster = new_volume(256, 16, 4, 256, 3, 20.0, 3.0, 'h0202, 0);
+    third = new_volume(32, 16, 4, 256, 3, 20.0, 3.0, 'h0202, 0);
+    for (int z = 0; z < 4; z++) begin
+      older.beam_word[z] = table_word(z % 7, full_step(256));
+      older.elev_word[z] = table_word(0, (z == 0) ? to_q11(4.2) : to_q11(0.65));
+      faster.beam_word[z] = older.beam_word[z];
+      faster.elev_word[z] = older.elev_word[z];
+      third.beam_word[z] = older.beam_word[z];
+      third.elev_word[z] = older.elev_word[z];
+    end
+    older.compute();
+    faster.compute();
+    third.compute();
+    configure(older);
+    ready_percent = 0;
+    fork
+      begin
+        send_volume(older, 1'b1);
+        send_volume(faster, 1'b1);
+        send_volume(third);
+      end
+      begin
+        wait_started(older);
+        reg_write(ADDR_HEIGHT, faster.height);
+        if (faster.started) fail("second volume started before its configuration was written");
+        wait_started(faster);
+        reg_write(ADDR_WIDTH, third.width);
+        if (third.started) fail("third volume started before its configuration was written");
+      end
+      begin
+        while (!older.input_done) @(posedge clk);
+        ready_percent = 100;
+      end
+    join
+    wait_done();
+    if (!faster.complete || !older.complete || older.complete_cycle < faster.complete_cycle) begin
+      fail($sformatf("bench: volume %0d (cycles %0d to %0d) did not complete before volume %0d (cycles %0d to %0d)",
+                     faster.number, faster.first_beat_cycle, faster.complete_cycle, older.number,
+                     older.first_beat_cycle, older.complete_cycle));
+    end else begin
+      $display("volume %0d completed %0d cycles before volume %0d", faster.number,
+               older.complete_cycle - faster.complete_cycle, older.number);
+      if (third.first_beat_cycle < older.complete_cycle) begin
+        $display("volume %0d admitted %0d cycles before volume %0d completed", third.number,
+                 older.complete_cycle - third.first_beat_cycle, older.number);
+      end
+    end
+    final_checks();
+  endtask
+
+  // one whole 256-cube, full sector, input as fast as bf_tready allows
+  task automatic run_whole_volume();
+    dsc_volume volume;
+    volume = new_volume(256, 256, 256, 1024, 3, 10.25, 3.9, 'h1234, 0);
+    full_sector(volume);
+    volume.compute();
+    configure(volume);
+    send_volume(volume);
+    wait_done();
+    $display("FIGURE volume_cycles %0d", volume.complete_cycle - volume.first_beat_cycle);
+    $display("FIGURE volume_fill_cycles %0d", volume.first_write_cycle - volume.first_beat_cycle);
+    $display("FIGURE volume_drain_cycles %0d", volume.complete_cycle - volume.last_beat_cycle);
+    $display("FIGURE volume_voxels_per_kcycle %0d", rate(volume));
     final_checks();
   endtask
 
@@ -1169,6 +1295,97 @@ module dsc_tb;
     check_error('0, "ERROR after register reset");
   endtask
 
+  // The done level needs two reg_clk edges to reach reg_ack, so an acknowledgement by the first edge after rst_n
+  // rises comes from a performance before the reset, which the reset undid, and the write must not be seen again.
+  task automatic reset_against_write(int offset);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit done;
+    longint release_edge;
+    longint ack_edge;
+    value = 32'(2 * (offset + 2));
+    ack_rise_edge = -1;
+    release_edge = -1;
+    fork
+      begin
+        reg_access(1'b1, ADDR_WIDTH, value, data, done);
+        if (!done) fail($sformatf("write with a core reset at edge %0d not completed", offset));
+      end
+      begin
+        while (!reg_req) @(reg_req);
+        repeat (offset) @(negedge clk);
+        core_reset_assert();
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+        release_edge = reg_edges;
+      end
+    join
+    ack_edge = ack_rise_edge;
+    reg_read(ADDR_WIDTH, data);
+    if (ack_edge <= release_edge + 1) begin
+      if (data != config_reset(ADDR_WIDTH)) begin
+        fail($sformatf("write acknowledged at reg_clk edge %0d, before the core could perform it after the reset released at edge %0d, but WIDTH reads %0d",
+                       ack_edge, release_edge, data));
+      end
+    end else if (data != value && data != config_reset(ADDR_WIDTH)) begin
+      fail($sformatf("WIDTH %0d after a write of %0d with a core reset at edge %0d", data, value, offset));
+    end
+  endtask
+
+  // lane 5 holds y = shift + 213 to 255 of row 0, and its word of x = 252 to 263 runs on into the next value of y
+  function automatic dsc_volume cut_volume(int shift);
+    dsc_volume volume;
+    volume = new_volume(256, 256, 4, 64, 3, 2.0, 4.0, 'h5A5A, 0);
+    for (int z = 0; z < 4; z++) begin
+      volume.beam_word[z] = table_word(z, full_step(256));
+      volume.elev_word[z] = table_word((z == 0) ? -shift : 0, 32);
+    end
+    volume.compute();
+    return volume;
+  endfunction
+
+  task automatic cut_at(dsc_volume volume, longint offset);
+    fork
+      send_volume(volume);
+      begin
+        wait_started(volume);
+        while (cycle < volume.first_beat_cycle + offset) @(posedge clk);
+        core_reset_assert();
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic lane5_word_cuts();
+    dsc_volume volume;
+    longint crossing;
+    volume = cut_volume(0);
+    configure(volume);
+    watch_index = 24'(213 * 256 + 252);
+    watch_cycle = -1;
+    fork
+      send_volume(volume);
+      begin
+        while (watch_cycle < 0 && !volume.complete) @(posedge clk);
+      end
+    join_any
+    crossing = watch_cycle - volume.first_beat_cycle;
+    watch_index = '1;
+    if (watch_cycle < 0) fail("bench: no lane 5 word crossing from y = 213 to 214");
+    wait_done();
+    for (int shift = 1; shift <= 17; shift++) begin
+      volume = cut_volume(shift);
+      configure(volume);
+      cut_at(volume, crossing - 21 + longint'(shift));
+    end
+    volume = cut_volume(18);
+    configure(volume);
+    send_volume(volume);
+    wait_done();
+  endtask
+
   task automatic run_resets();
     dsc_volume lost;
     dsc_volume volume;
@@ -1254,6 +1471,12 @@ module dsc_tb;
     check_error(32'd1 << ERROR_FRAME, "stray beat after both resets");
     clear_error(ERROR_ALL);
 
+    // core reset at every edge of a register write
+    for (int offset = 0; offset < 42; offset++) reset_against_write(offset);
+    clear_error(ERROR_ALL);
+
+    lane5_word_cuts();
+
     // the block works again
     volume = new_volume(40, 30, 4, 64, 3, 12.0, 3.5, 'h3333, 5);
     full_sector(volume);
@@ -1291,7 +1514,38 @@ module dsc_tb;
         if (second.started) fail("second volume started before its configuration was written");
       end
     join
+    wait_done();
+    writer_behind();
     final_checks();
+  endtask
+
+  // Half of y inside in every row of a deep volume, so that the lanes fill the merge chain and the background
+  // writer falls behind them while the input runs on. The input and the writes give how far behind the planner
+  // the writer is: a beat of group g means rows 0 to 4g + 3 are planned, and a background write of row z means the
+  // writer has finished rows 0 to z - 1.
+  task automatic writer_behind();
+    dsc_volume volume;
+    int planned;
+    int behind;
+    volume = new_volume(256, 256, 16, 256, 3, 40.0, 3.0, 'h0F0F, 0);
+    for (int z = 0; z < 256; z++) begin
+      volume.beam_word[z] = table_word(z % 5, full_step(256));
+      volume.elev_word[z] = fan_word(128, 127.5);
+    end
+    volume.compute();
+    configure(volume);
+    behind = 0;
+    fork
+      send_volume(volume);
+      while (!volume.complete) begin
+        @(posedge clk);
+        if (bf_volume == volume && bf_index > 0 && volume.writer_row >= 0) begin
+          planned = 4 * ((bf_index - 1) / (volume.window_beats * LINES_PER_GROUP) + 1);
+          if (planned - volume.writer_row > behind) behind = planned - volume.writer_row;
+        end
+      end
+    join
+    $display("FIGURE writer_behind_rows %0d", behind);
   endtask
 
   // configuration limits: smallest sizes, widest and zero steps, a group with no inside value
@@ -1371,6 +1625,8 @@ module dsc_tb;
       "resets":       run_resets();
       "background":   run_background();
       "limits":       run_limits();
+      "admission":    run_admission();
+      "whole_volume": run_whole_volume();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

@@ -187,6 +187,12 @@ package dsc_tb_pkg;
     int three_quarter_count;
     int three_quarter_cycle;
     real three_quarter_ns;
+    longint first_beat_cycle;
+    longint last_beat_cycle;
+    longint first_write_cycle;
+    longint complete_cycle;
+    int shared_parity_writes;
+    int writer_row;
     int window_base [64];
     int coef [32][4];
     int range_values [64][64];
@@ -216,6 +222,12 @@ package dsc_tb_pkg;
       complete = 1'b0;
       quarter_count = -1;
       three_quarter_count = -1;
+      first_beat_cycle = -1;
+      last_beat_cycle = -1;
+      first_write_cycle = -1;
+      complete_cycle = -1;
+      shared_parity_writes = 0;
+      writer_row = -1;
       for (int z = 0; z < 256; z++) begin
         beam_word[z] = '0;
         elev_word[z] = '0;
@@ -359,6 +371,13 @@ package dsc_tb_pkg;
           end
         end
       end
+    endfunction
+
+    // a value of y is inside the sector at row z when its elevation position lies on lines 0 to 63
+    function bit is_inside(int z, int y);
+      int f;
+      f = position_floor(word_start(elev_word[z]) * 32 + y * word_step(elev_word[z]));
+      return f >= 0 && f < LINES;
     endfunction
 
     // position in the arrays, -1 outside the volume
