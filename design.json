@@ -15,6 +15,7 @@
     "rtl/dsc_lane.sv",
     "rtl/dsc_background_writer.sv",
     "rtl/dsc_gather.sv",
+    "rtl/dsc_input_port.sv",
     "rtl/dsc_merge_background_stage.sv",
     "rtl/dsc_merge_head.sv",
     "rtl/dsc_merge_stage.sv",

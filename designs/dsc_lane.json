@@ -32,6 +32,7 @@
     "files": [
       "rtl/dsc_background_writer.sv",
       "rtl/dsc_gather.sv",
+      "rtl/dsc_input_port.sv",
       "rtl/dsc_merge_background_stage.sv",
       "rtl/dsc_merge_head.sv",
       "rtl/dsc_merge_stage.sv",

@@ -135,6 +135,32 @@ top        idle       13.243 mW        13.243 mW        83,665 of 83,665
 
 Each net of both levels toggled exactly as often in each window as in the earlier runs. The lane's window files are identical line for line. At the top, 35 nets that never toggle in either window (the ``QN`` of flops that are never loaded, such as ``u_output_stage.total[1][0]``, and nets driven from them) hold the opposite level, so only their leakage moves, by 13 nW in the idle window.
 
+RTL count with the register gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates of the register groups (doc/plan.rst, section Registers, clocks and resets) were counted ahead of a new netlist measurement. The flops of the top's synthesized netlist, before the change (RTL of commit 19bcfd1) and after it, were each traced to ``clk``, ``reg_clk`` or the clock gate that drives them, and the rising edges of every one of these clocks were counted in the RTL simulation of the workload run (``+test=workload +seed=1``), inside the idle window that the run prints (1,999 ``clk`` edges in each case). A flop counts as clocked when its clock has an edge in the window, and is weighted by its edges against those of ``clk``. The merge units and the output stage see the last 30 or 31 edges of the merge gate's hold at the start of the window, the register port sees 286 ``reg_clk`` edges, and the beamformer port register is clocked in every other cycle. Weighted figures are in parentheses where they differ from the count.
+
+=============================== ======= ======= ================= =================
+unit                            flops   flops   clocked           clocked
+                                before  after   before            after
+=============================== ======= ======= ================= =================
+gather slices                   5,862   5,862   2,934             90
+plan registers and credits      609     609     609               33
+lane port registers             468     468     468               24
+spine columns                   495     495     495               24
+register block and port         303     351     303 (231.8)       148 (35.7)
+``volume_total`` multiplier     127     127     127               127
+scan pipeline registers         96      96      96                96
+splitter                        926     1,074   36                37
+beamformer port register                132                       132 (66.5)
+resets and gate control         24      24      24 (22.3)         24 (22.3)
+merge units and output stage    5,882   5,882   2,432 (37.7)      2,432 (36.5)
+planner and background writer   2,196   2,196   0                 0
+total                           16,988  17,316  7,524 (5,056.8)   3,167 (592.1)
+=============================== ======= ======= ================= =================
+
+Without the merge gate's hold, 5,092 flops are clocked in the window before the change and 735 after it. At 1.69 uW for each flop clocked in every cycle, the gates take 4,465 weighted flops, about 7.55 mW, from the 13.243 mW of the idle window, which leaves about 5.70 mW, 11.5% of the 49.432 mW full load. The same count over the full-load window falls from 13,986 to 12,922 weighted flops, because the gates also close during a volume, so the full-load power falls by about 1.8 mW at the same rate, and the ratio comes to about 12.0%. This is an estimate and not a measurement: the clock tree below the gates is not counted, the figure of 1.69 uW comes from the idle window of the netlist at commit 19bcfd1, and the layout adds and removes registers.
+
 The top's drop estimate takes each lane at 200.08 mW, the power of the lane's own sign-off run, and feeds both rails over 11,640 points on the 24 M9 pin shapes. The drop inside the lanes comes on top of it.
 
 Earlier results

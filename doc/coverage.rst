@@ -19,6 +19,8 @@ level                 bench   lines before       branches before    lines after 
 
 Row ``own`` counts the design's testbench alone and row ``all`` adds the extra benches. The lane's figures count the lane below ``dut.u_lane0`` of the top-level testbench and the lane testbench. The RTL changed between the runs (the range pass lost its beat tag and the output stage's voxel total gained a stage), so the totals do not differ by the exclusion alone.
 
+With the register gates and the port registers in the working tree after commit 19bcfd1, the top reached 100% of its lines (1,493) and 99.69% of its branches (643 of 645) with all benches, and 99.9% and 98.9% with its own testbench alone (sign-off output build/signoff/rtl_cov). The two open branches are the storage write of ``dsc_fifo`` and the VOLUMES count of ``dsc_reg_block`` in a cycle without a load, which cannot occur in function because the gate of each opens only for a push or for ``volume_done`` (and during a reset).
+
 Extra benches
 ~~~~~~~~~~~~~
 

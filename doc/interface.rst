@@ -35,12 +35,23 @@ port                   dir    width clock      function
 ``scan_out``           out    56               scan chain outputs, in the same order
 ====================== ====== ===== ========== ==================================================================
 
+Every input of the ``bf_`` and register ports goes straight into a register, at most through a load enable that a register drives, and ``bf_tready`` is a register ANDed with the synchronized reset. The transfers at both ports are the same as without these registers, under the AXI4-Stream and four-phase rules, and each port adds one cycle of latency. The outputs of ``fo_`` come straight from registers, and ``fo_tready`` steers the load of those registers and the output FIFO's pop in the same cycle.
+
+============ =======================================================================================================
+port         registers at the boundary
+============ =======================================================================================================
+``bf_``      a port register loads ``bf_tvalid``, ``bf_tdata``, ``bf_tlast`` and ``bf_tuser`` in every cycle with
+             ``bf_tready`` high, and the splitter takes its beat one cycle later
+``reg_``     ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered on ``reg_clk``, so an access takes one
+             ``reg_clk`` cycle longer
+============ =======================================================================================================
+
 The volume index of a voxel (x, y, z) is ``z * 65536 + y * 256 + x``. The parity bit is 0 for the first volume after reset and alternates with each volume. ``fo_tkeep`` qualifies bytes as AXI4-Stream does, so a voxel has two equal bits, and the data of voxels not written are 0 in ``fo_tdata``. Every voxel of a volume is written exactly once. Words of two volumes can interleave, but never those of volumes two apart.
 
 Beamformer input
 ~~~~~~~~~~~~~~~~
 
-A volume is Z / 4 depth groups, each of every line in elevation-major, beam-minor order, W beats a line. The beats of a line start at beat ``w`` of the line, as the specification gives it from the volume's range registers. The block keeps ``bf_tready`` low during a core reset, while it plans a depth group, while a lane that takes the beat lacks a credit, and while a new volume waits for admission (two volumes in flight). A framing fault sets ERROR.FRAME (see below) and never stops the stream.
+A volume is Z / 4 depth groups, each of every line in elevation-major, beam-minor order, W beats a line. The beats of a line start at beat ``w`` of the line, as the specification gives it from the volume's range registers. The block keeps ``bf_tready`` low during a core reset, while it plans a depth group, while a lane that takes the beat lacks a credit, and while a new volume waits for admission (two volumes in flight). Because ``bf_tready`` is set a cycle ahead, it is also low in the cycle after any beat that may open a volume, so between volumes it is high in every other cycle at most, and it is low after a possible last beat of a volume while two volumes are in flight. During a volume a beat is taken in every cycle at full rate. A framing fault sets ERROR.FRAME (see below) and never stops the stream.
 
 Register port
 ~~~~~~~~~~~~~
@@ -50,7 +61,7 @@ An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ignore writes. Configuration registers are copied into a volume when its first beat is accepted, so a write takes effect at the next volume. A write with an illegal value is acknowledged, leaves the register unchanged and sets ERROR.CONFIG.
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ignore writes. Configuration registers are copied into a volume when the splitter takes its first beat from the port register, one cycle after ``bf_`` accepted it, so a write takes effect at the next volume. A write with an illegal value is acknowledged, leaves the register unchanged and sets ERROR.CONFIG.
 
 ============ ================ ====== ========= ============= ============================================================
 address      name             access bits      reset         function
@@ -82,7 +93,7 @@ Where requests meet
 -------------------
 
 * Register write and volume capture in the same cycle: the capture takes the value from before the write, and the write takes effect at the next volume.
-* Table write in the cycle in which a volume's first beat is accepted: the write is performed (no volume was in flight before that edge), and the volume uses the new word, because the planner reads the tables only after the capture.
+* Table write in the cycle in which the splitter takes a volume's first beat (the cycle after its transfer on ``bf_``): the write is performed (no volume was in flight before that edge), and the volume uses the new word, because the planner reads the tables only after the capture.
 * The first beat of a volume is accepted while fewer than two volumes are in flight. ``bf_tready`` then stays low until the planner has given the volume's first group, and the beat is routed then.
 * A read of STATUS, ERROR or VOLUMES in the cycle in which the value changes returns the value from before the change.
 * Table write while a volume is in flight (STATUS bits 1:0 not zero): acknowledged, not performed, sets ERROR.TABLE. Table writes between volumes are performed.

@@ -102,6 +102,8 @@ Splitter and lane input
 
 The splitter passes each beat of line ``e`` to every lane whose window holds ``e``, in the same cycle, tagged with the window line ``e - base_l`` (``in_line``), the beam (``in_beam``), the beat within the line (``in_beat``) and ``in_last`` on the lane's last beat of the group (line ``min(base_l + 15, 63)``, beam 63, beat W - 1). A line in no window is dropped. The splitter starts a group only after the planner has given its windows, and sends a beat only when every lane that takes it holds a credit.
 
+Port register. The beamformer inputs go straight into a port register, which loads in every cycle in which ``bf_tready`` is high, and the splitter takes its beat in the next cycle, so the port adds one cycle of latency. ``bf_tready`` is a register that the splitter sets one cycle ahead for the worst beat that may still stand in the port register: an opening beat while no volume is open, and the last beat of the volume where the counters say it comes next. It is therefore low after every cycle in which a beat may have opened a volume, so between volumes it is high in every other cycle at most, and it falls after a possible last beat while two volumes are in flight. The splitter's beat queue holds three beats, one more than the splitter alone needs, so that a beat is still taken in every cycle of a volume. The port never takes a beat that the splitter would refuse, so admission, the wait for the first group and the framing checks act on the same transfers as without the port register.
+
 Each lane has an input FIFO of 16 beats. The top keeps a credit counter for each lane, 16 after reset, takes one for each beat sent and adds one for each ``in_credit`` pulse, which the lane gives for every beat that leaves its FIFO. The broadcast bus runs east along the spine with a register stage at each lane column, and credits return the same way, so no stall crosses the spine within a cycle.
 
 Lane
@@ -137,7 +139,7 @@ Volume end. The output stage counts the voxels written for each parity. The word
 Registers, clocks and resets
 ----------------------------
 
-Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured on ``reg_clk``. The request crosses to ``clk`` as a level through a two-flop synchronizer, with address and data held stable (a qualified crossing). The core performs the access and returns a level through another synchronizer, with the read data held. When the return level arrives, the register side captures the read data in its own domain, raises ``reg_ack`` and drops its request level at once, so an access that has been acknowledged is never seen by the core again, even across a core reset. ``reg_ack`` stays high until ``reg_req`` falls, and a new request is taken only after the return level has dropped. An access takes about four ``reg_clk`` cycles. Configuration, status and counters live in the core domain.
+Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered on ``reg_clk`` before any logic reads them, and the request's fields are captured from these registers when the request starts. The request crosses to ``clk`` as a level through a two-flop synchronizer, with address and data held stable (a qualified crossing). The core performs the access and returns a level through another synchronizer, with the read data held. When the return level arrives, the register side captures the read data in its own domain, raises ``reg_ack`` and drops its request level at once, so an access that has been acknowledged is never seen by the core again, even across a core reset. ``reg_ack`` stays high until ``reg_req`` falls, and a new request is taken only after the return level has dropped. An access takes about five ``reg_clk`` cycles. Configuration, status and counters live in the core domain.
 
 Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously and deasserts through a synchronizer of its own domain (``dsc_reset_sync``). The top passes the core reset to the lanes through two register stages. Functional registers take a synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset, and only control registers are reset. Every clock gate is forced on while its domain's reset is asserted.
 
@@ -145,7 +147,23 @@ Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously 
 
 A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. They are the output registers ANDed with the synchronized reset, which asserts asynchronously, so neither port transfers at the first clock edge of a reset. ``reg_ack`` is gated by the register domain's synchronized reset in the same way. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
 
-Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The receivers of the lane ports, the credit counters of beats, plans and output words, the row counters and the register block stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. Every FIFO clocks its entries through a gate of its own, enabled by a push, so that an idle FIFO's storage takes no clock. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
+Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The credit counters of beats, plans and output words, the valid and pulse registers of the lane ports, and the register block's access sequence stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. The data registers behind them have gates near the root of their groups, each opened by the valid or pulse that loads them, so that they take no clock between volumes:
+
+=========================================== ==================================================== ========
+registers                                   gate enable                                          gates
+=========================================== ==================================================== ========
+gather slice pair history                   ``pair_valid``                                       6
+gather slice assembly word                  pair FIFO not empty                                  6
+gather slice closed word                    assembly word valid                                  6
+spine column data                           any beat valid at the column's input                 3
+lane port pair registers and row counter    a pair or a finished row from the lane               6
+column and lane plan registers              ``plan_valid``                                       1
+beamformer port register                    ``bf_tready``                                        1
+register block access and configuration     request seen or an access in progress                1
+register block VOLUMES                      ``volume_done``                                      1
+=========================================== ==================================================== ========
+
+Each enable is the condition that loads the registers, or one that every such load implies, so a register behind a gate never misses a load. Every FIFO clocks its entries through a gate of its own, enabled by a push, so that an idle FIFO's storage takes no clock. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
 
 Scan. Every flop but the synchronizers is a scan flop, stitched by location after detailed placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. At the top each lane chain passes a plain register on ``clk`` on its way in and another on its way out, because a lane's scan pins lie up to 350 um from the scan ports on the south edge, farther than the functional mode's port budget reaches in one cycle. These 96 pipeline registers and the synchronizers are the only flops outside the chains' scan cells. Shift runs at 100 MHz on both clocks.
 

@@ -63,7 +63,19 @@ module dsc_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock gates, each opened by what loads its registers and held open through reset
+  logic pair_clk;
+  logic assembly_clk;
+  logic word_clk;
+
+  dsc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (pair_valid) begin
       previous_slot <= pair_slot;
       previous_index <= pair_index;
@@ -133,8 +145,16 @@ module dsc_gather (
     end
   end
 
-  // a pair at slot 0 opens a word and clears the other slots
-  always_ff @(posedge clk) begin
+  // a pair at slot 0 opens a word and clears the other slots; the gate opens for any queued pair, a superset of pop
+  // that is known early in the cycle
+  dsc_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (!fifo_empty | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
     for (int i = 0; i < PAIRS; i++) begin
       if (pop && (head_slot == 3'd0 || head_slot == 3'(i))) begin
         assembly_data[32*i +: 32] <= (head_slot == 3'(i)) ? head_data : 32'd0;
@@ -160,7 +180,15 @@ module dsc_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a word moves only from a valid assembly word, so that bit opens the gate
+  dsc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (assembly_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (move_word) begin
       word_data <= assembly_data;
       pair_keep <= assembly_keep;

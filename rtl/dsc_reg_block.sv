@@ -1,6 +1,7 @@
 module dsc_reg_block (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request_level,
   input  logic        request_write,
   // verilator lint_off UNUSEDSIGNAL
@@ -157,8 +158,27 @@ module dsc_reg_block (
     end
   end
 
+  // the access registers and the configuration change only during an access, and VOLUMES only with volume_done;
+  // both gates are held open through reset
+  logic access_clk;
+  logic volumes_clk;
+
+  dsc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (request_synced | (state != IDLE) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  dsc_clock_gate u_volumes_gate (
+    .clk         (clk),
+    .enable      (volume_done | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (volumes_clk)
+  );
+
   // request fields, stable since two cycles before request_synced rose
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (capture) begin
       access_write <= request_write;
       access_word <= request_address[15:2];
@@ -170,7 +190,7 @@ module dsc_reg_block (
   assign register_hit = access_word[13:4] == 10'd0 && access_word[3:0] <= BACKGROUND;
   assign table_hit = access_word[13:9] == 5'd2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == DECODE) begin
       register_access <= register_hit;
       table_access <= table_hit;
@@ -215,7 +235,7 @@ module dsc_reg_block (
   assign config_refused = writing && !legal_value;
 
   // configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       cfg_width <= 9'd256;
       cfg_height <= 9'd256;
@@ -257,7 +277,7 @@ module dsc_reg_block (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge volumes_clk) begin
     if (!rst_n) begin
       volumes <= 32'd0;
     end else if (volume_done) begin
@@ -284,7 +304,7 @@ module dsc_reg_block (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == TABLE && table_done) begin
       read_data <= table_read_data;
     end else if (performing && !table_access) begin

@@ -15,10 +15,22 @@ module dsc_reg_port (
   input  logic [31:0] read_data
 );
 
-  logic done_synced;
-  logic acknowledge;
-  logic start;
-  logic finish;
+  logic        done_synced;
+  logic        acknowledge;
+  logic        start;
+  logic        finish;
+  logic        request_seen;
+  logic        write_seen;
+  logic [15:0] address_seen;
+  logic [31:0] write_data_seen;
+
+  // the port's inputs are registered before any logic reads them
+  always_ff @(posedge reg_clk) begin
+    request_seen <= reg_req;
+    write_seen <= reg_we;
+    address_seen <= reg_addr;
+    write_data_seen <= reg_wdata;
+  end
 
   dsc_sync u_done_sync (
     .clk      (reg_clk),
@@ -27,7 +39,7 @@ module dsc_reg_port (
   );
 
   // a new request waits until the core has dropped the previous done level
-  assign start = reg_req & ~request_level & ~acknowledge & ~done_synced;
+  assign start = request_seen & ~request_level & ~acknowledge & ~done_synced;
   assign finish = request_level & done_synced;
 
   always_ff @(posedge reg_clk) begin
@@ -42,7 +54,7 @@ module dsc_reg_port (
       end
       if (finish) begin
         acknowledge <= 1'b1;
-      end else if (!reg_req && !done_synced) begin
+      end else if (!request_seen && !done_synced) begin
         acknowledge <= 1'b0;
       end
     end
@@ -51,9 +63,9 @@ module dsc_reg_port (
   // request fields, held while request_level is high
   always_ff @(posedge reg_clk) begin
     if (start) begin
-      request_write <= reg_we;
-      request_address <= reg_addr;
-      request_write_data <= reg_wdata;
+      request_write <= write_seen;
+      request_address <= address_seen;
+      request_write_data <= write_data_seen;
     end
   end
 

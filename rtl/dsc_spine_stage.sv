@@ -3,6 +3,7 @@ module dsc_spine_stage #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [LANES-1:0]   beat_valid_in,
   input  logic [127:0]       beat_data_in,
   input  logic [4*LANES-1:0] beat_line_in,
@@ -28,8 +29,17 @@ module dsc_spine_stage #(
     end
   end
 
-  // data follow only a valid beat, to save power on an idle bus
-  always_ff @(posedge clk) begin
+  // data follow only a valid beat, behind a gate that opens for one
+  logic data_clk;
+
+  dsc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((|beat_valid_in) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (|beat_valid_in) begin
       beat_data_out <= beat_data_in;
       beat_line_out <= beat_line_in;

@@ -5,6 +5,7 @@ module dsc_splitter (
   input  logic         port_rst_n,
   input  logic         bf_tvalid,
   output logic         bf_tready,
+  output logic         port_ready,
   input  logic [127:0] bf_tdata,
   input  logic         bf_tlast,
   input  logic         bf_tuser,
@@ -45,6 +46,7 @@ module dsc_splitter (
   localparam int LANES = 6;
   localparam int CREDITS = 16;
   localparam int ENTRY_WIDTH = 145;
+  localparam int QUEUE_DEPTH = 3;
 
   // input counters, giving the place of the next beat in its volume
   logic       volume_open;
@@ -74,18 +76,22 @@ module dsc_splitter (
 
   // beat queue between the port and the routing register
   logic                   queue_push;
-  logic [ENTRY_WIDTH-1:0] queue_entry [2];
-  logic                   write_pointer;
-  logic                   read_pointer;
+  logic [ENTRY_WIDTH-1:0] queue_entry [QUEUE_DEPTH];
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
   logic                   queue_pop;
   logic [ENTRY_WIDTH-1:0] queue_head;
   logic                   queue_empty;
   logic [1:0]             queue_count;
+  logic [1:0]             queue_next;
   logic [1:0]             queue_bound;
   logic [1:0]             queue_quiet;
   logic                   ready;
   logic                   ready_next;
   logic                   ready_quiet;
+  logic                   volume_end_ahead;
+  logic                   room_ahead;
+  logic                   worst_beat;
 
   logic [127:0] head_data;
   logic [5:0]   head_line;
@@ -202,8 +208,9 @@ module dsc_splitter (
   assign first_group_wait_next = opening | (first_group_wait & ~window_load);
 
   // ready counts the beat that may arrive while it is high, so its room needs no port input
+  assign queue_next = queue_count + 2'(queue_push) - 2'(queue_pop);
   assign queue_bound = queue_count + 2'(ready) - 2'(queue_pop);
-  assign ready_next = (queue_bound != 2'd2) & (volume_open_next | (in_flight_next != 2'd2)) & ~first_group_wait_next;
+  assign ready_next = (queue_bound != 2'(QUEUE_DEPTH)) & (volume_open_next | (in_flight_next != 2'd2)) & ~first_group_wait_next;
 
   always_ff @(posedge work_clk) begin
     if (!rst_n) begin
@@ -220,6 +227,24 @@ module dsc_splitter (
   // the synchronized reset asserts asynchronously, so bf_tready drops at once
   assign bf_tready = ready & port_rst_n;
 
+  // ready of the top's port register, whose beat reaches bf_tvalid one cycle after the port takes it; port_ready is
+  // therefore ready_next one cycle further on, for the worst beat that the port register may still hand over: one
+  // that opens a volume while none is open, or the volume's last beat, where the counters say it comes next, while two
+  // volumes are in flight
+  assign volume_end_ahead = counting ? (volume_open & (beat_count == last_beat - 3'd1) & (beam_count == 6'd63)
+                                        & (line_count == 6'd63) & (group_count == last_group))
+                                     : volume_end;
+  assign room_ahead = queue_next < 2'(QUEUE_DEPTH - 1);
+  assign worst_beat = port_ready & (~volume_open_next | (volume_end_ahead & (in_flight_next == 2'd2)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= ready_next & room_ahead & ~worst_beat;
+    end
+  end
+
   // beat queue, written at every edge with ready high so that only the count follows bf_tvalid
   assign queue_push = opening | counting;
 
@@ -231,13 +256,17 @@ module dsc_splitter (
 
   always_ff @(posedge work_clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       queue_count <= 2'd0;
     end else begin
-      write_pointer <= write_pointer ^ queue_push;
-      read_pointer <= read_pointer ^ queue_pop;
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      if (queue_push) begin
+        write_pointer <= (write_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (queue_pop) begin
+        read_pointer <= (read_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      queue_count <= queue_next;
     end
   end
 
@@ -348,7 +377,7 @@ module dsc_splitter (
   // the splitter's clock runs only while some register can change; with ready low no beat is taken, so the rise of
   // ready follows from the state alone
   assign queue_quiet = queue_count - 2'(queue_pop);
-  assign ready_quiet = (queue_quiet != 2'd2) & (volume_open | (in_flight_quiet != 2'd2)) & ~(first_group_wait & ~window_load);
+  assign ready_quiet = (queue_quiet != 2'(QUEUE_DEPTH)) & (volume_open | (in_flight_quiet != 2'd2)) & ~(first_group_wait & ~window_load);
   assign clock_enable = (bf_tvalid & ready) | (~ready & ready_quiet) | ~queue_empty | route_valid | (|beat_valid) | error_frame
                         | volume_start | window_load | volume_done;
 

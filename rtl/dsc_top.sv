@@ -114,6 +114,7 @@ module dsc_top (
   dsc_reg_block u_reg_block (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .request_level      (request_level),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -140,6 +141,30 @@ module dsc_top (
     .table_write_data   (table_write_data),
     .table_done         (table_done),
     .table_read_data    (table_read_data)
+  );
+
+  // beamformer port register
+  logic         port_ready;
+  logic         port_beat_valid;
+  logic [127:0] port_beat_data;
+  logic         port_beat_last;
+  logic         port_beat_user;
+
+  dsc_input_port u_input_port (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .port_ready (port_ready),
+    .bf_tvalid  (bf_tvalid),
+    .bf_tready  (bf_tready),
+    .bf_tdata   (bf_tdata),
+    .bf_tlast   (bf_tlast),
+    .bf_tuser   (bf_tuser),
+    .beat_valid (port_beat_valid),
+    .beat_data  (port_beat_data),
+    .beat_last  (port_beat_last),
+    .beat_user  (port_beat_user)
   );
 
   // splitter
@@ -169,11 +194,15 @@ module dsc_top (
     .work_clk          (splitter_clk),
     .rst_n             (core_rst_n),
     .port_rst_n        (port_rst_n),
-    .bf_tvalid         (bf_tvalid),
-    .bf_tready         (bf_tready),
-    .bf_tdata          (bf_tdata),
-    .bf_tlast          (bf_tlast),
-    .bf_tuser          (bf_tuser),
+    .bf_tvalid         (port_beat_valid),
+    // verilator lint_off PINCONNECTEMPTY
+    // every beat that the port register hands over is taken, as port_ready promises
+    .bf_tready         (),
+    // verilator lint_on PINCONNECTEMPTY
+    .port_ready        (port_ready),
+    .bf_tdata          (port_beat_data),
+    .bf_tlast          (port_beat_last),
+    .bf_tuser          (port_beat_user),
     .cfg_width         (cfg_width),
     .cfg_height        (cfg_height),
     .cfg_depth         (cfg_depth),
@@ -393,6 +422,7 @@ module dsc_top (
   ) u_spine_column0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid_in  ({beat_valid[5], beat_valid[2], beat_valid[4], beat_valid[1], beat_valid[3], beat_valid[0]}),
     .beat_data_in   (beat_data),
     .beat_line_in   ({beat_line[23:20], beat_line[11:8], beat_line[19:16], beat_line[7:4], beat_line[15:12], beat_line[3:0]}),
@@ -414,6 +444,7 @@ module dsc_top (
   ) u_spine_column1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid_in  (spine0_valid[5:2]),
     .beat_data_in   (spine0_data),
     .beat_line_in   (spine0_line[23:8]),
@@ -435,6 +466,7 @@ module dsc_top (
   ) u_spine_column2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid_in  (spine1_valid[3:2]),
     .beat_data_in   (spine1_data),
     .beat_line_in   (spine1_line[15:8]),
@@ -542,6 +574,16 @@ module dsc_top (
   logic [8:0]  lane_plan_share_count [LANES];
   logic [6:0]  lane_plan_base [LANES];
 
+  // the plan registers of the columns and lanes sit behind one gate that plan_valid opens
+  logic plan_clk;
+
+  dsc_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
   for (genvar column = 0; column < COLUMNS; column++) begin : g_plan_column
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
@@ -551,7 +593,7 @@ module dsc_top (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge plan_clk) begin
       if (plan_valid) begin
         column_plan_row[column] <= plan_row;
         column_plan_parity[column] <= plan_parity;
@@ -570,7 +612,7 @@ module dsc_top (
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_plan_lane
-    always_ff @(posedge clk) begin
+    always_ff @(posedge plan_clk) begin
       if (plan_valid) begin
         lane_plan_share_first[lane] <= plan_share_first[8*lane+7:8*lane];
         lane_plan_share_count[lane] <= plan_share_count[9*lane+8:9*lane];
@@ -615,6 +657,13 @@ module dsc_top (
   logic [95:0]      lane_rows_done;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_port
+    logic        pair_clk;
+    logic [31:0] data;
+    logic [23:0] index;
+    logic        parity;
+    logic        pair_last;
+    logic [15:0] rows_done;
+
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         plan_return[lane] <= 1'b0;
@@ -629,23 +678,38 @@ module dsc_top (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // the pair registers and the row count load only with a pair or a finished row
+    dsc_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (lane_vox_valid[lane] | row_done[lane] | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
       if (lane_vox_valid[lane]) begin
-        pair_data[lane] <= lane_vox_data[lane];
-        pair_index[lane] <= lane_vox_index[lane];
-        pair_parity[lane] <= lane_vox_parity[lane];
-        pair_end[lane] <= lane_vox_end[lane];
+        data <= lane_vox_data[lane];
+        index <= lane_vox_index[lane];
+        parity <= lane_vox_parity[lane];
+        pair_last <= lane_vox_end[lane];
       end
     end
 
+    assign pair_data[lane] = data;
+    assign pair_index[lane] = index;
+    assign pair_parity[lane] = parity;
+    assign pair_end[lane] = pair_last;
+
     // finished rows of the lane, for the merge head
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk) begin
       if (!core_rst_n) begin
-        lane_rows_done[16*lane+15:16*lane] <= 16'd0;
+        rows_done <= 16'd0;
       end else if (row_done[lane]) begin
-        lane_rows_done[16*lane+15:16*lane] <= lane_rows_done[16*lane+15:16*lane] + 16'd1;
+        rows_done <= rows_done + 16'd1;
       end
     end
+
+    assign lane_rows_done[16*lane+15:16*lane] = rows_done;
 
     always_ff @(posedge clk) begin
       scan_out_stage[8*lane+7:8*lane] <= lane_scan_out[lane];

@@ -107,6 +107,7 @@ module dsc_reg_tb;
   dsc_reg_block u_block (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (1'b0),
     .request_level      (request_level),
     .request_write      (request_write),
     .request_address    (request_address),

@@ -99,6 +99,9 @@ module dsc_splitter_tb;
     .port_rst_n        (rst_n),
     .bf_tvalid         (bf_tvalid),
     .bf_tready         (bf_tready),
+    // verilator lint_off PINCONNECTEMPTY
+    .port_ready        (),
+    // verilator lint_on PINCONNECTEMPTY
     .bf_tdata          (bf_tdata),
     .bf_tlast          (bf_tlast),
     .bf_tuser          (bf_tuser),
@@ -155,7 +158,7 @@ module dsc_splitter_tb;
   assign ordered_line = {beat_line[23:20], beat_line[11:8], beat_line[19:16], beat_line[7:4], beat_line[15:12], beat_line[3:0]};
 
   dsc_spine_stage #(.LANES(6)) u_column0 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .beat_valid_in (ordered_valid), .beat_data_in (beat_data), .beat_line_in (ordered_line),
     .beat_beam_in (beat_beam), .beat_beat_in (beat_beat), .beat_last_in (ordered_last),
     .beat_valid_out (column_valid[0]), .beat_data_out (column_data[0]), .beat_line_out (column_line[0]),
@@ -164,7 +167,7 @@ module dsc_splitter_tb;
   );
 
   dsc_spine_stage #(.LANES(4)) u_column1 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .beat_valid_in (column_valid[0][5:2]), .beat_data_in (column_data[0]), .beat_line_in (column_line[0][23:8]),
     .beat_beam_in (column_beam[0]), .beat_beat_in (column_beat[0]), .beat_last_in (column_last[0][5:2]),
     .beat_valid_out (column_valid[1][3:0]), .beat_data_out (column_data[1]), .beat_line_out (column_line[1][15:0]),
@@ -173,7 +176,7 @@ module dsc_splitter_tb;
   );
 
   dsc_spine_stage #(.LANES(2)) u_column2 (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .beat_valid_in (column_valid[1][3:2]), .beat_data_in (column_data[1]), .beat_line_in (column_line[1][15:8]),
     .beat_beam_in (column_beam[1]), .beat_beat_in (column_beat[1]), .beat_last_in (column_last[1][3:2]),
     .beat_valid_out (column_valid[2][1:0]), .beat_data_out (column_data[2]), .beat_line_out (column_line[2][7:0]),
