@@ -19,6 +19,7 @@ module dsc_splitter (
   input  logic [15:0]  cfg_background,
   output logic         error_frame,
   input  logic         volume_done,
+  input  logic         volume_done_parity,
   output logic [1:0]   volumes_in_flight,
   output logic         volume_start,
   output logic [8:0]   snap_width,
@@ -73,6 +74,10 @@ module dsc_splitter (
   logic tracking;
   logic [1:0] in_flight_quiet;
   logic [1:0] in_flight_next;
+  logic [1:0] parity_busy;
+  logic [1:0] parity_busy_quiet;
+  logic [1:0] parity_busy_next;
+  logic       next_parity_next;
 
   // beat queue between the port and the routing register
   logic                   queue_push;
@@ -199,10 +204,14 @@ module dsc_splitter (
     end
   end
 
-  // admission, at most two volumes in flight
+  // admission: a volume waits until the volume of its parity has left the output port, because volumes of one
+  // parity share their place in the fabric, and a later volume can finish before an earlier one
   assign volume_open_next = opening | (volume_open & ~(counting & volume_end));
   assign in_flight_quiet = (volume_done && volumes_in_flight != 2'd0) ? volumes_in_flight - 2'd1 : volumes_in_flight;
   assign in_flight_next = in_flight_quiet + 2'(opening);
+  assign parity_busy_quiet = parity_busy & ~({1'b0, volume_done} << volume_done_parity);
+  assign parity_busy_next = parity_busy_quiet | ({1'b0, opening} << next_parity);
+  assign next_parity_next = next_parity ^ opening;
 
   // after a first beat, ready stays low until the planner has given the volume's first group
   assign first_group_wait_next = opening | (first_group_wait & ~window_load);
@@ -210,15 +219,18 @@ module dsc_splitter (
   // ready counts the beat that may arrive while it is high, so its room needs no port input
   assign queue_next = queue_count + 2'(queue_push) - 2'(queue_pop);
   assign queue_bound = queue_count + 2'(ready) - 2'(queue_pop);
-  assign ready_next = (queue_bound != 2'(QUEUE_DEPTH)) & (volume_open_next | (in_flight_next != 2'd2)) & ~first_group_wait_next;
+  assign ready_next = (queue_bound != 2'(QUEUE_DEPTH)) & (volume_open_next | ~parity_busy_next[next_parity_next])
+                      & ~first_group_wait_next;
 
   always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       volumes_in_flight <= 2'd0;
+      parity_busy <= 2'b00;
       first_group_wait <= 1'b0;
       ready <= 1'b0;
     end else begin
       volumes_in_flight <= in_flight_next;
+      parity_busy <= parity_busy_next;
       first_group_wait <= first_group_wait_next;
       ready <= ready_next;
     end
@@ -235,7 +247,7 @@ module dsc_splitter (
                                         & (line_count == 6'd63) & (group_count == last_group))
                                      : volume_end;
   assign room_ahead = queue_next < 2'(QUEUE_DEPTH - 1);
-  assign worst_beat = port_ready & (~volume_open_next | (volume_end_ahead & (in_flight_next == 2'd2)));
+  assign worst_beat = port_ready & (~volume_open_next | (volume_end_ahead & parity_busy_next[next_parity_next]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,7 +389,7 @@ module dsc_splitter (
   // the splitter's clock runs only while some register can change; with ready low no beat is taken, so the rise of
   // ready follows from the state alone
   assign queue_quiet = queue_count - 2'(queue_pop);
-  assign ready_quiet = (queue_quiet != 2'(QUEUE_DEPTH)) & (volume_open | (in_flight_quiet != 2'd2)) & ~(first_group_wait & ~window_load);
+  assign ready_quiet = (queue_quiet != 2'(QUEUE_DEPTH)) & (volume_open | ~parity_busy_quiet[next_parity]) & ~(first_group_wait & ~window_load);
   assign clock_enable = (bf_tvalid & ready) | (~ready & ready_quiet) | ~queue_empty | route_valid | (|beat_valid) | error_frame
                         | volume_start | window_load | volume_done;
 

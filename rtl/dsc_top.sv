@@ -76,6 +76,7 @@ module dsc_top (
   logic        error_frame;
   logic        error_window;
   logic        volume_done;
+  logic        volume_done_parity;
   logic [1:0]  volumes_in_flight;
   logic        planner_busy;
   logic [8:0]  cfg_width;
@@ -213,6 +214,7 @@ module dsc_top (
     .cfg_background    (cfg_background),
     .error_frame       (error_frame),
     .volume_done       (volume_done),
+    .volume_done_parity (volume_done_parity),
     .volumes_in_flight (volumes_in_flight),
     .volume_start      (volume_start),
     .snap_width        (snap_width),
@@ -1104,9 +1106,7 @@ module dsc_top (
     .slot_in_parity     (slot_parity[STAGES]),
     .credit_return      (credit_return),
     .volume_done        (volume_done),
-    // verilator lint_off PINCONNECTEMPTY
-    .volume_done_parity (),
-    // verilator lint_on PINCONNECTEMPTY
+    .volume_done_parity (volume_done_parity),
     .fo_tvalid          (output_valid),
     .fo_tready          (fo_tready),
     .fo_tdata           (fo_tdata),

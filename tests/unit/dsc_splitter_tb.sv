@@ -36,6 +36,7 @@ module dsc_splitter_tb;
 
   logic        error_frame;
   logic        volume_done = 1'b0;
+  logic        volume_done_parity = 1'b0;
   logic [1:0]  volumes_in_flight;
   logic        volume_start;
   logic [8:0]  snap_width;
@@ -115,6 +116,7 @@ module dsc_splitter_tb;
     .cfg_background    (cfg_background),
     .error_frame       (error_frame),
     .volume_done       (volume_done),
+    .volume_done_parity (volume_done_parity),
     .volumes_in_flight (volumes_in_flight),
     .volume_start      (volume_start),
     .snap_width        (snap_width),
@@ -432,6 +434,7 @@ module dsc_splitter_tb;
     volume_done <= 1'b0;
     if (rst_n && done_due.size() > 0 && cycle >= done_due[0]) begin
       volume_done <= 1'b1;
+      volume_done_parity <= 1'(finished_volumes);
       void'(done_due.pop_front());
       finished_volumes++;
     end
