@@ -25,7 +25,8 @@ Checks in every run
 * ``fo_tkeep`` has equal bit pairs and the data of unwritten voxels are 0.
 * Every write holds a run of voxels from voxel 0, and a write of fewer than 12 voxels ends at ``x = X - 1``. Lane shares and background runs are whole values of y, so only the end of a run leaves a word short.
 * ``bf_tready`` stays low for four edges after a volume's first beat, because the planner reads the table words of the group's four rows after the capture before it can give the first group.
-* No first beat is accepted while two volumes are in flight.
+* No first beat is accepted while two volumes are in flight, nor while the volume two before it, which has the same parity, is in flight.
+* Each write is filed under the oldest volume in flight with its parity, as the fabric would file it. A write that arrives while two volumes of its parity are in flight fails, because the fabric cannot tell them apart.
 * AXI4-Stream rules on both streams: data stable while valid waits for ready.
 * No output is unknown after reset, and ``reg_ack`` follows the four-phase handshake.
 * A watchdog ends the run with a failure if no write is seen for 200,000 cycles.
@@ -36,6 +37,18 @@ Throughput figures
 
 ``FIGURE voxels_per_kcycle N`` (workload run) and ``FIGURE zoom_voxels_per_kcycle N`` (zoomed-out run) give the voxels written per 1,000 cycles between the write that takes the volume's written count past 25% and the write that takes it past 75%. At that point of a full-sector volume every lane is in steady state, so the figure measures the sustained rate without fill and drain.
 
+The half-rate bar holds for every zoomed-out geometry, so the zoom figure is taken at the most zoomed-out one that the tables accept, steps of 0x3FFF (7.9995 lines an output element). There only 8 of 256 values of y and x lie inside the sector, and the background writer carries 31 of every 32 voxels. The zoom run also gives the rates at steps of 0.5 and 1.0 (twice and four times the full sector's step).
+
+================= =================== ============================ =================
+steps             inside values of y  figure                       voxels per kcycle
+================= =================== ============================ =================
+0.5               128 of 256          ``zoom2_voxels_per_kcycle``  11,994
+1.0               64 of 256           ``zoom4_voxels_per_kcycle``  11,988
+0x3FFF (7.9995)   8 of 256            ``zoom_voxels_per_kcycle``   11,978
+================= =================== ============================ =================
+
+The rates come from run tb-bench (``signoff run signoff/dsc_top.toml --only lock,design,bench``, working tree on commit ce4a69b). All three stay within 0.2% of the full-sector rate, against a bar of 6,000.
+
 Runs
 ----
 
@@ -43,7 +56,7 @@ Runs
 run           content
 ============= ==========================================================================================
 workload      full sector, X = Y = 256, Z = 8, W = 3; prints the rate, then an idle window of 2,000 cycles for idle power (``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``)
-zoom          zoomed out: beam and elevation steps of 0.5, so half of each axis is outside the sector; prints the zoom rate
+zoom          zoomed out, X = Y = 256, one volume each at beam and elevation steps of 0.5, 1.0 and 0x3FFF; prints the three rates, the last as the zoom rate
 zoom_in       elevation zoom-in: 256 values of y over four lines, and a beam zoom-in
 pyramid       both fans of a pyramid from close to its apex (elevation and beam steps 63 / (z + 8) centred on the middle of the output, the steepest that the 8-line step bound allows), where shares of equal count in each row would need windows of more than 16 lines
 back_to_back  three volumes without a gap, with the background value and range start changed during the first for the second; checks parity and ``fo_tlast`` on every write. The last write of the first volume is held back (``fo_tready`` low for it alone) until the second has sent its last beat, so the third volume's first beat is offered while two volumes are in flight
@@ -51,12 +64,49 @@ range_w5      128-cube view at range step 8.0 with W = 5 over 1,024 samples, who
 registers     every register: reset values, legal and illegal writes, W1C, unmapped addresses, table rows 0, 1, 2, 4 to 128 and 255 (one for each address bit, so that no two rows alias), a table write and a table read during a volume
 stalls        random ``bf_tvalid`` gaps and random ``fo_tready`` backpressure, including long stops
 malformed     garbage beats before a volume, a spurious ``bf_tuser``, an early and a missing ``bf_tlast``; the volume is still right and ERROR.FRAME is set
-resets        each reset alone in mid-traffic and both together, at the minimum length, from a random state, with an access in the first cycle after each reset ends, and the register reset in each cycle of a register transfer
-background    back-to-back volumes of a pyramid whose inside count grows from a few values of y to all, so that the background writer carries half of the writes
+resets        each reset alone in mid-traffic and both together, at the minimum length, from a random state, with an access in the first cycle after each reset ends, the register reset in each cycle of a register transfer, the core reset at each of 42 clock edges of a register write, and 17 core resets one cycle apart across a lane 5 word that runs from one value of y into the next, each followed by a volume whose lane 5 share would continue that word
+background    back-to-back volumes of a pyramid whose inside count grows from a few values of y to all, so that the background writer carries half of the writes, then a volume of 16 rows with half of y inside, in which the lanes fill the merge chain and the writer falls more than eight rows behind the planner; prints that distance
 limits        the smallest sizes (X = 2, Y = 1) at the widest steps, zero steps, a group with no inside value, and a volume of X = 2, Y = 256 and Z = 36 whose depth groups alternate between every value of y on line 0 (every window base -1) and rows from line 30 outward (no base negative)
 ============= ==========================================================================================
 
-The twelve runs take 22 s together in the sign-off command's Verilator build (limit 40 s), of which limits takes 4.9 s.
+The twelve runs take 17.6 s together in the sign-off command's Verilator build (limit 40 s) in run tb-bench, of which limits takes 3.7 s, resets 3.5 s, zoom 2.8 s and background 2.5 s. The sign-off command runs four at a time, so the single times vary with the load. The sign-off command allows twelve runs, so the two runs below are make targets of the project, outside CI.
+
+============= ============================= ==================================================================================
+run           target                        content
+============= ============================= ==================================================================================
+admission     ``make bench-admission``      three volumes of Z = 4 on one set of tables; the second (every y inside, lane 5 with few writes and a late window) completes before the first (most of y left to the background writer), and the third is offered right after the second's last beat
+whole_volume  ``make bench-whole-volume``   one 256-cube, full sector, W = 3, input as fast as ``bf_tready`` allows; the digest is compared with the reference model, and the cycles with fill and drain are printed against the plan
+============= ============================= ==================================================================================
+
+Admission by parity
+~~~~~~~~~~~~~~~~~~~
+
+The admission run fails on the design as it stands (run tb-admission, ``make bench-admission`` on the working tree of commit ce4a69b, Verilator)::
+
+   MISMATCH t=20552.847 ns cycle 28786: volume 2 admitted while volume 0 of the same parity is in flight
+   MISMATCH t=20552.847 ns cycle 28786: write at index 0x01b91c with parity 0 while volumes 0 and 2 of that parity are in flight
+   MISMATCH t=22886.199 ns cycle 32054: volume 0 voxel index 0x000000 written twice
+
+Volume 1 has no background and completes first, at cycle 28,784 (a print of every write, added to an earlier build of the same run and not kept, showed the background writer on row 1 of volume 0 then). The block then admits volume 2, because it counts one volume in flight. Volume 2 carries parity 0, as volume 0 does, and its writes reach ``fo_`` from cycle 32,054, while volume 0 is still in flight. A fabric that files writes by parity puts them into volume 0, which is what the third line shows. The run stops at 200 mismatches and stays in as a miss.
+
+Whole volume
+~~~~~~~~~~~~
+
+One 256 x 256 x 256 volume (full sector, W = 3, range start 10.25 and step 3.9) in run tb-whole-volume (``make bench-whole-volume``, Verilator, working tree on commit ce4a69b):
+
+============================================= ==============
+figure                                        value
+============================================= ==============
+cycles, first beat to ``fo_tlast``            1,425,839
+planned (256 rows of 5,504 cycles)            1,409,024
+fill, first beat to first write               5,428
+drain, last beat to ``fo_tlast``              48,351
+voxels per kcycle, 25% to 75%                 11,991
+digest against the reference model            equal (575c9569)
+time in the simulator                         26.3 s
+============================================= ==============
+
+The volume takes 1.2% more cycles than the plan, which counts neither fill nor drain.
 
 Mutants
 -------
@@ -68,9 +118,13 @@ draw         all (bar 26) control (bar 14) output folder
 ============ ============ ================ ==============================
 top, before  22 of 30     11 of 20         build/h_mut/mut_top_before
 top, after   26 of 30     14 of 20         build/h_mut/mut_top_after
+top, sweeps  26 of 30     16 of 20         build/signoff/tb_mut
 lane, before 27 of 30     18 of 20         build/h_mut/lane_mutants
 lane, after  28 of 30     18 of 20         build/h_mut/lane_mutants_after
+lane, sweeps 28 of 30     18 of 20         build/signoff/tb_lane_mut
 ============ ============ ================ ==============================
+
+The draw of the top was run again on the working tree after commit 19bcfd1, with the register gates and the port registers (build/signoff/rtl_mut): 28 of 30 over all modules and 14 of 20 in control logic. Its survivors are top 2, 3, 92, 100, 101, 104, 105 and 107 of the table below. Top 21 and 30 are no longer drawn, and the enable of a gather slice's assembly gate stuck at 1 (top 9) was proved equivalent. An earlier state of the change left top 95 alive, because the top's port ready repeated the wait for the first group beside the splitter's own ``ready_next``; the port ready now follows ``ready_next``, and the malformed run catches it.
 
 Each check below was seen to fail on the mutant that it answers.
 
@@ -83,7 +137,9 @@ top 25, elevation table address bit 7 stuck at 1     rows z and z + 128 alias   
 top 28, splitter window sign loaded every cycle      next group's window used during a group limits (alternating bases)
 top 94, admission sees a closing volume as open      third volume admitted beside two        back_to_back (held write)
 top 95, no wait for the first group                  bf_tready high after a first beat       first-group check
+top 104, planner overwrites a queued row record      the volume never completes              background (writer 12 rows behind), watchdog
 top 106, lane 1 beam pass valid stuck at 1           stray buffer 2 writes at X = 2          limits (X = 2, Y = 256)
+top 107, gather slice 5 word state not reset         stale voxels of a cut word written      resets (lane 5 word cuts)
 lane 12, range pass sample count 4 too high          a row at integer part NS not background lane bench (seed 1)
 ==================================================== ======================================= ==========================
 
@@ -92,16 +148,14 @@ The survivors that stay are listed with the reason why no run shows them. None w
 ==================================================== ============================================================================================================================================================================================================================
 survivor                                             reason
 ==================================================== ============================================================================================================================================================================================================================
-top 2, register block waits 11 cycles after a reset  Shows only when a core reset cuts a done level in the last reg_clk cycles before the register port sees it, so that the access could be performed twice. No run places a reset that exactly against the port's synchronizer.
-top 3, merge head uses the neighbour lane's low byte Paired lanes differ in the high byte of their row counts only after 256 rows since a reset. The runs reach 48 rows (limits). A volume of 256 rows needs 786,432 input beats, beyond the bench's time.
+top 2, register block waits 11 cycles after a reset  The wait after a core reset covers the two reg_clk cycles in which the register port can still act on a done level that the reset cut. The resets run resets the core at each of 42 clk edges of a write, with the minimum reset of 16 clk cycles, and the mutant survived it (build/signoff/tb_mut). A reset of 16 clk cycles already lasts longer than two reg_clk cycles, so the port has acted on such a level before the core leaves reset, and a wait of 11 cycles cannot be told from one of 15 at the stated clocks.
+top 3, merge head uses the neighbour lane's low byte Paired lanes differ in the high byte of their row counts only after 256 rows since a reset. The 12 runs reach 48 rows (limits). The whole-volume run (``make bench-whole-volume``) reaches 256 rows, and with the mutant it gives the same digest and the same 1,425,839 cycles (the bench of build/signoff/tb_mut/mutants/bench0 run with ``+test=whole_volume +signoff_mutant=3``). Its volume is a full sector with no background, so the lanes' lead over the writer decides nothing. A run that shows the mutant needs background after 256 rows since a reset, beyond the bench's time.
 top 21, lane 0 root gate test enable inverted        The gate is forced on in functional mode. Only power changes.
 top 30, lane 3 range pass write enable not reset     The enable is recomputed every cycle from registers that the reset clears, so it falls within two cycles of a reset of at least 16. A write in those cycles lands in a buffer 1 half that the reset has marked empty.
 top 92, spine data registers load every cycle        Data of a cycle without a valid beat are never used by a lane. Only power changes.
 top 100, lane 4 range pass clock enable stuck on     Only power changes.
 top 101, splitter route register not reset           The credit counters are full during a reset, so the pending beat is sent and the register cleared in its first cycle, while the broadcast valid is held low by its own reset. No beat reaches a lane.
-top 104, planner overwrites a queued row record      The background writer's record queue (8 rows) never filled in any run. It needs the writer more than eight rows behind the planner with background left in each row. Open.
 top 105, lane 90, range pass flag loads every cycle  The background flag is read only in the cycle after a select, and it holds the same value then.
-top 107, gather slice 5 word state not reset         Shows only when a core reset cuts lane 5 inside a word and lane 5's first pair after the reset continues that word's index with the same parity. No run places a reset that exactly.
 lane 13, plan queue range start slot bit 1 stuck     The range pass reads the range start only from a group's first plan, which always lies in slot 0 or 4 because plans come four a group and the reset clears the pointer.
 lane 25, beam pass keeps line -1 of a window         The pass fills buffer 2 line 0 for volume line -1, which the elevation pass never reads (it takes the background there). Only X / 2 cycles a row are lost.
 lane 98, beam pass read valid not reset              It follows the issue valid, which the reset clears, one cycle later, so it is low after the first two cycles of a reset.
