@@ -201,3 +201,43 @@ The registers that each lane chain passes at the top (``scan_in_stage`` and ``sc
      - low
      - Corrected.
      - reading only
+
+Review of the landed design
+---------------------------
+
+Cases found in a review of the design as it landed at RTL freeze. For each, the run was written first and run on the design as it stood, and the design was changed only where the run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Admission counted volumes in flight, not the volume of the same parity. Three volumes of Z = 4 on one set of tables, the second with no background: the second completed while the background writer was still on row 1 of the first, the third was admitted two cycles later with the parity of the first, and its writes reached ``fo_`` while the first was still in flight.
+     - high
+     - Failed on the frozen RTL. A volume is now admitted only when the volume of its parity has left the output port, which the output stage reports with the done parity (commit 8c1f7bf). The run passes.
+     - ``make bench-admission``, splitter unit testbench
+   * - L2
+     - The zoom run used steps of 0.5 only, while the tables accept steps up to 8 lines an output element, so the half-rate bar was never shown at the most zoomed-out legal geometry.
+     - medium
+     - None needed. The zoom run now holds three volumes at X = Y = 256, at steps 0.5, 1.0 (a 4x zoom-out) and 0x3FFF, the largest the tables accept, where the background writer carries 31 of every 32 voxels. The rates are 11,994, 11,988 and 11,978 voxels a kilocycle against 6,000, and the sign-off figure comes from the last.
+     - zoom
+   * - L3
+     - A whole 256 x 256 x 256 volume had never been simulated.
+     - medium
+     - None needed. One full-sector volume on the RTL matches the reference model's digest and takes 1,425,811 cycles from the first beat to the last word, against 1,409,024 planned (+1.2%), with 5,429 cycles of fill and 48,345 of drain, at 11,991 voxels a kilocycle (22 s). The top's mutant 3 (paired lanes' row counts past 256) is not killed by it, because a full sector has no background and the lanes' lead over the writer never matters (run on the RTL before the port registers, same digest).
+     - ``make bench-whole-volume``
+   * - L4
+     - Mutant survivors of the top: 104 (the writer's record queue never filled), 2 (a core reset against the register port's synchronizer) and 107 (a core reset inside a word of lane 5).
+     - medium
+     - None in the design. The background run now puts the writer 12 rows behind the planner and catches 104; a sweep of 17 cuts of a lane 5 word in the resets run catches 107. A sweep of core resets over 42 clock edges of a register write leaves 2 alive, because a reset of the stated minimum length outlasts the two register-clock cycles that the mutant shortens (doc/verification.rst).
+     - background, resets
+   * - L5
+     - ``fo_tready`` reaches the output FIFO's pop and the load enables of the output registers through two gates, not only flops.
+     - low
+     - Kept. A register stage that takes ``fo_tready`` into flops alone puts a mux behind the ``fo_`` output registers, and synthesis then missed the output budget by 143 to 146 ps. The path is timed at sign-off in both modes at every corner.
+     - sign-off timing
