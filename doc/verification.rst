@@ -81,29 +81,29 @@ whole_volume  ``make bench-whole-volume``   one 256-cube, full sector, W = 3, in
 Admission by parity
 ~~~~~~~~~~~~~~~~~~~
 
-The admission run fails on the design as it stands (run tb-admission, ``make bench-admission`` on the working tree of commit ce4a69b, Verilator)::
+The admission run failed on the frozen design (run tb-admission, ``make bench-admission`` on the working tree of commit ce4a69b, Verilator)::
 
    MISMATCH t=20552.847 ns cycle 28786: volume 2 admitted while volume 0 of the same parity is in flight
    MISMATCH t=20552.847 ns cycle 28786: write at index 0x01b91c with parity 0 while volumes 0 and 2 of that parity are in flight
    MISMATCH t=22886.199 ns cycle 32054: volume 0 voxel index 0x000000 written twice
 
-Volume 1 has no background and completes first, at cycle 28,784 (a print of every write, added to an earlier build of the same run and not kept, showed the background writer on row 1 of volume 0 then). The block then admits volume 2, because it counts one volume in flight. Volume 2 carries parity 0, as volume 0 does, and its writes reach ``fo_`` from cycle 32,054, while volume 0 is still in flight. A fabric that files writes by parity puts them into volume 0, which is what the third line shows. The run stops at 200 mismatches and stays in as a miss.
+Volume 1 has no background and completes first, at cycle 28,784 (a print of every write, added to an earlier build of the same run and not kept, showed the background writer on row 1 of volume 0 then). The block then admits volume 2, because it counts one volume in flight. Volume 2 carries parity 0, as volume 0 does, and its writes reach ``fo_`` from cycle 32,054, while volume 0 is still in flight. A fabric that files writes by parity puts them into volume 0, which is what the third line shows. The run stopped at 200 mismatches. Admission now waits for the volume of the same parity (commit 8c1f7bf), and the same run then passed (``make bench-admission`` on the working tree of that commit): volume 1 still completes 8,220 cycles before volume 0, and volume 2 waits for volume 0.
 
 Whole volume
 ~~~~~~~~~~~~
 
-One 256 x 256 x 256 volume (full sector, W = 3, range start 10.25 and step 3.9) in run tb-whole-volume (``make bench-whole-volume``, Verilator, working tree on commit ce4a69b):
+One 256 x 256 x 256 volume (full sector, W = 3, range start 10.25 and step 3.9) in run tb-whole-volume (``make bench-whole-volume``, Verilator, working tree of commit 8c1f7bf, with the port registers and the admission by parity; the same run on the frozen RTL took 28 cycles more):
 
 ============================================= ==============
 figure                                        value
 ============================================= ==============
-cycles, first beat to ``fo_tlast``            1,425,839
+cycles, first beat to ``fo_tlast``            1,425,811
 planned (256 rows of 5,504 cycles)            1,409,024
-fill, first beat to first write               5,428
-drain, last beat to ``fo_tlast``              48,351
+fill, first beat to first write               5,429
+drain, last beat to ``fo_tlast``              48,345
 voxels per kcycle, 25% to 75%                 11,991
 digest against the reference model            equal (575c9569)
-time in the simulator                         26.3 s
+time in the simulator                         22 s
 ============================================= ==============
 
 The volume takes 1.2% more cycles than the plan, which counts neither fill nor drain.
