@@ -78,7 +78,7 @@ and ``r(z)`` is the range position of row ``z``. Floors round toward minus infin
 
 Framing. The block counts beats and trusts the count. A beat that arrives while no volume is open and has ``bf_tuser[0]`` low is accepted, dropped, and sets ERROR.FRAME. A ``bf_tuser[0]`` inside a volume, a ``bf_tlast`` on any beat but the last, and a last beat without ``bf_tlast`` each set ERROR.FRAME, and the beat is used as its count says.
 
-Volume admission. At most two volumes are in flight. The first beat of a new volume is held (``bf_tready`` low) while two volumes are in flight, so a volume's writes never meet those of the volume two after it, which carries the same parity. A volume is in flight from the acceptance of its first beat to the transfer of its write with ``fo_tlast``.
+Volume admission. Volumes alternate in parity, and at most one volume of each parity is in flight. The first beat of a new volume is held (``bf_tready`` low) while the volume of its parity is still in flight, so a volume's writes never meet those of the volume two before it, which carries the same parity. Because a volume can finish before the one ahead of it (a volume of Z = 4 with no background behind one that the background writer still serves), admission waits for the volume of the same parity, not for a count, and at most two volumes are in flight in any case. A volume is in flight from the acceptance of its first beat to the transfer of its write with ``fo_tlast``.
 
 Slab planner
 ------------
@@ -102,7 +102,7 @@ Splitter and lane input
 
 The splitter passes each beat of line ``e`` to every lane whose window holds ``e``, in the same cycle, tagged with the window line ``e - base_l`` (``in_line``), the beam (``in_beam``), the beat within the line (``in_beat``) and ``in_last`` on the lane's last beat of the group (line ``min(base_l + 15, 63)``, beam 63, beat W - 1). A line in no window is dropped. The splitter starts a group only after the planner has given its windows, and sends a beat only when every lane that takes it holds a credit.
 
-Port register. The beamformer inputs go straight into a port register, which loads in every cycle in which ``bf_tready`` is high, and the splitter takes its beat in the next cycle, so the port adds one cycle of latency. ``bf_tready`` is a register that the splitter sets one cycle ahead for the worst beat that may still stand in the port register: an opening beat while no volume is open, and the last beat of the volume where the counters say it comes next. It is therefore low after every cycle in which a beat may have opened a volume, so between volumes it is high in every other cycle at most, and it falls after a possible last beat while two volumes are in flight. The splitter's beat queue holds three beats, one more than the splitter alone needs, so that a beat is still taken in every cycle of a volume. The port never takes a beat that the splitter would refuse, so admission, the wait for the first group and the framing checks act on the same transfers as without the port register.
+Port register. The beamformer inputs go straight into a port register, which loads in every cycle in which ``bf_tready`` is high, and the splitter takes its beat in the next cycle, so the port adds one cycle of latency. ``bf_tready`` is a register that the splitter sets one cycle ahead for the worst beat that may still stand in the port register: an opening beat while no volume is open, and the last beat of the volume where the counters say it comes next. It is therefore low after every cycle in which a beat may have opened a volume, so between volumes it is high in every other cycle at most, and it falls after a possible last beat while the volume of the next parity is still in flight. The splitter's beat queue holds three beats, one more than the splitter alone needs, so that a beat is still taken in every cycle of a volume. The port never takes a beat that the splitter would refuse, so admission, the wait for the first group and the framing checks act on the same transfers as without the port register.
 
 Each lane has an input FIFO of 16 beats. The top keeps a credit counter for each lane, 16 after reset, takes one for each beat sent and adds one for each ``in_credit`` pulse, which the lane gives for every beat that leaves its FIFO. The broadcast bus runs east along the spine with a register stage at each lane column, and credits return the same way, so no stall crosses the spine within a cycle.
 
@@ -166,6 +166,34 @@ register block VOLUMES                      ``volume_done``                     
 Each enable is the condition that loads the registers, or one that every such load implies, so a register behind a gate never misses a load. Every FIFO clocks its entries through a gate of its own, enabled by a push, so that an idle FIFO's storage takes no clock. Gates are ``dsc_clock_gate`` instances of the approved ICG cell with the test enable on ``scan_en``.
 
 Scan. Every flop but the synchronizers is a scan flop, stitched by location after detailed placement. The lane has eight chains, and the top brings each lane's chains and eight of its own to ``scan_in[55:0]`` and ``scan_out[55:0]`` (lane ``l`` on bits ``8 l`` to ``8 l + 7``, the top on 48 to 55). Chains may invert, since ASAP7's scan flop has only QN. At the top each lane chain passes a plain register on ``clk`` on its way in and another on its way out, because a lane's scan pins lie up to 350 um from the scan ports on the south edge, farther than the functional mode's port budget reaches in one cycle. These 96 pipeline registers and the synchronizers are the only flops outside the chains' scan cells. Shift runs at 100 MHz on both clocks.
+
+Size
+----
+
+The requirements estimate a lane at about 50,000 cells and the top's own logic at about 28,000. The lane synthesizes to 49,201 cells at P = 2. The top's own logic came out at about twice its estimate, and its planned size is corrected to about 60,000 cells, taken from synthesis without padding or cuts. The table gives the top's synthesized cells by unit, with each logic cell counted in the unit of the registers that it feeds (``make unit-counts``, synthesis of commit 0200930, the RTL with the idle gates, the port registers and admission by parity).
+
+==================== ========== ======= =======
+unit                 registers  logic   cells
+==================== ========== ======= =======
+gather slices (6)    5,886      13,048  18,934
+output stage         4,037      10,006  14,043
+planner              1,725      5,794   7,519
+merge chain          1,847      4,863   6,710
+splitter             1,076      2,455   3,531
+plan registers       610        1,466   2,076
+background writer    472        1,321   1,793
+spine (3 columns)    498        1,130   1,628
+lane ports           474        666     1,140
+register block       222        784     1,006
+volume total         127        543     670
+register port        131        144     275
+input port           133        139     272
+scan pipeline        96         0       96
+other                30         293     323
+total                17,364     42,652  60,016
+==================== ========== ======= =======
+
+Most of the excess over the estimate is registers: the six gather slices hold a word of 192 bits with its fields and a pair FIFO each, and the output stage holds 16 output words with their fields between its FIFO and its output register, and the written counts of both parities. The block as a whole is then about 355,000 cells (six lanes and the top).
 
 Floorplan
 ---------
