@@ -31,3 +31,10 @@ timing-correlation-01,ce4a69b,dsc_top,final timing,0.002,,0.012,,,,working tree;
 handoff-01,ce4a69b,both,hand-off views,0.043,,0.013,,,,make handoff passes; top model 15 to 35 ps optimistic on clk inputs against flat timing, outputs within 0.7 ps
 lane-ir-01,ce4a69b,dsc_lane,sign-off groups,0.030,0.000,0.010,0,0,,M5 pairs at the row ends; drop 0.65% on both rails at the SRAMs; timing layout drc and goals only, working tree
 idle-power-01,ce4a69b,both,idle power,,,,,,,check-idle-power in 9.2 min; lane 5.8% and top 26.8% as in make-signoff-01; four-state simulator
+lane-signoff-03,88dfacf,dsc_lane,sign-off,0.002,0.000,0.013,0,0,,FAIL on record alone (setup 2.2 ps against 20.1 recorded); cut supply pins and row-end straps; drop 0.65% on both rails
+rtl-mutants-01,86853e0,dsc_top,mutants,,,,,,,working tree with the idle gates and port registers; 28 of 30 and 14 of 20; an earlier state left 13 of 20 (survivor 95)
+tb-bench-01,ce4a69b,dsc_top,bench,,,,,,,working tree with the review runs; 12 runs pass in 17.6 s; zoom 11994 11988 11978 at steps 0.5 1.0 and the largest
+tb-mutants-01,ce4a69b,dsc_top,mutants,,,,,,,working tree with the review runs on the frozen RTL; 26 of 30 and 16 of 20; 104 and 107 caught
+tb-admission-01,ce4a69b,dsc_top,bench,,,,,,,admission run FAILS on the frozen RTL: volume 2 admitted while volume 0 of its parity is in flight
+tb-admission-02,8c1f7bf,dsc_top,bench,,,,,,,admission run passes with admission by parity
+tb-whole-volume-01,8c1f7bf,dsc_top,bench,,,,,,,one 256-cube: 1425811 cycles against 1409024 planned; digest equal to the model
