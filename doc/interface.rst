@@ -6,34 +6,34 @@ This page gives what is seen at the ports and registers of ``dsc_top`` and of th
 Top ports
 ---------
 
-====================== ====== ===== ========== ==================================================================
-port                   dir    width clock      function
-====================== ====== ===== ========== ==================================================================
-``clk``                in     1                core clock, 0.714 ns in mode ``func``
-``rst_n``              in     1     async      core reset, active low, at least 16 ``clk`` cycles
-``reg_clk``            in     1                register clock, 5.0 ns, asynchronous to ``clk``
-``reg_rst_n``          in     1     async      register port reset, active low, at least 4 ``reg_clk`` cycles
-``bf_tvalid``          in     1     ``clk``    beamformer beat valid (AXI4-Stream)
-``bf_tready``          out    1     ``clk``    beat accepted in a cycle with ``bf_tvalid``
-``bf_tdata``           in     128   ``clk``    eight range samples, sample ``i`` in bits ``16 i + 15 : 16 i``
-``bf_tlast``           in     1     ``clk``    last beat of a volume
-``bf_tuser``           in     1     ``clk``    bit 0: first beat of a volume
-``fo_tvalid``          out    1     ``clk``    output write valid (AXI4-Stream)
-``fo_tready``          in     1     ``clk``    write accepted in a cycle with ``fo_tvalid``
-``fo_tdata``           out    192   ``clk``    twelve voxels, voxel ``i`` (index ``I0 + i``) in bits ``16 i + 15 : 16 i``
-``fo_tkeep``           out    24    ``clk``    byte qualifiers: bits ``2 i`` and ``2 i + 1`` set where voxel ``i`` is written
-``fo_tuser``           out    25    ``clk``    bits 23:0: voxel index ``I0`` of voxel 0; bit 24: volume parity
-``fo_tlast``           out    1     ``clk``    last write of a volume
+====================== ====== ===== =========== ==================================================================
+port                   dir    width clock       function
+====================== ====== ===== =========== ==================================================================
+``clk``                in     1                 core clock, 0.714 ns in mode ``func``
+``rst_n``              in     1     async       core reset, active low, at least 16 ``clk`` cycles
+``reg_clk``            in     1                 register clock, 5.0 ns, asynchronous to ``clk``
+``reg_rst_n``          in     1     async       register port reset, active low, at least 4 ``reg_clk`` cycles
+``bf_tvalid``          in     1     ``clk``     beamformer beat valid (AXI4-Stream)
+``bf_tready``          out    1     ``clk``     beat accepted in a cycle with ``bf_tvalid``
+``bf_tdata``           in     128   ``clk``     eight range samples, sample ``i`` in bits ``16 i + 15 : 16 i``
+``bf_tlast``           in     1     ``clk``     last beat of a volume
+``bf_tuser``           in     1     ``clk``     bit 0: first beat of a volume
+``fo_tvalid``          out    1     ``clk``     output write valid (AXI4-Stream)
+``fo_tready``          in     1     ``clk``     write accepted in a cycle with ``fo_tvalid``
+``fo_tdata``           out    192   ``clk``     twelve voxels, voxel ``i`` (index ``I0 + i``) in bits ``16 i + 15 : 16 i``
+``fo_tkeep``           out    24    ``clk``     byte qualifiers: bits ``2 i`` and ``2 i + 1`` set where voxel ``i`` is written
+``fo_tuser``           out    25    ``clk``     bits 23:0: voxel index ``I0`` of voxel 0; bit 24: volume parity
+``fo_tlast``           out    1     ``clk``     last write of a volume
 ``reg_req``            in     1     ``reg_clk`` request, four-phase
 ``reg_ack``            out    1     ``reg_clk`` acknowledge, four-phase
 ``reg_we``             in     1     ``reg_clk`` write when high, held with ``reg_req``
 ``reg_addr``           in     16    ``reg_clk`` byte address, bits 1:0 ignored, held with ``reg_req``
 ``reg_wdata``          in     32    ``reg_clk`` write data, held with ``reg_req``
 ``reg_rdata``          out    32    ``reg_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``            in     1                scan shift enable, 0 in functional operation
-``scan_in``            in     56               scan chain inputs (lane ``l``: bits ``8 l + 7 : 8 l``; top: 55:48)
-``scan_out``           out    56               scan chain outputs, in the same order
-====================== ====== ===== ========== ==================================================================
+``scan_en``            in     1                 scan shift enable, 0 in functional operation
+``scan_in``            in     56                scan chain inputs (lane ``l``: bits ``8 l + 7 : 8 l``; top: 55:48)
+``scan_out``           out    56                scan chain outputs, in the same order
+====================== ====== ===== =========== ==================================================================
 
 Every input of the ``bf_`` and register ports goes straight into a register, at most through a load enable that a register drives, and ``bf_tready`` is a register ANDed with the synchronized reset. The transfers at both ports are the same as without these registers, under the AXI4-Stream and four-phase rules, and each port adds one cycle of latency. The outputs of ``fo_`` come straight from registers, and ``fo_tready`` steers the load of those registers and the output FIFO's pop in the same cycle.
 
@@ -63,29 +63,29 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ignore writes. Configuration registers are copied into a volume when the splitter takes its first beat from the port register, one cycle after ``bf_`` accepted it, so a write takes effect at the next volume. A write with an illegal value is acknowledged, leaves the register unchanged and sets ERROR.CONFIG.
 
-============ ================ ====== ========= ============= ============================================================
-address      name             access bits      reset         function
-============ ================ ====== ========= ============= ============================================================
-0x0000       ID               RO     31:0      0x4453_4301   block identifier and version
-0x0004       STATUS           RO     1:0       0             volumes in flight (0 to 2)
-                                     2         0             slab planner busy
-0x0008       ERROR            W1C    0         0             FRAME: input framing fault
-                                     1         0             TABLE: table write refused during a volume
-                                     2         0             CONFIG: illegal configuration value refused
-                                     3         0             WINDOW: a lane position fell outside its window
-                                     4         0             ADDRESS: access to an unmapped address
-0x000C       VOLUMES          RO     31:0      0             volumes completed (``fo_tlast`` transfers), wraps
-0x0010       WIDTH            RW     8:0       256           output width X; legal: even, 2 to 256
-0x0014       HEIGHT           RW     8:0       256           output height Y; legal: 1 to 256
-0x0018       DEPTH            RW     8:0       256           output depth Z; legal: multiple of 4, 4 to 256
-0x001C       SAMPLES          RW     10:0      1024          samples a line NS; legal: multiple of 8, 40 to 1024
-0x0020       WINDOW_BEATS     RW     2:0       3             beats a line W; legal: 3 to 5, and 3 x RANGE_STEP + 12 <= 8 W
-0x0024       RANGE_START      RW     16:0      0             range start, signed Q11.6 samples
-0x0028       RANGE_STEP       RW     14:0      0x2000 (4.0)  range step, unsigned Q4.11 samples; legal: 3 x step + 12 <= 8 W
-0x002C       BACKGROUND       RW     15:0      0             background voxel value
-0x1000-0x13FC BEAM_TABLE[z]   RW     31:0      none          word ``z``: bits 31:14 beam start (signed Q12.6), 13:0 beam step (Q3.11)
-0x1400-0x17FC ELEV_TABLE[z]   RW     31:0      none          word ``z``: bits 31:14 elevation start (signed Q12.6), 13:0 elevation step (Q3.11)
-============ ================ ====== ========= ============= ============================================================
+============= ================ ====== ========= ============= ============================================================
+address       name             access bits      reset         function
+============= ================ ====== ========= ============= ============================================================
+0x0000        ID               RO     31:0      0x4453_4301   block identifier and version
+0x0004        STATUS           RO     1:0       0             volumes in flight (0 to 2)
+                                      2         0             slab planner busy
+0x0008        ERROR            W1C    0         0             FRAME: input framing fault
+                                      1         0             TABLE: table write refused during a volume
+                                      2         0             CONFIG: illegal configuration value refused
+                                      3         0             WINDOW: a lane position fell outside its window
+                                      4         0             ADDRESS: access to an unmapped address
+0x000C        VOLUMES          RO     31:0      0             volumes completed (``fo_tlast`` transfers), wraps
+0x0010        WIDTH            RW     8:0       256           output width X; legal: even, 2 to 256
+0x0014        HEIGHT           RW     8:0       256           output height Y; legal: 1 to 256
+0x0018        DEPTH            RW     8:0       256           output depth Z; legal: multiple of 4, 4 to 256
+0x001C        SAMPLES          RW     10:0      1024          samples a line NS; legal: multiple of 8, 40 to 1024
+0x0020        WINDOW_BEATS     RW     2:0       3             beats a line W; legal: 3 to 5, and 3 x RANGE_STEP + 12 <= 8 W
+0x0024        RANGE_START      RW     16:0      0             range start, signed Q11.6 samples
+0x0028        RANGE_STEP       RW     14:0      0x2000 (4.0)  range step, unsigned Q4.11 samples; legal: 3 x step + 12 <= 8 W
+0x002C        BACKGROUND       RW     15:0      0             background voxel value
+0x1000-0x13FC BEAM_TABLE[z]    RW     31:0      none          word ``z``: bits 31:14 beam start (signed Q12.6), 13:0 beam step (Q3.11)
+0x1400-0x17FC ELEV_TABLE[z]    RW     31:0      none          word ``z``: bits 31:14 elevation start (signed Q12.6), 13:0 elevation step (Q3.11)
+============= ================ ====== ========= ============= ============================================================
 
 Any other address reads 0, ignores writes and sets ERROR.ADDRESS. The table contents are not reset.
 
@@ -94,7 +94,7 @@ Where requests meet
 
 * Register write and volume capture in the same cycle: the capture takes the value from before the write, and the write takes effect at the next volume.
 * Table write in the cycle in which the splitter takes a volume's first beat (the cycle after its transfer on ``bf_``): the write is performed (no volume was in flight before that edge), and the volume uses the new word, because the planner reads the tables only after the capture.
-* The first beat of a volume is accepted while fewer than two volumes are in flight. ``bf_tready`` then stays low until the planner has given the volume's first group, and the beat is routed then.
+* The first beat of a volume is accepted once the volume of its parity, two before it, has left the output port, whether or not a later volume is still in flight. ``bf_tready`` then stays low until the planner has given the volume's first group, and the beat is routed then.
 * A read of STATUS, ERROR or VOLUMES in the cycle in which the value changes returns the value from before the change.
 * Table write while a volume is in flight (STATUS bits 1:0 not zero): acknowledged, not performed, sets ERROR.TABLE. Table writes between volumes are performed.
 * Table read against the slab planner: the planner has priority for the table macros. A register read of a table waits until the planner leaves the macro free for a cycle, then is performed and acknowledged. Reads are allowed at any time and return the stored word.
