@@ -328,7 +328,8 @@ class Cell:
         return [pin for pin, direction in self.directions.items() if direction == "output"]
 
 
-LIBERTY_ITEM = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;|(\w+)\s*\((?:[^()"]|"[^"]*")*\)\s*;|(\})', re.S)
+# a simple attribute ends at its semicolon or, as the kit's ICGx8DC gives its area, at the end of the line
+LIBERTY_ITEM = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;{}\n]*?)[ \t]*(?:;|\n)|(\w+)\s*\((?:[^()"]|"[^"]*")*\)\s*;|(\})', re.S)
 
 
 def read_liberty(paths):
