@@ -99,8 +99,9 @@ def check_lef(args, faults):
         layer = name[:-4]
         for shape in cell.shapes(index).each():
             box = shape.bbox()
+            # supply pins lie on the supply layer alone, as straps or, at the lane, as pieces of straps
             long_strap = box.height() > height / 2 or box.width() > width / 2
-            edge = "grid" if long_strap else edge_of(box, width, height)
+            edge = "grid" if long_strap or layer == args.supply_layer else edge_of(box, width, height)
             by_edge[(edge, layer)] = by_edge.get((edge, layer), 0) + 1
     for (edge, layer), count in sorted(by_edge.items()):
         say(args.design, "lef_pin_shapes", edge, layer, count)
