@@ -63,7 +63,7 @@ router's analysis, sign-off's powers, feed and resistances       0.86%        1.
 ``ir-estimate-lane`` (full-load window, SRAMs at 2.5 mW)         1.137%       1.602%
 ================================================================ ============ ============
 
-At the top, sign-off would take the same feed (signoff/dsc_top.toml gives no sources) and the same lane power, so from the scripts its figure can be expected to differ from ``ir-estimate-top`` in four ways. The full-load activity of the top's own cells and the router's solver make the estimate the higher figure. The tables, which sign-off takes at their Liberty power plus 2.5 mW, and the lower M8 and M9 resistances make it the lower one. The sign of the difference is therefore not known until sign-off runs there. Two further points were not examined. The voltage files list each macro and lane at one point, so how each solver spreads a block's current over its pins is not known. The lane's figure is taken with its M6 pins fed along their whole length, while the top joins them only where its M7 straps cross, every 10.8 um, and whether the top's analysis counts the lane's M6 between those crossings was not checked.
+At the top, sign-off would take the same feed (signoff/dsc_top.toml gives no sources) and the same lane power, so from the scripts its figure can be expected to differ from ``ir-estimate-top`` in four ways. The full-load activity of the top's own cells and the router's solver make the estimate the higher figure. The tables, which sign-off takes at their Liberty power plus 2.5 mW, and the lower M8 and M9 resistances make it the lower one. The sign of the difference was not known until sign-off ran there (Results at commit e5b5fcd). Two further points were not examined. The voltage files list each macro and lane at one point, so how each solver spreads a block's current over its pins is not known. The lane's figure is taken with its M6 pins fed along their whole length, while the top joins them only where its M7 straps cross, every 10.8 um, and whether the top's analysis counts the lane's M6 between those crossings was not checked.
 
 Bad inputs
 ----------
@@ -89,6 +89,28 @@ Each script prints a line for every case and ends with the counts of passed and 
 
 Results
 -------
+
+Results at commit e5b5fcd
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole ``make signoff`` of a clean clone of commit e5b5fcd (run make-signoff-02) gave the figures below, on the RTL with the idle gates, the port registers and admission by parity, the lane with cut supply pins and row-end straps, and the flow of run timing-correlation-01.
+
+============================= ================================================================ ==========
+check                         figure                                                           verdict
+============================= ================================================================ ==========
+SLVT share                    lane 10,643 of 55,757 standard cells (19.09%), top 6,844 of      pass
+                              85,309 (8.02%), in each final netlist and DEF
+approved list                 12 netlists, DEFs and GDS files of both levels, no cell outside  pass
+                              the list
+idle power, lane              1.382 mW idle of 23.466 mW full load (5.9%)                      pass
+idle power, top               3.370 mW idle of 49.079 mW full load (6.9%)                      pass
+drop split                    VDD 0.651% + 1.636% = 2.287%, VSS 0.650% + 1.521% = 2.171%       pass
+top drop estimate             1.861% VDD and 1.767% VSS, both at ``u_planner.u_elev_table``    pass
+============================= ================================================================ ==========
+
+The top's idle power fell from 13.243 mW to 3.370 mW with the gates over the gather slices, the spine, the lane pair, plan and register block registers, against an estimate of about 12% before the layout (the gates close for part of each volume too, and the clock tree below them was not counted in the estimate).
+
+The estimate of the top's drop reads 0.23 points above sign-off on VDD and 0.25 on VSS, at the same point, the elevation table, and both analyses load the lanes in the same way, at their own runs' power at the centre of each cut pin shape. The estimate is the higher figure because it takes the activity of the full-load window, where sign-off averages the whole workload, and because the router's solver read the lane 1.24 to 1.28 times higher than sign-off's on the same powers (section Estimate against sign-off). The tables, which sign-off takes at their Liberty power plus 2.5 mW, and the lower M8 and M9 resistances of the estimate work the other way, by less. ``ir-estimate-top`` is kept as a cross-check only.
 
 Results at commit 19bcfd1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

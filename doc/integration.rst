@@ -3,7 +3,7 @@ Integration notes
 
 Bridle-DSC is delivered as a hardened top level, ``dsc_top``, with six copies of the hardened lane partition ``dsc_lane`` inside it. The chip places ``dsc_top`` as one block of 520.668 x 488.160 um, with its own supply mesh on M8 and M9. This page gives what the chip around it must do and what it receives. The ports and registers, and the outcome where requests meet, are specified in doc/interface.rst.
 
-The block is not signed off as a whole. The lane passed sign-off (lane-signoff-02), and the top ended OPEN on power and IR drop alone (top-signoff-02), for the reason given in the README.
+Both levels passed sign-off in one ``make signoff`` run of a clean clone of commit e5b5fcd (make-signoff-02): SIGNOFF PASS for ``dsc_lane`` and for ``dsc_top``. Tables that name handoff-01 were taken on the layout of commit d734f88, before the port registers, the idle gates and the lane's new grid, and are renewed from the hand-off views of make-signoff-02 as the last section says.
 
 Views handed over
 -----------------
@@ -65,22 +65,22 @@ The static drop is held to 3% of the supply on each rail for the block, shared a
 ===== ===== ============================================= =====================================
 level share measured                                      run
 ===== ===== ============================================= =====================================
-lane  1.0%  0.67% on ``VDD``, 0.99% on ``VSS``            lane-signoff-02
-top   2.0%  1.85% on ``VDD``, 1.82% on ``VSS`` (estimate) make-signoff-01 (``ir-estimate-top``)
+lane  1.0%  0.65% on ``VDD``, 0.65% on ``VSS``            make-signoff-02
+top   2.0%  1.64% on ``VDD``, 1.52% on ``VSS``            make-signoff-02
 ===== ===== ============================================= =====================================
 
-Sign-off did not measure the top's drop (signoff/pending, ``dsc_top:ir``), so the top's figure is the project's own estimate (doc/checks.rst).
+The top's worst point on both rails is its elevation table (``u_planner.u_elev_table``). The sign-off command loads each lane at the centre of each of its supply pin shapes, and the lane's M6 pins are written in pieces, one for each M5 strap that feeds them, so that the load falls where the lane's current enters its pins (runs/top-ir-01.rst).
 
 The block's current is estimated from the power runs below, at 0.70 V (TT). Each lane counts at the total power of its own sign-off run, its 32 SRAMs at 2.5 mW each included, and the top at its standard-cell power in the testbench's full-load and idle windows, with its two tables at 2.5 mW.
 
 ========= ==================================================== ======== ======= ======================================
 state     parts                                                power    current runs
 ========= ==================================================== ======== ======= ======================================
-full load 6 x 200.1 mW lanes, 49.4 mW top cells, 5.0 mW tables 1,255 mW 1.79 A  lane-signoff-02, make-signoff-01
-idle      6 x 1.375 mW lane cells, 13.2 mW top cells           21.5 mW  31 mA   make-signoff-01 (``check-idle-power``)
+full load 6 x 199.7 mW lanes, 49.1 mW top cells, 5.0 mW tables 1,252 mW 1.79 A  make-signoff-02
+idle      6 x 1.382 mW lane cells, 3.37 mW top cells           11.7 mW  17 mA   make-signoff-02 (``check-idle-power``)
 ========= ==================================================== ======== ======= ======================================
 
-Both are estimates. The idle figure leaves out the SRAMs' standby power, which their models do not give, and the lanes' power other than that of their standard cells. The lane's full-load standard-cell power in the window (23.7 mW, make-signoff-01) with 80 mW for its SRAMs is about half the sign-off run's 200.1 mW. The cause was not examined, and the larger figure is used here. The top's idle power is over its bar (26.8% against 15%, signoff/pending ``idle_power``), and gating more of its registers is the change planned for it (README, Status).
+Both are estimates. The idle figure leaves out the SRAMs' standby power, which their models do not give, and the lanes' power other than that of their standard cells. The lane's full-load standard-cell power in the window (23.5 mW) with 80 mW for its SRAMs is about half the sign-off run's 199.7 mW, in which each SRAM counts at its Liberty power plus 2.5 mW. The larger figure is used here. The sign-off command's own total for the whole block on the workload is 1,244.9 mW (make-signoff-02).
 
 Clocks
 ------
@@ -186,18 +186,18 @@ Known weaknesses
 * The top's timing models are optimistic against flat timing on every path into the block, in setup and hold alike (handoff-01, ``flat_check.txt``). On the ``clk`` inputs the models read 24.6 to 34.7 ps better at SS, 18.4 to 25.8 ps at TT and 15.0 to 20.4 ps at FF, and on the register port up to 76.1 ps better (``reg_req`` at SS). Outputs agree within 0.7 ps. As with the lane's views, the models' check arcs hold the clock insertion without the 5% derate that flat timing puts on every clock buffer. The chip must allow for this on the block's inputs, or time the block flat.
 * The models credit the clock insertion to the reset inputs, whose bound ignores clock latency. ``rst_n`` reads 458.7 ps better in the model at SS and ``reg_rst_n`` 212.3 ps (handoff-01). The reset bound must be timed on the netlist with the boundary constraints, not on the model.
 * The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
-* The top's setup slack at sign-off is +0.9 ps at SS on the input from ``bf_tuser`` (top-signoff-02).
+* The top's worst setup path at sign-off is +19.6 ps at SS, from ``fo_tready`` into the output FIFO's count (make-signoff-02). ``fo_tready`` reaches the FIFO's pop and the output registers' load enables through logic, not flops alone (doc/design_review.rst, L5), so the chip must meet its input budget on this port. The lane keeps only +2.2 ps of setup at SS on its ``in_data`` inputs (runs/lane-signoff-03.rst).
+* The top's model reads ``fo_tkeep`` 240 ps pessimistic at SS against flat timing (-138.9 ps against +101.4 ps, with the boundary constraints, on the layout of make-signoff-02), while the other outputs agree within 1 ps. The cause was not examined. ``fo_tkeep`` must be timed on the netlist.
 * The lane's views, which the top was built against, are 11 to 38 ps optimistic on paths across the lane's pins (doc/flat_timing.rst). Flat timing of the routed top passed with +5.6 ps of setup and +12.5 ps of hold (flat-timing-02).
-* The top's drop was not measured by sign-off. The estimate of 1.85% on ``VDD`` leaves 0.15% of the top's share, and the lane's 0.99% on ``VSS`` leaves 0.01% of its own.
-* The top's idle power is 26.8% of its full-load standard-cell power against 15% (make-signoff-01), so the block draws more between volumes than the target allows.
-* The scan capture cycle was not simulated, and the lane's chains were shifted below the top only as a stub of the right lengths (doc/scan.rst).
+* The top's drop of 1.64% on ``VDD`` leaves 0.36% of its 2.0% share, and the lane's 0.65% leaves 0.35% of its 1.0%.
+* The capture test applies one pattern without timing, with the SRAMs' read data held constant (doc/scan.rst). CI shifts the top's chains over a stub of the lanes; with the real lanes the shift passed outside CI (run scan-capture-01).
 * One extraction serves all three corners, and crosstalk was not analysed.
 * Every figure through the SRAMs, timing and power, rests on their typical-only views and is an estimate.
 
 Renewing the figures
 --------------------
 
-A change of the RTL or the flow moves most figures on this page, among them a register slice on the ``bf_`` input, which adds one cycle of latency, more clock gates at the top and a new power grid in the lane. Each table is renewed from these files after ``make handoff`` (or ``make signoff``):
+A change of the RTL or the flow moves most figures on this page. Each table is renewed from these files after ``make handoff`` (or ``make signoff``):
 
 =============================== ==================================================================================
 table                           source

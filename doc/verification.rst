@@ -126,6 +126,8 @@ lane, sweeps 28 of 30     18 of 20         build/signoff/tb_lane_mut
 
 The draw of the top was run again on the working tree after commit 19bcfd1, with the register gates and the port registers (build/signoff/rtl_mut): 28 of 30 over all modules and 14 of 20 in control logic. Its survivors are top 2, 3, 92, 100, 101, 104, 105 and 107 of the table below. Top 21 and 30 are no longer drawn, and the enable of a gather slice's assembly gate stuck at 1 (top 9) was proved equivalent. An earlier state of the change left top 95 alive, because the top's port ready repeated the wait for the first group beside the splitter's own ``ready_next``; the port ready now follows ``ready_next``, and the malformed run catches it.
 
+The whole ``make signoff`` of commit e5b5fcd (run make-signoff-02), with the review runs, the register gates, the port registers and admission by parity, drew again at both levels. The top caught 28 of 30 over all modules and 17 of 20 in control logic, with survivors top 2, 3, 100, 101 and 105; the command set top 92 aside by its own rule (it changes only a memory's idle pins, unused reads, the order of words or scan mode) and redrew it. The lane caught 28 of 30 and 18 of 20, with survivors lane 13, 25, 90 and 98. Mutant numbers belong to each draw, so the same change can carry another number in another run.
+
 Each check below was seen to fail on the mutant that it answers.
 
 ==================================================== ======================================= ==========================
