@@ -38,3 +38,6 @@ tb-mutants-01,ce4a69b,dsc_top,mutants,,,,,,,working tree with the review runs on
 tb-admission-01,ce4a69b,dsc_top,bench,,,,,,,admission run FAILS on the frozen RTL: volume 2 admitted while volume 0 of its parity is in flight
 tb-admission-02,8c1f7bf,dsc_top,bench,,,,,,,admission run passes with admission by parity
 tb-whole-volume-01,8c1f7bf,dsc_top,bench,,,,,,,one 256-cube: 1425811 cycles against 1409024 planned; digest equal to the model
+ci-0200930,0200930,both,CI,,,,,,,26 of 28 in 54 min; capture_top and handoff_abstracts failed on the cut supply pins and a Liberty attribute without a semicolon
+make-signoff-02,e5b5fcd,both,make signoff,0.002,0.000,0.013,0,0,,SIGNOFF PASS at both levels; every project check passes; top setup +19.6 ps hold +12.6 ps; drop 1.64% and 1.52%; idle 6.9%; flat +8.3 and +7.2 ps
+ci-e5b5fcd,e5b5fcd,both,CI,,,,,,,28 of 28 in 52 min with an empty home folder
