@@ -106,7 +106,7 @@ TT         336.1 ps      319.5 to 390.2 ps       170.1 ps      165.3 to 174.1 ps
 FF         280.2 ps      266.2 to 323.2 ps       143.7 ps      139.1 to 147.5 ps
 ========== ============= ======================= ============= =======================
 
-The mean insertion of ``clk`` moves by 157.7 ps between FF and SS. The chip's tree must bring the edge to ``clk`` early by the mean at each corner, so that the block's registers and their neighbours across the ports see one edge. A chip tree of other cells tracks the corners differently, and the difference counts against the port budgets below. The models' minimum period is 639.4 ps at SS for ``clk`` and 1,580.7 ps for ``reg_clk``.
+On the layout of make-signoff-02 the mean insertion of the top's own registers is 430.3, 332.8 and 279.1 ps for ``clk`` and 296.0, 235.9 and 202.6 ps for ``reg_clk`` at SS, TT and FF (``dsc_top_CORNER.latency``); the ranges of the table were not renewed. The mean insertion of ``clk`` moved by 157.7 ps between FF and SS in handoff-01 and by 151.2 ps in make-signoff-02. The chip's tree must bring the edge to ``clk`` early by the mean at each corner, so that the block's registers and their neighbours across the ports see one edge. A chip tree of other cells tracks the corners differently, and the difference counts against the port budgets below. The models' minimum period is 639.4 ps at SS for ``clk`` and 1,580.7 ps for ``reg_clk``.
 
 The two clocks have no phase relation, and need none. Every crossing between them passes a two-flop synchronizer (``dsc_sync``) with its data held stable, and is bounded at 714 ps without clock latency. In scan shift both run at 100 MHz, in phase.
 
