@@ -41,3 +41,4 @@ tb-whole-volume-01,8c1f7bf,dsc_top,bench,,,,,,,one 256-cube: 1425811 cycles agai
 ci-0200930,0200930,both,CI,,,,,,,26 of 28 in 54 min; capture_top and handoff_abstracts failed on the cut supply pins and a Liberty attribute without a semicolon
 make-signoff-02,e5b5fcd,both,make signoff,0.002,0.000,0.013,0,0,,SIGNOFF PASS at both levels; every project check passes; top setup +19.6 ps hold +12.6 ps; drop 1.64% and 1.52%; idle 6.9%; flat +8.3 and +7.2 ps
 ci-e5b5fcd,e5b5fcd,both,CI,,,,,,,28 of 28 in 52 min with an empty home folder
+release-1.0,e5b5fcd,both,release,0.002,0.000,0.013,0,0,,signoff run --release PASS at both levels after make-signoff-02
