@@ -83,13 +83,28 @@ $(LANE)/eco.inputs: $(LANE)/5_2_route.odb flow/dsc_lane/eco.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/5_3_eco.odb: $(LANE)/eco.inputs
 	$(LANE_ENV) CORNER=FF $(PNR) -log $(LANE)/5_3_eco.log flow/dsc_lane/eco.tcl
+	$(LANE_ENV) DEF_FILE=$(LANE)/5_3_eco.def SPEF_FILE=$(LANE)/5_3_eco.spef $(EXTRACT) > $(LANE)/5_3_extract.log 2>&1 \
+	  || { tail -20 $(LANE)/5_3_extract.log; exit 1; }
 
-lane-route: $(LANE)/5_3_eco.odb
+# hold trim: the slow corner lists the endpoints under LANE_SETUP_TARGET ps of setup slack with the
+# hold buffers on their paths, and the fast corner takes out those that its hold slack can spare
+# while keeping LANE_HOLD_KEEP ps (flow/trim.tcl); the changed nets are routed again
+LANE_SETUP_TARGET := 25
+LANE_HOLD_KEEP := 15
+LANE_TRIM_ENV = $(LANE_ENV) ROUTED_DB=$(LANE)/5_3_eco.odb ROUTED_SPEF=$(LANE)/5_3_eco.spef \
+  SETUP_TARGET=$(LANE_SETUP_TARGET) HOLD_KEEP=$(LANE_HOLD_KEEP) SETUP_LIST=$(LANE)/5_4_setup_list.txt
+$(LANE)/trim.inputs: $(LANE)/5_3_eco.odb flow/setup_list.tcl flow/trim.tcl flow/trim_hold.tcl FORCE
+	$(inputs_stamp)
+$(LANE)/5_4_trim.odb: $(LANE)/trim.inputs
+	$(LANE_TRIM_ENV) CORNER=SS $(PNR) -log $(LANE)/5_4_setup_list.log flow/setup_list.tcl
+	$(LANE_TRIM_ENV) CORNER=FF SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 $(PNR) -log $(LANE)/5_4_trim.log flow/trim.tcl
 
-$(LANE)/final.inputs: $(LANE)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl FORCE
+lane-route: $(LANE)/5_4_trim.odb
+
+$(LANE)/final.inputs: $(LANE)/5_4_trim.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/6_final.odb: $(LANE)/final.inputs
-	$(LANE_ENV) $(PNR) -log $(LANE)/6_final.log flow/finish.tcl
+	$(LANE_ENV) ROUTED_DB=$(LANE)/5_4_trim.odb $(PNR) -log $(LANE)/6_final.log flow/finish.tcl
 	$(LANE_ENV) DEF_FILE=$(LANE)/6_final.def SPEF_FILE=$(LANE)/6_final.spef $(EXTRACT) > $(LANE)/6_final_extract.log 2>&1 \
 	  || { tail -20 $(LANE)/6_final_extract.log; exit 1; }
 	for mode in func shift; do for corner in SS TT FF; do \

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/read_kit.tcl
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$::env(RESULTS_DIR)/5_3_eco.odb"}]
 
 # fill
 # plain fillers only, because decaps placed after routing can break spacing to the wires

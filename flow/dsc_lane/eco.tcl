@@ -26,3 +26,4 @@ global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/5_3_eco_drc.rpt -verbose 1
 
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_def $::env(RESULTS_DIR)/5_3_eco.def
