@@ -132,8 +132,9 @@ lane-signoff: lane-final
 # LANE_VIEW_DB set to the placed database and LANE_VIEW_SPEF empty, from the placement's estimate
 LANE_VIEW_DB ?= $(LANE)/6_final.odb
 LANE_VIEW_SPEF ?= $(LANE)/6_final.spef
+LANE_VIEW_LIBS := $(foreach corner,SS TT FF,$(LANE)/views/dsc_lane_$(corner).lib)
 views: $(LANE)/views/dsc_lane.lef
-$(LANE)/views/dsc_lane.lef: $(LANE_VIEW_DB) flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
+$(LANE)/views/dsc_lane.lef $(LANE_VIEW_LIBS) &: $(LANE_VIEW_DB) flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
 	mkdir -p $(LANE)/views
 	for corner in SS TT FF; do \
 	  $(LANE_ENV) SDC_FILE=constraints/dsc_lane.views.sdc VIEW_SOURCE=$(LANE_VIEW_DB) \
@@ -142,16 +143,17 @@ $(LANE)/views/dsc_lane.lef: $(LANE_VIEW_DB) flow/dsc_lane/views.tcl constraints/
 	done
 
 # top placement
+# every stage of the top times the lanes by their views, so their content is an input of each
 TOP_ENV = KIT_DIR=$(KIT) FLOW_DIR=flow RESULTS_DIR=$(TOP) SDC_FILE=constraints/dsc_top.func.sdc \
   BLOCK_LEFS=$(LANE)/views/dsc_lane.lef BLOCK_LIBS=$(LANE)/views/dsc_lane_CORNER.lib
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v flow/read_kit.tcl flow/set_rc.tcl flow/dsc_top/floorplan.tcl \
-  flow/dsc_top/power_grid.tcl constraints/dsc_top.func.sdc $(LANE)/views/dsc_lane.lef FORCE
+  flow/dsc_top/power_grid.tcl constraints/dsc_top.func.sdc $(LANE)/views/dsc_lane.lef $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(PNR) -log $(TOP)/2_floorplan.log flow/dsc_top/floorplan.tcl
 
-$(TOP)/place.inputs: $(TOP)/2_floorplan.odb flow/scan_swap.tcl flow/dsc_top/place.tcl FORCE
+$(TOP)/place.inputs: $(TOP)/2_floorplan.odb flow/scan_swap.tcl flow/dsc_top/place.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/3_place.odb: $(TOP)/place.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/3_place.log flow/dsc_top/place.tcl
@@ -159,27 +161,27 @@ $(TOP)/3_place.odb: $(TOP)/place.inputs
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
 
 # top clock tree, hold at the fast corner, routing and finishing
-$(TOP)/cts.inputs: $(TOP)/3_place.odb flow/dsc_top/cts.tcl flow/hold.tcl FORCE
+$(TOP)/cts.inputs: $(TOP)/3_place.odb flow/dsc_top/cts.tcl flow/hold.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/4_2_hold.odb: $(TOP)/cts.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/4_1_cts.log flow/dsc_top/cts.tcl
 	$(TOP_ENV) CORNER=FF $(PNR) -log $(TOP)/4_2_hold.log flow/hold.tcl
 
-$(TOP)/route.inputs: $(TOP)/4_2_hold.odb flow/dsc_top/route.tcl flow/extract.tcl FORCE
+$(TOP)/route.inputs: $(TOP)/4_2_hold.odb flow/dsc_top/route.tcl flow/extract.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/5_2_route.odb: $(TOP)/route.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/5_route.log flow/dsc_top/route.tcl
 	$(TOP_ENV) DEF_FILE=$(TOP)/5_2_route.def SPEF_FILE=$(TOP)/5_2_route.spef $(EXTRACT) > $(TOP)/5_2_extract.log 2>&1 \
 	  || { tail -20 $(TOP)/5_2_extract.log; exit 1; }
 
-$(TOP)/eco.inputs: $(TOP)/5_2_route.odb flow/dsc_top/eco.tcl FORCE
+$(TOP)/eco.inputs: $(TOP)/5_2_route.odb flow/dsc_top/eco.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/5_3_eco.odb: $(TOP)/eco.inputs
 	$(TOP_ENV) CORNER=FF $(PNR) -log $(TOP)/5_3_eco.log flow/dsc_top/eco.tcl
 
 top-route: $(TOP)/5_3_eco.odb
 
-$(TOP)/final.inputs: $(TOP)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl FORCE
+$(TOP)/final.inputs: $(TOP)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
