@@ -178,13 +178,26 @@ $(TOP)/eco.inputs: $(TOP)/5_2_route.odb flow/dsc_top/eco.tcl $(LANE_VIEW_LIBS) F
 	$(inputs_stamp)
 $(TOP)/5_3_eco.odb: $(TOP)/eco.inputs
 	$(TOP_ENV) CORNER=FF $(PNR) -log $(TOP)/5_3_eco.log flow/dsc_top/eco.tcl
+	$(TOP_ENV) DEF_FILE=$(TOP)/5_3_eco.def SPEF_FILE=$(TOP)/5_3_eco.spef $(EXTRACT) > $(TOP)/5_3_extract.log 2>&1 \
+	  || { tail -20 $(TOP)/5_3_extract.log; exit 1; }
 
-top-route: $(TOP)/5_3_eco.odb
+# hold trim, as at the lane
+TOP_SETUP_TARGET := 25
+TOP_HOLD_KEEP := 15
+TOP_TRIM_ENV = $(TOP_ENV) ROUTED_DB=$(TOP)/5_3_eco.odb ROUTED_SPEF=$(TOP)/5_3_eco.spef \
+  SETUP_TARGET=$(TOP_SETUP_TARGET) HOLD_KEEP=$(TOP_HOLD_KEEP) SETUP_LIST=$(TOP)/5_4_setup_list.txt
+$(TOP)/trim.inputs: $(TOP)/5_3_eco.odb flow/setup_list.tcl flow/trim.tcl flow/trim_hold.tcl $(LANE_VIEW_LIBS) FORCE
+	$(inputs_stamp)
+$(TOP)/5_4_trim.odb: $(TOP)/trim.inputs
+	$(TOP_TRIM_ENV) CORNER=SS $(PNR) -log $(TOP)/5_4_setup_list.log flow/setup_list.tcl
+	$(TOP_TRIM_ENV) CORNER=FF SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 $(PNR) -log $(TOP)/5_4_trim.log flow/trim.tcl
 
-$(TOP)/final.inputs: $(TOP)/5_3_eco.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl $(LANE_VIEW_LIBS) FORCE
+top-route: $(TOP)/5_4_trim.odb
+
+$(TOP)/final.inputs: $(TOP)/5_4_trim.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/6_final.odb: $(TOP)/final.inputs
-	$(TOP_ENV) $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
+	$(TOP_ENV) ROUTED_DB=$(TOP)/5_4_trim.odb $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
 	$(TOP_ENV) DEF_FILE=$(TOP)/6_final.def SPEF_FILE=$(TOP)/6_final.spef $(EXTRACT) > $(TOP)/6_final_extract.log 2>&1 \
 	  || { tail -20 $(TOP)/6_final_extract.log; exit 1; }
 	for mode in func shift; do for corner in SS TT FF; do \

@@ -1,9 +1,9 @@
 # hold trim on the routed database at the fast corner
-# The routed ECO settles hold at the fast corner with the routed wires of the nets that it keeps
-# and no wires on the ones that it makes, so it inserts more delay than the extracted layout needs:
-# after it, the lane's port registers read about 39 ps of hold at the fast corner and 2 ps of setup
-# at the slow one. This stage reads the ECO's database with its own extraction, takes out hold
-# buffers on the slow corner's listed paths (flow/trim_hold.tcl), and routes the changed nets again.
+# The routed ECO settles hold with routed wires on the nets that it keeps and none on the ones that
+# it makes, so it inserts more delay than the extracted layout needs: the lane's port registers kept
+# about 39 ps of hold at the fast corner and 2 ps of setup at the slow one. This stage reads the
+# ECO's database with its own extraction, takes out hold buffers on the slow corner's listed paths
+# (flow/trim_hold.tcl), and routes the changed nets again.
 source $::env(FLOW_DIR)/read_kit.tcl
 read_db $::env(ROUTED_DB)
 source $::env(FLOW_DIR)/set_rc.tcl

@@ -35,6 +35,45 @@ if {$kept != $port_buffers} {
 }
 puts "port buffers: $port_buffers"
 
+# a buffer of its own for every output whose net drives another output
+# synthesis drives each odd fo_tkeep bit from its even neighbour's port net, so the odd bit's delay
+# depended on the even port's load, which a timing model can't express: it took that load at the
+# pin's capacitance limit and read the odd bits up to 247 ps late
+set block [ord::get_db_block]
+set output_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set output_buffers 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set feeds_port 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+      if {[llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $output]]]} {
+        set feeds_port 1
+      }
+    }
+  }
+  if {!$feeds_port} {
+    continue
+  }
+  set port_net [[$block findBTerm $name] getNet]
+  set base [regsub -all {\W} $name _]
+  set core_net [odb::dbNet_create $block ${base}_core]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $core_net
+  }
+  set buffer [odb::dbInst_create $block $output_buffer_master ${base}_out_buffer]
+  [$buffer findITerm A] connect $core_net
+  [$buffer findITerm Y] connect $port_net
+  lassign [[[$core_net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells ${base}_out_buffer]
+  incr output_buffers
+}
+global_connect
+puts "output buffers: $output_buffers"
+
 # table clock pins off the tree
 # the tree builder would put the two tables on the lanes' macro tree, whose taps run early by
 # the lanes' own insertion delay, so they are taken off and joined afterwards to the leaf of

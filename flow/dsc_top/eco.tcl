@@ -16,7 +16,6 @@ report_worst_slack -min
 report_tns -min
 
 # hold on routed wires
-# hold on routed wires
 # the routed clock tree differs from its estimate at the lanes' clock pins, so hold is settled again here
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
@@ -26,3 +25,4 @@ global_route -end_incremental
 detailed_route -output_drc $::env(RESULTS_DIR)/5_3_eco_drc.rpt -verbose 1
 
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_def $::env(RESULTS_DIR)/5_3_eco.def
