@@ -187,7 +187,7 @@ Known weaknesses
 * The models credit the clock insertion to the reset inputs, whose bound ignores clock latency. ``rst_n`` reads 458.7 ps better in the model at SS and ``reg_rst_n`` 212.3 ps (handoff-01). The reset bound must be timed on the netlist with the boundary constraints, not on the model.
 * The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
 * The top's worst setup path at sign-off is +19.6 ps at SS, from ``fo_tready`` into the output FIFO's count (make-signoff-02). ``fo_tready`` reaches the FIFO's pop and the output registers' load enables through logic, not flops alone (doc/design_review.rst, L5), so the chip must meet its input budget on this port. The lane keeps only +2.2 ps of setup at SS on its ``in_data`` inputs (runs/lane-signoff-03.rst).
-* The top's model reads ``fo_tkeep`` 240 ps pessimistic at SS against flat timing (-138.9 ps against +101.4 ps, with the boundary constraints, on the layout of make-signoff-02), while the other outputs agree within 1 ps. The cause was not examined. ``fo_tkeep`` must be timed on the netlist.
+* The top's model reads ``fo_tkeep`` 240 ps pessimistic at SS against flat timing (-138.9 ps against +101.4 ps, with the boundary constraints, on the layout of make-signoff-02), while the other outputs agree within 1 ps. The error sits on the odd bits 1, 3, 9 and 11, which synthesis drives from their even neighbours' port nets, so their delay depends on the neighbour's load and the model takes that load at the pin's capacitance limit (run top-trim-01). The flow now gives those outputs buffers of their own, but the views of that layout have not been compared yet. Until they are, ``fo_tkeep`` must be timed on the netlist.
 * The lane's views, which the top was built against, are 11 to 38 ps optimistic on paths across the lane's pins (doc/flat_timing.rst). Flat timing of the routed top passed with +5.6 ps of setup and +12.5 ps of hold (flat-timing-02).
 * The top's drop of 1.64% on ``VDD`` leaves 0.36% of its 2.0% share, and the lane's 0.65% leaves 0.35% of its 1.0%.
 * The capture test applies one pattern without timing, with the SRAMs' read data held constant (doc/scan.rst). CI shifts the top's chains over a stub of the lanes; with the real lanes the shift passed outside CI (run scan-capture-01).

@@ -42,3 +42,6 @@ ci-0200930,0200930,both,CI,,,,,,,26 of 28 in 54 min; capture_top and handoff_abs
 make-signoff-02,e5b5fcd,both,make signoff,0.002,0.000,0.013,0,0,,SIGNOFF PASS at both levels; every project check passes; top setup +19.6 ps hold +12.6 ps; drop 1.64% and 1.52%; idle 6.9%; flat +8.3 and +7.2 ps
 ci-e5b5fcd,e5b5fcd,both,CI,,,,,,,28 of 28 in 52 min with an empty home folder
 release-1.0,e5b5fcd,both,release,0.002,0.000,0.013,0,0,,signoff run --release PASS at both levels after make-signoff-02
+ci-f13abad,f13abad,both,CI,,,,,,,18 of 28 failed from top_final on: a full disk on the build machine (md5sum: write error); no design fault
+ci-a9682fc,a9682fc,both,CI,,,,,,,28 of 28 in 56 min with an empty home folder; free-space check at the start
+lane-signoff-04,f7e91b1,dsc_lane,signoff,0.016,0.000,0.013,0,0,,SIGNOFF PASS; hold trim after the routed ECO removed 93 hold buffers; setup +15.6 ps from +2.2 ps
