@@ -41,6 +41,23 @@ The worst setup path is now ``fo_tready`` into ``u_output_stage.u_queue.count[3]
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run signoff/dsc_top.toml`` ran whole on this top, in a working clone at commit 18907c1 whose lane was that of run lane-signoff-04, in 52 minutes::
+
+   PASS  slack        42 of 42 items passed, 1564 s
+   PASS  ir           2 of 2 items passed, 1685 s
+   PASS  drc          3 of 3 items passed, 2816 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS dsc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=================== ================= =================
+figure              make-signoff-02   this run
+=================== ================= =================
+setup slack, SS     +19.6 ps          +14.6 ps
+hold slack, FF      +12.6 ps          +10.4 ps
+drop VDD / VSS      1.64% / 1.52%     1.63% / 1.51%
+power               1,244.9 mW        1,244.1 mW
+=================== ================= =================
+
+The top keeps less setup margin than before (+14.6 ps against +19.6 ps), on ``fo_tready`` through logic into the output FIFO's count (doc/design_review.rst, L5). No layout picture was renewed for this run.
 
 What was not run: the whole ``make signoff`` of commit 18907c1, so flat timing, idle power, the drop split and the hand-off views with their read-back have not been renewed for this layout.
