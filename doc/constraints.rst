@@ -93,7 +93,7 @@ The views files are the functional constraints less three things. They have no d
 Known limits
 ------------
 
-The router's timer times an output delay with ``-reference_pin`` against the reference register's early arrival for setup and its late arrival for hold, where sign-off's OpenSTA does the opposite. The six output ports that were compared read 24 to 35 ps worse in the flow's final timing than at sign-off, in setup and in hold (runs/timing-correlation-01.rst). The outputs are not among the ten worst paths of either level at SS, but the lane's ``scan_out[1]`` is among the flow's ten worst at FF.
+The router's timer times an output delay with ``-reference_pin`` against the reference register's early arrival for setup, with reconvergence credit, and its late arrival for hold, where sign-off's OpenSTA takes the late arrival for setup and the early one for hold, without credit. Output ports read 24 to 35 ps worse in the flow's final timing than at sign-off for this reason (runs/timing-correlation-01.rst). The final timing therefore reads the constraints through ``flow/output_reference.tcl``, which gives each such output delay to the router's timer as a plain number, counted from the arrival that sign-off takes at the same register. The stages before it still see the constraints as written, so their repairs keep the outputs 24 to 35 ps pessimistic. With the change the flow's final timing agreed with sign-off within 0.4 ps on the ten worst endpoints and the ten worst output ports of each side, mode and corner at both levels (runs/timing-correlation-02.rst).
 
 OpenSTA passes no rising edge through an ICG cell whose ``SE`` or ``ENA`` is held at 1. In a session of the team's own, the shift files therefore leave the registers behind every ``dsc_clock_gate`` unclocked, and ``check_setup`` lists their paths as unconstrained (seen on a trial netlist and again on the routed top). Sign-off times these registers, and so does the router's timer, whose shift-mode final timing lists no unconstrained endpoint.
 

@@ -13,6 +13,7 @@ set sta_gated_clock_checks_enabled 1
 set parasitics $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_spef $parasitics
+source $::env(FLOW_DIR)/output_reference.tcl
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $parasitics
@@ -41,6 +42,8 @@ set endpoints $::env(RESULTS_DIR)/6_final_${mode}_${corner}.ends
 report_units > $endpoints
 report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -digits 3 >> $endpoints
 report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -digits 3 >> $endpoints
+report_checks -path_delay max -to [all_outputs] -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $endpoints
+report_checks -path_delay min -to [all_outputs] -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $endpoints
 
 # clock pin slew
 set slowest 0.0

@@ -47,3 +47,4 @@ ci-a9682fc,a9682fc,both,CI,,,,,,,28 of 28 in 56 min with an empty home folder; f
 lane-signoff-04,f7e91b1,dsc_lane,signoff,0.016,0.000,0.013,0,0,,SIGNOFF PASS; hold trim after the routed ECO removed 93 hold buffers; setup +15.6 ps from +2.2 ps
 top-trim-01,18907c1,dsc_top,signoff,0.015,0.000,0.010,0,0,,SIGNOFF PASS against the trimmed lane; 12 output buffers for fo_tkeep; hold trim removed 2 buffers; drop 1.63% and 1.51%
 ci-18907c1,18907c1,both,CI,,,,,,,28 of 28 in 57 min with an empty home folder; hold trim at both levels and the top's output buffers
+timing-correlation-02,48ffb27,both,final timing,,,,,,,compare with sign-off on the routed lane and top of 18907c1: 240 endpoints a level within 0.2 and 0.4 ps with output ports included; 120 and 114 outside 3 ps before

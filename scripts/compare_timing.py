@@ -90,11 +90,16 @@ def worst(ends, count):
     return [name for name, _ in sorted(ends.items(), key=lambda item: (item[1], item[0]))[:count]]
 
 
-def compare(mode, corner, signoff, flow, count, tolerance):
+def output_ports(ends):
+    return {name: slack for name, slack in ends.items() if "/" not in name}
+
+
+def compare(mode, corner, signoff, flow, count, outputs, tolerance):
     rows = []
     for side, check in SIDES.items():
         names = worst(signoff[side], count)
         names += [name for name in worst(flow[side], count) if name not in names]
+        names += [name for name in worst(output_ports(signoff[side]), outputs) if name not in names]
         for name in names:
             signed = signoff[side].get(name)
             measured = flow[side].get(name)
@@ -119,6 +124,7 @@ def main():
     parser.add_argument("--flow", required=True, type=pathlib.Path,
                         help="the level's results folder, holding 6_final_MODE_CORNER.ends")
     parser.add_argument("--count", type=int, default=10, help="worst endpoints of each side (10)")
+    parser.add_argument("--outputs", type=int, default=10, help="worst output ports of each side besides (10)")
     parser.add_argument("--tolerance", type=float, default=3.0, help="largest difference in ps (3)")
     args = parser.parse_args()
 
@@ -133,7 +139,7 @@ def main():
             mode, corner = session.parent.name, session.name
             signoff = read_signoff(session / "sta.tsv")
             flow = read_flow(args.flow / f"6_final_{mode}_{corner}.ends")
-            rows += compare(mode, corner, signoff, flow, args.count, args.tolerance)
+            rows += compare(mode, corner, signoff, flow, args.count, args.outputs, args.tolerance)
     except ReportError as error:
         print(f"compare timing: {error}")
         return 2

@@ -15,11 +15,11 @@ verdict() {
   fi
 }
 
-# expect NAME STATUS SIGNOFF FLOW
+# expect NAME STATUS SIGNOFF FLOW [OUTPUTS]
 expect() {
   name=$1
   want=$2
-  python3 scripts/compare_timing.py --signoff "$3" --flow "$4" --count 3
+  python3 scripts/compare_timing.py --signoff "$3" --flow "$4" --count 3 --outputs "${5:-0}"
   [ $? -eq "$want" ] && verdict ok "$name" || verdict bad "$name"
 }
 
@@ -30,6 +30,7 @@ expect "a flow line that cannot be read fails" 2 $cases/timing_signoff $cases/ti
 expect "a sign-off report without its end line fails" 2 $cases/timing_signoff_cut $cases/timing_flow_good
 expect "a mode and corner that the flow did not report fails" 2 $cases/timing_signoff $cases/timing_flow_absent
 expect "a sign-off folder without timing fails" 2 $cases/timing_flow_good $cases/timing_flow_good
+expect "an output port 24.6 ps from sign-off, outside the three worst, fails" 1 $cases/timing_signoff $cases/timing_flow_good 1
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
