@@ -134,7 +134,8 @@ LANE_VIEW_DB ?= $(LANE)/6_final.odb
 LANE_VIEW_SPEF ?= $(LANE)/6_final.spef
 LANE_VIEW_LIBS := $(foreach corner,SS TT FF,$(LANE)/views/dsc_lane_$(corner).lib)
 views: $(LANE)/views/dsc_lane.lef
-$(LANE)/views/dsc_lane.lef $(LANE_VIEW_LIBS) &: $(LANE_VIEW_DB) flow/dsc_lane/views.tcl constraints/dsc_lane.views.sdc
+$(LANE)/views/dsc_lane.lef $(LANE_VIEW_LIBS) &: $(LANE_VIEW_DB) flow/dsc_lane/views.tcl flow/timing_model.tcl \
+  constraints/dsc_lane.views.sdc
 	mkdir -p $(LANE)/views
 	for corner in SS TT FF; do \
 	  $(LANE_ENV) SDC_FILE=constraints/dsc_lane.views.sdc VIEW_SOURCE=$(LANE_VIEW_DB) \

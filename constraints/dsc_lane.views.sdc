@@ -5,12 +5,23 @@ set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # no driving cell: the view would count the clock port's driver into every arc, and the top drives the pin itself
-# no derates: the top derates the lane's arcs with its own cells, so derating here would count them twice
 # scan_en stays free, so the views keep the scan arcs that the top's shift mode needs
 
 # loads
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
+
+# on-chip variation
+# the timer puts these into the setup and hold arcs alone, with the lane's tree derated as flat timing
+# derates it; clock-to-output and clock tree arcs stay nominal and take the top's own derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the srams have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
 # lane ports, registered on both sides of the boundary
 source /opt/signoff/sdc.tcl

@@ -11,12 +11,23 @@ set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 150 [get_clocks reg_clk]
 
 # no driving cell: the view would count the clock port's driver into every arc
-# no derates: whoever reads the view derates its arcs with its own cells, so derating here would count them twice
 # scan_en stays free, so the views keep the scan arcs of the shift mode
 
 # loads
 set_load 4 [get_ports {clk rst_n bf_* reg_* scan_*}]
 set_load 8 [get_ports fo_*]
+
+# on-chip variation
+# the timer puts these into the setup and hold arcs alone; clock-to-output and clock tree arcs stay
+# nominal, and whoever reads the view derates those with its own cells
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the srams have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

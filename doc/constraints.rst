@@ -88,7 +88,9 @@ The crossing bounds hold in shift too, because both clocks still come from their
 Timing views
 ------------
 
-The views files are the functional constraints less three things. They have no driving cell, because the view would count the clock port's driver into every arc (25 ps on ASAP7) and the reader drives the pin itself. They have no derates, because the reader derates the block's arcs with its own cells and a derated view would count them twice. ``scan_en`` is left free, so that the views keep the scan arcs that the top's shift mode needs. Each view is written in a session of its own for one corner.
+The views files are the functional constraints less two things. They have no driving cell, because the view would count the clock port's driver into every arc (25 ps on ASAP7) and the reader drives the pin itself. ``scan_en`` is left free, so that the views keep the scan arcs that the top's shift mode needs. Each view is written in a session of its own for one corner.
+
+The views files keep the derates of the functional files, SRAMs included. The timer puts them only into the setup and hold arcs of a view, where they stand for the block's own tree and paths as flat timing derates them. Clock-to-output and clock tree arcs come out nominal, and the reader's own derates act on them as on any cell, so the block's variation is counted once (doc/integration.rst, Timing models).
 
 Known limits
 ------------

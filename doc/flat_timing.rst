@@ -41,7 +41,7 @@ step                  session
                       ``read_spef -path u_laneN`` for each lane, and ``constraints/dsc_top.MODE.sdc``
 ===================== ==========================================================================================
 
-Each session loads one corner only: the approved Liberty files of that corner and the SRAM views, which are typical at every corner. The lane has one extraction for all corners, as in the lane's own final timing, since ASAP7 has one set of wire values. A net that crosses a lane's pin is annotated from both files, and the timer joins the two parts at the hierarchical pin. The nets of tie cells carry constants and have no parasitics. Every other net that reaches a load must be annotated whole, which also catches parasitics of another layout, whose pins the reader cannot find.
+Each session loads one corner only: the approved Liberty files of that corner and the SRAM views, which are typical at every corner. It also takes the timer settings that every timing stage of the flow takes (``TIMER_SETUP``, tools/README.rst), so that the inputs of a gate that carry one signal are timed one by one, as at sign-off. Without them the router's timer read an ``AO32x1`` behind a lane's output 15 ps faster than sign-off, and the hold of that path 10.2 ps better at SS (76.3 ps with the settings, 66.0 without, on the routed top of commit 18907c1's flow). The lane has one extraction for all corners, as in the lane's own final timing, since ASAP7 has one set of wire values. A net that crosses a lane's pin is annotated from both files, and the timer joins the two parts at the hierarchical pin. The nets of tie cells carry constants and have no parasitics. Every other net that reaches a load must be annotated whole, which also catches parasitics of another layout, whose pins the reader cannot find.
 
 Constraints
 -----------
@@ -181,7 +181,7 @@ FF     hold inside       12.4    12.4     as at SS
 
 The ``shift`` mode gives the same hold figures, and setup of at least 151 ps.
 
-Inside the lanes, flat timing equals the lane alone to 0.1 ps at every corner and in both modes, because each lane's tree is timed from its root on the same parasitics, one corner a session. Across the lane's pins the views are optimistic by 11 to 38 ps on the same paths. Two causes were found. The views place the lane's tree under an ideal clock by its earliest register for setup and its latest for hold (``min_clock_tree_path`` 232.9 ps and ``max_clock_tree_path`` 268.0 ps at SS), where flat timing takes the mean (251.2 ps). The views' setup and hold arcs also hold the lane's clock latency without the 5% derate that flat timing puts on every clock buffer, while their clock-to-output arcs take the top's cell derate.
+Inside the lanes, flat timing equals the lane alone to 0.1 ps at every corner and in both modes, because each lane's tree is timed from its root on the same parasitics, one corner a session. Across the lane's pins the views are optimistic by 11 to 38 ps on the same paths. Two causes were found. The views place the lane's tree under an ideal clock by its earliest register for setup and its latest for hold (``min_clock_tree_path`` 232.9 ps and ``max_clock_tree_path`` 268.0 ps at SS), where flat timing takes the mean (251.2 ps). The views' setup and hold arcs also hold the lane's clock latency without the 5% derate that flat timing puts on every clock buffer, while their clock-to-output arcs take the top's cell derate. Both causes were removed later (Corrected lane views below).
 
 The misses at the placed top are the top's own, and the views show them too. Hold fails on the ``reg_clk`` scan links of ``u_reg_port`` (down to -124.7 ps at FF), which have no hold repair before the top's tree under the 150 ps hold uncertainty. Setup fails at SS on the scan paths from ``scan_in`` into lane 2 and from lane 3 to ``scan_out[30]``, and on the top's own path into ``product_high[16]`` (-4.1 ps). The electrical reports, which are not judged, list no violation.
 
@@ -206,6 +206,31 @@ Routed top
 ~~~~~~~~~~
 
 On the routed top of commit 2cf16dc with the signed-off lane the run passed at every corner in both modes, with +17.3 ps of setup at SS (inside a lane, as alone) and +11.8 ps of hold at FF (the top's output register to ``fo_tdata[7]``). runs/flat-timing-01.rst holds the figures. On the routed top of make-signoff-01 (RTL of commit 19bcfd1, with the FIFO storage gates and the scan pipeline registers) it passed again, with +5.6 ps of setup at SS (the input ``bf_tuser`` into the splitter) and +12.5 ps of hold at FF. runs/flat-timing-02.rst holds the figures.
+
+Corrected lane views
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's views are now written with the lane's derates in their setup and hold arcs and with both clock tree paths at the lane's mean register arrival (doc/integration.rst, Timing models). The routed lane and top of commit 18907c1's flow were timed again without a rebuild: ``make views`` wrote the new views from the unchanged lane, sign-off timed the top against them (``signoff run signoff/dsc_top.toml --only timing``, SIGNOFF PARTIAL with every timing item passed, the same worst slack as before), and ``make flat-timing`` ran with the routed top's inputs and passed. The worst path of each kind across the lanes' pins in ``func``, in ps, sign-off against flat timing:
+
+====== ================= ============== ============== ========
+corner paths             sign-off,      sign-off,      flat
+                         old views      new views
+====== ================= ============== ============== ========
+SS     setup top to lane 125.9          106.5          106.5
+SS     hold top to lane  170.3          151.5          151.5
+SS     setup lane to top 106.0          106.0          106.0
+SS     hold lane to top  76.3           76.3           76.3
+TT     setup top to lane 303.6          289.7          294.3
+TT     hold top to lane  107.5          92.3           92.3
+TT     setup lane to top 276.7          276.7          277.1
+TT     hold lane to top  51.8           51.8           51.7
+FF     setup top to lane 395.3          383.6          387.6
+FF     hold top to lane  61.9           49.8           49.8
+FF     setup lane to top 366.6          366.6          366.5
+FF     hold lane to top  37.4           37.4           37.3
+====== ================= ============== ============== ========
+
+The sign-off figures come from a separate OpenSTA session, not kept in the repository, that read sign-off's extraction, the top's DEF, the lane views and ``constraints/dsc_top.func.sdc``. Its worst setup and hold equal sign-off's at each corner. Paths into the lanes were 7.7 to 19.4 ps optimistic and now agree within 0.1 ps in hold and at SS. At TT and FF the worst setup path into a lane is another one in the views (``plan_beam_step[3]`` of lane 2, 4.0 and 4.6 ps pessimistic), whose pin carries about 18 fF of wire that the view lumps into the pin. Paths out of the lanes agree within 0.4 ps, before as after, because their clock-to-output arcs did not change. The views step of the run agrees with flat timing within 0.7 ps on the same kinds but for the same two setup paths. Flat timing's worst hold at FF is now +10.5 ps, equal to sign-off's +10.4 ps (it read +2.9 ps with the router's default timer settings).
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~

@@ -29,7 +29,7 @@ constraints          ``LEVEL_MODE_CORNER.sdc``         ``constraints/LEVEL.MODE.
 scan chains          ``dsc_top_scan_chains.txt``       ``make chain-list``                                     the list's own check of gaps and pipeline registers
 ==================== ================================= ======================================================= =====================================================
 
-The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The timing models are written from constraints without a driving cell on the clock port and without derates, so that the chip derates the block's arcs with its own cells and no port driver is counted into every arc. Each is written in a session with its corner alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses. ASAP7 has one set of wire values, so the three parasitics files are copies of one extraction. The SRAM macros have typical views only, so every timing figure through them is an estimate.
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The timing models are written from constraints without a driving cell on the clock port, so that no port driver is counted into every arc, and with the block's own derates (Timing models below). Each is written in a session with its corner alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses. ASAP7 has one set of wire values, so the three parasitics files are copies of one extraction. The SRAM macros have typical views only, so every timing figure through them is an estimate.
 
 The lane's views are byte for byte those that the top was built and signed off against (``build/dsc_lane/views/``). The lane's abstract and models serve where the chip wants to time or place the lanes on their own, and the lane's netlist and parasitics serve flat timing of the block.
 
@@ -106,7 +106,9 @@ TT         336.1 ps      319.5 to 390.2 ps       170.1 ps      165.3 to 174.1 ps
 FF         280.2 ps      266.2 to 323.2 ps       143.7 ps      139.1 to 147.5 ps
 ========== ============= ======================= ============= =======================
 
-On the layout of make-signoff-02 the mean insertion of the top's own registers is 430.3, 332.8 and 279.1 ps for ``clk`` and 296.0, 235.9 and 202.6 ps for ``reg_clk`` at SS, TT and FF (``dsc_top_CORNER.latency``); the ranges of the table were not renewed. The mean insertion of ``clk`` moved by 157.7 ps between FF and SS in handoff-01 and by 151.2 ps in make-signoff-02. The chip's tree must bring the edge to ``clk`` early by the mean at each corner, so that the block's registers and their neighbours across the ports see one edge. A chip tree of other cells tracks the corners differently, and the difference counts against the port budgets below. The models' minimum period is 639.4 ps at SS for ``clk`` and 1,580.7 ps for ``reg_clk``.
+On the layout of make-signoff-02 the mean insertion of the top's own registers is 430.3, 332.8 and 279.1 ps for ``clk`` and 296.0, 235.9 and 202.6 ps for ``reg_clk`` at SS, TT and FF (``dsc_top_CORNER.latency``); the ranges of the table were not renewed. The mean insertion of ``clk`` moved by 157.7 ps between FF and SS in handoff-01 and by 151.2 ps in make-signoff-02. The chip's tree must bring the edge to ``clk`` early by the mean at each corner, so that the block's registers and their neighbours across the ports see one edge. A chip tree of other cells tracks the corners differently, and the difference counts against the port budgets below. The models' minimum period is 666.0 ps at SS for ``clk`` and 1,663.9 ps for ``reg_clk``, with the block's derates.
+
+On the layout of commit 18907c1's flow the mean insertion is 430.4, 332.4 and 278.7 ps for ``clk`` and 321.0, 252.8 and 215.2 ps for ``reg_clk`` at SS, TT and FF. The timer wrote clock tree paths from 409.0 to 512.5 ps for ``clk`` at SS and 303.0 to 327.0 ps for ``reg_clk``, and the models now give the mean for both the earliest and the latest path (Timing models), so the ranges above no longer stand in the models.
 
 The two clocks have no phase relation, and need none. Every crossing between them passes a two-flop synchronizer (``dsc_sync``) with its data held stable, and is bounded at 714 ps without clock latency. In scan shift both run at 100 MHz, in phase.
 
@@ -147,6 +149,51 @@ Every minimum delay is 0 from the mean arrival, so an input must hold until the 
 
 With data at exactly these budgets, flat timing of the block with its six routed lanes gave +42.5 ps of setup at SS on ``bf_tuser``, the worst input, and +27.3 ps of hold at FF on ``fo_tdata``, the worst output (handoff-01). Sign-off gave +0.9 ps on the ``bf_tuser`` path (top-signoff-02), because it counts the budget from the reference register's late, derated arrival with a driver on ``clk``. The chip should keep the margin that sign-off shows.
 
+Timing models
+-------------
+
+Each model is written by ``flow/timing_model.tcl`` in a session of one corner that reads the level's final database, its extraction and ``constraints/LEVEL.views.sdc``. That file carries the block's own derates, 0.95 early and 1.05 late on cells and nets and 0.90 and 1.10 on the SRAMs. Trials on the routed lane showed what the router's timer puts into each kind of arc:
+
+=============================== ======================================== ============================================
+arc                             derates of the session                   clock insertion
+=============================== ======================================== ============================================
+setup and hold checks           taken: late data against the early       taken off, to the register of the worst path
+                                clock for setup, the reverse for hold    
+clock-to-output, early and late not taken                                included
+clock tree paths, min and max   not taken                                earliest and latest register
+minimum period, pulse width     taken                                    none
+=============================== ======================================== ============================================
+
+With the derates, the lane's ``in_last`` and ``rst_n`` setup and hold arcs grew by 18.6 to 19.7 ps at SS, about 5% of the lane's 247 ps insertion and of the path behind the pin, while no clock-to-output or clock tree figure moved. A reader's cell derate acts on the clock-to-output arcs, as on any cell, and never on check arcs. The block's variation is therefore counted once: inside the check arcs by the block, and on the clock-to-output arcs by the reader. The top's constraints need no derate of 1.0 on the lane's cell for this, and the chip must derate ``dsc_top`` with its own cell derates only, never with a check derate (``-cell_check``).
+
+The timer writes the clock tree paths from the earliest and the latest register, and a reader with an ideal clock takes the first off every setup check and the second off every hold check and clock-to-output arc. The flow shifts both tables so that their figure at a 0 ps slew equals the mean register arrival of the clock at the corner, the point from which the port budgets count. A reader with an ideal clock then centres the block's registers on its edge, as flat timing and the budgets do, and a tree builder that balances on these paths balances on the mean. With propagated clocks neither path enters the timing.
+
+The resets are bounded with the clock latency ignored, which a check arc cannot express, because the timer takes the insertion off it. The flow adds back the early insertion of the capture register of each reset's worst path (``rst_n`` 413.6 ps and ``reg_rst_n`` 306.4 ps at SS), so that the setup arcs of ``rst_n`` and ``reg_rst_n`` read the bound of the boundary constraints as flat timing does. These two arcs serve that bound alone: a reader that timed the resets as clocked inputs with their latency would read them pessimistic by the insertion.
+
+``make handoff`` times each model in a wrapper and the same layout flat (run handoff-02), in the router's timer with the flow's timer settings and the boundary constraints of each mode and corner: the lane's model against the lane's netlist with its extraction, and the top's against the top with its six routed lanes. It compares the worst path of every port bus, setup and hold, grouped as inputs by clock, outputs by clock and resets, and fails where a model reads more than 3 ps better or more than 30 ps worse than flat timing, unless ``signoff/pending`` holds a row ``LEVEL:handoff:CHECK/PORTS`` for it. ``build/handoff/LEVEL/flat_check.txt`` gives every row, and ``build/handoff/dsc_lane/edited_arc.txt`` shows the comparison failing on a lane model whose ``in_last`` setup arcs were made 20 ps shorter (20.0 ps optimistic). The models before the change were written at commit 18907c1's flow without derates and with the timer's clock tree paths.
+
+The model less flat timing, in ps, on the routed lane and top of commit 18907c1's flow, in ``func`` (``shift`` gives the same hold figures and setup within 0.1 ps). Positive is optimistic:
+
+====== ======= ================ ============== ============== ============== ==============
+level  check   ports            SS before      SS after       TT after       FF after
+====== ======= ================ ============== ============== ============== ==============
+top    setup   ``clk`` inputs   25.8 to 32.0   -1.9 to 0.2    -1.6 to 0.1    -2.0 to 0.0
+top    hold    ``clk`` inputs   27.9 to 28.9   -0.2 to 1.5    -0.1 to 1.4    -0.1 to 1.5
+top    setup   ``reg_clk``      35.6 to 41.8   -2.0 to 0.0    -2.3 to -1.0   -2.2 to -0.9
+               inputs
+top    hold    ``reg_clk``      37.2 to 39.7   0.0 to 2.5     0.5 to 1.8     0.1 to 1.5
+               inputs
+top    setup   resets           324.4 to 456.0 -0.1 to 0.0    -0.1 to 0.0    -0.1 to 0.0
+top    both    outputs          -1.0 to 0.0    -1.0 to 0.0    -1.0 to 0.0    -0.9 to -0.1
+lane   setup   inputs           18.0 to 21.4   -0.9 to 0.0    -5.1 to 0.1    -6.1 to 0.0
+lane   hold    inputs           18.1 to 26.8   0.0 to 9.4     0.0 to 7.2     0.0 to 1.7
+lane   both    outputs          -0.9 to 0.4    -0.9 to 0.4    -0.5 to 0.2    -0.5 to 0.2
+====== ======= ================ ============== ============== ============== ==============
+
+Before the change the models were 15.4 to 22.8 ps optimistic at FF on the top's inputs and 5.8 to 13.2 ps on the lane's. ``fo_tkeep`` agrees within 0.5 ps on this layout, which gives the four odd bits their own buffers.
+
+Three lane inputs stay optimistic in hold, and stand in ``signoff/pending``: ``plan_width`` by 9.4 ps at SS and 7.2 ps at TT, ``plan_base`` by 8.1 and 4.3 ps and ``plan_beam_start`` by 7.3 ps at SS. Each of these pins carries about 18 fF of wire inside the lane, which the model lumps into the pin. The port's driver then reads about 11 ps slower into the lumped load than into the extracted wire, and the model's own arc has already counted the wire. The same effect makes the plan inputs 3.4 to 6.1 ps pessimistic in setup at TT and FF, and is the pessimism that remains. All other lane inputs agree within 2.2 ps in hold and 4.1 ps in setup. At the top, a lane's plan inputs are driven by the spine's registers, and their worst hold path there has more than 150 ps of slack at SS.
+
 Scan
 ----
 
@@ -183,12 +230,11 @@ Every write is 12 voxels of consecutive index starting at ``fo_tuser[23:0]``, wi
 Known weaknesses
 ----------------
 
-* The top's timing models are optimistic against flat timing on every path into the block, in setup and hold alike (handoff-01, ``flat_check.txt``). On the ``clk`` inputs the models read 24.6 to 34.7 ps better at SS, 18.4 to 25.8 ps at TT and 15.0 to 20.4 ps at FF, and on the register port up to 76.1 ps better (``reg_req`` at SS). Outputs agree within 0.7 ps. As with the lane's views, the models' check arcs hold the clock insertion without the 5% derate that flat timing puts on every clock buffer. The chip must allow for this on the block's inputs, or time the block flat.
-* The models credit the clock insertion to the reset inputs, whose bound ignores clock latency. ``rst_n`` reads 458.7 ps better in the model at SS and ``reg_rst_n`` 212.3 ps (handoff-01). The reset bound must be timed on the netlist with the boundary constraints, not on the model.
+* The models' check arcs carry the block's own derates, and their clock-to-output arcs none, so the chip must derate ``dsc_top`` with its own cell derates and no check derate. A chip flow that puts the block's variation into a library derate of its own would count it twice on the inputs (Timing models).
+* The setup arcs of ``rst_n`` and ``reg_rst_n`` carry the reset bound without clock latency, and are pessimistic by the insertion for a reader that times the resets with it.
 * The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
 * The top's worst setup path at sign-off is +19.6 ps at SS, from ``fo_tready`` into the output FIFO's count (make-signoff-02). ``fo_tready`` reaches the FIFO's pop and the output registers' load enables through logic, not flops alone (doc/design_review.rst, L5), so the chip must meet its input budget on this port. The lane keeps only +2.2 ps of setup at SS on its ``in_data`` inputs (runs/lane-signoff-03.rst).
-* The top's model reads ``fo_tkeep`` 240 ps pessimistic at SS against flat timing (-138.9 ps against +101.4 ps, with the boundary constraints, on the layout of make-signoff-02), while the other outputs agree within 1 ps. The error sits on the odd bits 1, 3, 9 and 11, which synthesis drives from their even neighbours' port nets, so their delay depends on the neighbour's load and the model takes that load at the pin's capacitance limit (run top-trim-01). The flow now gives those outputs buffers of their own, but the views of that layout have not been compared yet. Until they are, ``fo_tkeep`` must be timed on the netlist.
-* The lane's views, which the top was built against, are 11 to 38 ps optimistic on paths across the lane's pins (doc/flat_timing.rst). Flat timing of the routed top passed with +5.6 ps of setup and +12.5 ps of hold (flat-timing-02).
+* The lane's model reads ``plan_width``, ``plan_base`` and ``plan_beam_start`` up to 9.4 ps optimistic in hold at SS against flat timing of the lane, because it lumps the wire behind these pins into their capacitance (Timing models). Flat timing of the routed top and sign-off against the corrected views agree within 0.1 ps on hold across the lanes' pins (doc/flat_timing.rst).
 * The top's drop of 1.64% on ``VDD`` leaves 0.36% of its 2.0% share, and the lane's 0.65% leaves 0.35% of its 1.0%.
 * The capture test applies one pattern without timing, with the SRAMs' read data held constant (doc/scan.rst). CI shifts the top's chains over a stub of the lanes; with the real lanes the shift passed outside CI (run scan-capture-01).
 * One extraction serves all three corners, and crosstalk was not analysed.
@@ -210,6 +256,6 @@ current                         the lane's sign-off ``power_mw``; ``make check-i
 insertion delay                 ``dsc_top_CORNER.latency``; ``min_clock_tree_path``, ``max_clock_tree_path`` and
                                 ``minimum_period`` of ``clk`` and ``reg_clk`` in ``dsc_top_CORNER.lib``
 port budgets                    ``dsc_top_func_CORNER.sdc``
-models against flat timing      ``build/handoff/dsc_top/flat_check.txt``
+models against flat timing      ``build/handoff/dsc_lane/flat_check.txt``, ``build/handoff/dsc_top/flat_check.txt``
 scan                            ``make chain-list``
 =============================== ==================================================================================

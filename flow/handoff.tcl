@@ -14,7 +14,9 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # timing model of this corner alone
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+source $::env(FLOW_DIR)/timing_model.tcl
+set reset_inputs [expr {[info exists ::env(RESET_INPUTS)] ? $::env(RESET_INPUTS) : ""}]
+write_block_model ${design}_$corner $out/${design}_$corner.lib $reset_inputs
 
 # mean register arrival of each clock from its port, for the boundary constraints
 set channel [open $out/${design}_$corner.latency w]

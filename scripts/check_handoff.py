@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -43,6 +44,8 @@ def figures(path, scan_warnings):
                 raise Unparsed(f"{path}: {line}")
             slack = None if words[3] == "none" else float(words[3])
             found[(words[0], words[1], words[2])] = slack
+            if len(words) > 6:
+                found[("clock", words[1], words[2])] = words[6]
         else:
             found[words[0]] = words[1:]
     if not done:
@@ -69,20 +72,73 @@ def readback(args):
     return 1 if faults else 0
 
 
+def group(model, key, resets):
+    if key[2] in resets:
+        return "reset"
+    clock = model.get(("clock", key[1], key[2]), "-")
+    return f"{'in' if key[1] == 'input' else 'out'} {clock}"
+
+
+# rows DESIGN:handoff:CHECK/PORTS reason of the pending list, * allowed
+def read_pending(path, design):
+    rows = []
+    try:
+        lines = open(path, encoding="utf-8").read().splitlines()
+    except OSError as error:
+        raise Unparsed(f"{path}: {error}")
+    for line in lines:
+        parts = line.strip().split(None, 1)
+        if not parts or parts[0].startswith("#"):
+            continue
+        key = parts[0].split(":", 2)
+        if len(key) == 3 and key[1] == "handoff" and fnmatch.fnmatchcase(design, key[0]):
+            rows.append((key[2], parts[1] if len(parts) > 1 else ""))
+    return rows
+
+
 def compare(args):
     model, _ = figures(args.model, False)
     flat, _ = figures(args.flat, False)
-    keys = sorted(key for key in flat if isinstance(key, tuple))
-    if not keys or set(keys) != set(key for key in model if isinstance(key, tuple)):
+    keys = sorted(key for key in flat if isinstance(key, tuple) and key[0] in ("setup", "hold"))
+    if not keys or set(keys) != set(key for key in model if isinstance(key, tuple) and key[0] in ("setup", "hold")):
         raise Unparsed(f"{args.model} and {args.flat} time different ports")
-    print(f"{'check':6} {'side':6} {'ports':12} {'model ps':>9} {'flat ps':>9} {'model - flat':>12}")
+    resets = set(args.resets.split())
+    faults = []
+    spans = {}
+    print(f"{'check':6} {'side':6} {'ports':12} {'group':12} {'model ps':>9} {'flat ps':>9} {'model - flat':>12}")
     for key in keys:
         if model[key] is None or flat[key] is None:
             if (model[key] is None) != (flat[key] is None):
                 raise Unparsed(f"{key} is timed in one of {args.model} and {args.flat} alone")
             continue
-        print(f"{key[0]:6} {key[1]:6} {key[2]:12} {model[key]:9.1f} {flat[key]:9.1f} {model[key] - flat[key]:12.1f}")
-    return 0
+        name = group(model, key, resets)
+        difference = model[key] - flat[key]
+        verdict = ""
+        if difference > args.optimistic:
+            verdict = "optimistic"
+        elif difference < -args.pessimistic:
+            verdict = "pessimistic"
+        if verdict:
+            faults.append((f"{key[0]}/{key[2]}", f"{key[0]} {key[1]} {key[2]} {verdict} by {abs(difference):.1f} ps"))
+        low, high = spans.get((key[0], name), (difference, difference))
+        spans[(key[0], name)] = (min(low, difference), max(high, difference))
+        print(f"{key[0]:6} {key[1]:6} {key[2]:12} {name:12} {model[key]:9.1f} {flat[key]:9.1f} {difference:12.1f}"
+              f"{'  ' + verdict if verdict else ''}")
+    print(f"{'check':6} {'group':12} {'least':>9} {'most':>9}")
+    for (check, name), (low, high) in sorted(spans.items()):
+        print(f"{check:6} {name:12} {low:9.1f} {high:9.1f}")
+    rows = read_pending(args.pending, args.design) if args.pending else []
+    failed = 0
+    for item, fault in faults:
+        excuse = next((text for pattern, text in rows if fnmatch.fnmatchcase(item, pattern)), None)
+        if excuse is None:
+            failed += 1
+            print(f"FAIL: {fault} (limits +{args.optimistic:g} and -{args.pessimistic:g} ps)")
+        else:
+            print(f"pending: {fault}: {excuse}")
+    print(f"models against flat timing {'FAIL' if failed else 'OPEN' if faults else 'PASS'}: "
+          f"{failed} outside the limits, {len(faults) - failed} pending")
+    return 1 if failed else 0
 
 
 def main():
@@ -93,6 +149,11 @@ def main():
     comparing = commands.add_parser("compare")
     comparing.add_argument("--model", required=True)
     comparing.add_argument("--flat", required=True)
+    comparing.add_argument("--optimistic", type=float, default=3.0)
+    comparing.add_argument("--pessimistic", type=float, default=30.0)
+    comparing.add_argument("--resets", default="")
+    comparing.add_argument("--pending", help="list of open items, whose DESIGN:handoff:CHECK/PORTS rows excuse a group")
+    comparing.add_argument("--design", default="")
     args = parser.parse_args()
     try:
         return readback(args) if args.command == "readback" else compare(args)

@@ -39,6 +39,9 @@ foreach liberty [concat $cell_libraries $macro_libraries] {
   read_liberty $liberty
 }
 
+# the timer's settings of the flow's own timing, so that gates are timed as sign-off times them
+source [input TIMER_SETUP]
+
 # placement estimate of the top, written once and read by the other steps
 if {$step eq "estimate"} {
   read_db [input TOP_DB]

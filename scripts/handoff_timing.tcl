@@ -18,6 +18,11 @@ proc summary {args} {
   puts "handoff: $::step $::design $::mode $::corner [join $args { }]"
 }
 
+# settings of the timer that the flow's own timing uses, where the session is given them
+if {[info exists ::env(SESSION_SETUP)] && $::env(SESSION_SETUP) ne ""} {
+  source [input SESSION_SETUP]
+}
+
 set step [setting STEP]
 set design [setting DESIGN]
 set mode [setting MODE]
@@ -140,8 +145,10 @@ dict for {key ports} $buses {
       continue
     }
     set path [lindex $paths 0]
+    set clock [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
     summary $check $direction $name [format %.1f [get_property $path slack]] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
   }
 }
 

@@ -17,7 +17,8 @@ if {$::env(VIEW_PARASITICS) ne ""} {
 }
 
 # one corner a session, so that each view keeps its own clock-to-output
-write_timing_model -library_name dsc_lane_$corner $::env(VIEWS_DIR)/dsc_lane_$corner.lib
+source $::env(FLOW_DIR)/timing_model.tcl
+write_block_model dsc_lane_$corner $::env(VIEWS_DIR)/dsc_lane_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/dsc_lane.lef
 }

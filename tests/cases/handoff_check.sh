@@ -68,6 +68,21 @@ expect "a whole session passes" 0 python3 scripts/check_handoff.py readback $cas
 expect "a session without its closing line fails" 2 python3 scripts/check_handoff.py readback $cases/handoff_session_stopped.log
 expect "a cell that the libraries lack fails" 1 python3 scripts/check_handoff.py readback $cases/handoff_session_unknown_cell.log
 expect "nets without parasitics fail" 1 python3 scripts/check_handoff.py readback $cases/handoff_session_unannotated.log
+# models against flat timing
+compare() {
+  python3 scripts/check_handoff.py compare --flat $cases/handoff_compare_flat.log --model "$@"
+}
+expect "a model within the limits of flat timing passes" 0 compare $cases/handoff_compare_model.log
+expect "a model 4 ps optimistic on one input fails" 1 compare $cases/handoff_compare_optimistic.log
+expect "a model 31 ps pessimistic on one output fails" 1 compare $cases/handoff_compare_pessimistic.log
+expect "a model that times fewer ports than flat timing fails" 2 compare $cases/handoff_compare_missing.log
+expect "a pending row excuses the optimistic input" 0 \
+  compare $cases/handoff_compare_optimistic.log --design dsc_lane --pending $cases/handoff_pending.txt
+expect "a pending row of another design excuses nothing" 1 \
+  compare $cases/handoff_compare_optimistic.log --design dsc_lane --pending $cases/handoff_pending_other.txt
+expect "a tighter optimism limit fails a model within the default" 1 \
+  compare $cases/handoff_compare_model.log --optimistic 0.2
+
 if command -v sta > /dev/null; then
   STEP=model DESIGN=blk MODE=func CORNER=SS KIT_DIR=build/kit MODEL=$cases/handoff_absent.lib WORK_DIR="$work" \
     SDC=$cases/handoff_no_budget.sdc sta -no_init -exit scripts/handoff_timing.tcl > "$work/absent.log" 2>&1
