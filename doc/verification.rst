@@ -69,13 +69,14 @@ background    back-to-back volumes of a pyramid whose inside count grows from a 
 limits        the smallest sizes (X = 2, Y = 1) at the widest steps, zero steps, a group with no inside value, and a volume of X = 2, Y = 256 and Z = 36 whose depth groups alternate between every value of y on line 0 (every window base -1) and rows from line 30 outward (no base negative)
 ============= ==========================================================================================
 
-The twelve runs take 17.6 s together in the sign-off command's Verilator build (limit 40 s) in run tb-bench, of which limits takes 3.7 s, resets 3.5 s, zoom 2.8 s and background 2.5 s. The sign-off command runs four at a time, so the single times vary with the load. The sign-off command allows twelve runs, so the two runs below are make targets of the project, outside CI.
+The twelve runs take 17.6 s together in the sign-off command's Verilator build (limit 40 s) in run tb-bench, of which limits takes 3.7 s, resets 3.5 s, zoom 2.8 s and background 2.5 s. The sign-off command runs four at a time, so the single times vary with the load. The sign-off command allows twelve runs, so the runs below are make targets of the project, outside CI.
 
 ============= ============================= ==================================================================================
 run           target                        content
 ============= ============================= ==================================================================================
 admission     ``make bench-admission``      three volumes of Z = 4 on one set of tables; the second (every y inside, lane 5 with few writes and a late window) completes before the first (most of y left to the background writer), and the third is offered right after the second's last beat
 whole_volume  ``make bench-whole-volume``   one 256-cube, full sector, W = 3, input as fast as ``bf_tready`` allows; the digest is compared with the reference model, and the cycles with fill and drain are printed against the plan
+writer_lag    ``make bench-writer-lag``     a volume of X = Y = Z = 256 and then one of Z = 16 without a gap, with more than half of the voxels background, in which lane 1 runs ahead of lane 0 while the row counts pass 256; fails when the background writer trails the lanes by more than six rows, and the digests are compared with the reference model
 ============= ============================= ==================================================================================
 
 Admission by parity
@@ -108,6 +109,30 @@ time in the simulator                         22 s
 
 The volume takes 1.2% more cycles than the plan, which counts neither fill nor drain.
 
+Background writer lag
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge head reserves every slot for the background writer while it is more than four rows behind the slowest lane (doc/plan.rst, Merge chain). Seen at the output, a row is finished by the lanes once every inside voxel of it has been written, and by the writer once every outside voxel has, counted from the start of the run. The writer_lag run fails when the second count trails the first by more than six rows. That is five rows and one more for a row that a lane can finish from its output queue while the reservation holds it.
+
+Each group of four rows is built so that the lanes run unevenly. Its first row has 120 values of y inside over the whole elevation span, 20 for each lane, and sets the planner's six intervals. The next two rows lie in intervals 2 to 5 (start 21.2 lines, 30 values of y for each of lanes 2 to 5), and the last lies in interval 0 (60 values of y for lane 0). Lane 1 therefore has about a quarter of the work of the other lanes and runs several rows ahead of lane 0, and the writer has 134 to 196 values of y a row. The second volume keeps every lane busy while its count passes 256.
+
+The run on the working tree (``make THREADS=4 bench-writer-lag``) and against top mutant 3 (the bench of build/signoff/mut3_draw/mutants/bench0, built again with this testbench and run with ``+test=writer_lag +signoff_mutant=3``) gave:
+
+================================= ================= =========================
+figure                            RTL               top mutant 3
+================================= ================= =========================
+``FIGURE writer_lag_rows``        4                 9
+digests, volumes 0 and 1          e7ab6dcf 54fc3c22 e7ab6dcf 54fc3c22
+verdict                           BENCH PASS        BENCH FAIL
+================================= ================= =========================
+
+The mutant gives lane 0 the borrow of lane 1's low byte. Once lane 1 has finished 256 rows since the reset and lane 0 has not, the head takes lane 0 for a lane that does not lead the writer and stops reserving, so the writer falls behind while the other lanes fill the slots::
+
+   MISMATCH t=994869.393 ns cycle 1393374: background writer 7 rows behind the lanes (252 rows written by every lane, 245 by the writer)
+   MISMATCH t=999525.387 ns cycle 1399895: background writer 9 rows behind the lanes (255 rows written by every lane, 246 by the writer)
+
+The values are the same as on the RTL, so only the lag shows the mutant. The whole-volume run, a full sector with no background, gave the same digest and cycles with the mutant, Trial volumes of 256 rows followed by 16, not kept, in which lane 1 kept pace with lane 0 (equal shares, or lane 0 with one value of y more in each row), gave the same digests and cycles with and without the mutant. Lane 0, first in the merge chain, kept up with lane 1 there. The run takes 20 s on the RTL and 34 s on the mutant's bench, which is built at a lower optimization. ``make bench-writer-lag-bad`` runs the same volume on a merge head without the line that sets the reservation (tests/cases/writer_lag_no_reserve.txt), and the run must fail with the lag message.
+
 Mutants
 -------
 
@@ -134,6 +159,7 @@ Each check below was seen to fail on the mutant that it answers.
 mutant                                               change at the ports                     caught by
 ==================================================== ======================================= ==========================
 top 8, gather slice 5 closes a word after every pair words of one pair from lane 5           packing check
+top 3, merge head uses the neighbour lane's low byte writer not reserved, 9 rows behind    writer_lag (``make bench-writer-lag``)
 top 14, lane 1 plan queue reads row bit 5 as 0       rows 32 to 35 written over rows 0 to 3  limits (Z = 36)
 top 25, elevation table address bit 7 stuck at 1     rows z and z + 128 alias                registers (row walk)
 top 28, splitter window sign loaded every cycle      next group's window used during a group limits (alternating bases)
@@ -145,13 +171,12 @@ top 107, gather slice 5 word state not reset         stale voxels of a cut word 
 lane 12, range pass sample count 4 too high          a row at integer part NS not background lane bench (seed 1)
 ==================================================== ======================================= ==========================
 
-The survivors that stay are listed with the reason why no run shows them. None was proved equivalent by the sign-off command.
+The survivors that stay are listed with the reason why no run shows them. None was proved equivalent by the sign-off command. Top 3 is caught only by the writer_lag run, which the sign-off command's draw does not run, so the draw still counts it as a survivor. A draw of the top on the working tree before the run was added (build/signoff/mut3_draw, ``signoff run signoff/dsc_top.toml --only mutants -j 4``, 895 s) caught 28 of 30 over all modules and 17 of 20 in control logic, with survivors top 2, 3, 100, 101 and 105, and drew top 3 as the same change (``rtl/dsc_merge_head.sv:82``, bit 0 of the index of ``lead_low[l]`` for lane 0).
 
 ==================================================== ============================================================================================================================================================================================================================
 survivor                                             reason
 ==================================================== ============================================================================================================================================================================================================================
 top 2, register block waits 11 cycles after a reset  The wait after a core reset covers the two reg_clk cycles in which the register port can still act on a done level that the reset cut. The resets run resets the core at each of 42 clk edges of a write, with the minimum reset of 16 clk cycles, and the mutant survived it (build/signoff/tb_mut). A reset of 16 clk cycles already lasts longer than two reg_clk cycles, so the port has acted on such a level before the core leaves reset, and a wait of 11 cycles cannot be told from one of 15 at the stated clocks.
-top 3, merge head uses the neighbour lane's low byte Paired lanes differ in the high byte of their row counts only after 256 rows since a reset. The 12 runs reach 48 rows (limits). The whole-volume run (``make bench-whole-volume``) reaches 256 rows, and with the mutant it gives the same digest and the same 1,425,839 cycles (the bench of build/signoff/tb_mut/mutants/bench0 run with ``+test=whole_volume +signoff_mutant=3``). Its volume is a full sector with no background, so the lanes' lead over the writer decides nothing. A run that shows the mutant needs background after 256 rows since a reset, beyond the bench's time.
 top 21, lane 0 root gate test enable inverted        The gate is forced on in functional mode. Only power changes.
 top 30, lane 3 range pass write enable not reset     The enable is recomputed every cycle from registers that the reset clears, so it falls within two cycles of a reset of at least 16. A write in those cycles lands in a buffer 1 half that the reset has marked empty.
 top 92, spine data registers load every cycle        Data of a cycle without a valid beat are never used by a lane. Only power changes.

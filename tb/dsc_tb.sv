@@ -21,6 +21,10 @@ module dsc_tb;
   // group's four rows after the capture, one row a cycle, before it can give the first group
   localparam longint FIRST_GROUP_EDGES  = 4;
 
+  // rows that the background writer may trail the slowest lane at the output: the head reserves every slot once it
+  // is more than four rows behind, and a lane can still finish the row whose last pairs wait in its output queue
+  localparam int     WRITER_LAG_ROWS    = 6;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         reg_clk = 1'b0;
@@ -368,6 +372,10 @@ module dsc_tb;
         fail($sformatf("volume %0d write at index 0x%06x holds %0d voxels and ends at x=%0d, not at the end of a run",
                        volume.number, fo_tuser[23:0], count, last_x));
       end
+    end
+
+    if (count > 0 && volume.offset(fo_tuser[23:0]) >= 0) begin
+      volume.row_written(int'(fo_tuser[23:16]), int'(fo_tuser[15:8]), count);
     end
 
     if (volume.quarter_count < 0 && volume.written_count * 4 > volume.voxels()) begin
@@ -1548,6 +1556,60 @@ module dsc_tb;
     $display("FIGURE writer_behind_rows %0d", behind);
   endtask
 
+  // Rows since reset pass 256 while the background writer is held to the slowest lane by reserved slots and lane 1
+  // runs ahead of lane 0. The group's first row spans the whole sector and sets the planner's six intervals, the
+  // next two lie in intervals 2 to 5 and the last in interval 0, so lane 1 has about a quarter of the others' work.
+  // A second volume follows at once, so that every lane is still busy when its count passes 256.
+  task automatic run_writer_lag();
+    dsc_volume first;
+    dsc_volume second;
+    int lanes_done;
+    int writer_done;
+    int lag;
+    int worst;
+    first = new_volume(256, 256, 256, 256, 3, 40.0, 3.0, 'h0F0F, 0);
+    second = new_volume(256, 256, 16, 256, 3, 40.0, 3.0, 'h0F0F, 0);
+    for (int z = 0; z < 256; z++) begin
+      first.beam_word[z] = table_word(z % 5, full_step(256));
+      case (z % 4)
+        0:       first.elev_word[z] = table_word(0, 1095);
+        3:       first.elev_word[z] = table_word(-2133, 350);
+        default: first.elev_word[z] = table_word(1358, 724);
+      endcase
+      second.beam_word[z] = first.beam_word[z];
+      second.elev_word[z] = first.elev_word[z];
+    end
+    first.compute();
+    second.compute();
+    configure(first);
+    worst = 0;
+    fork
+      begin
+        send_volume(first, 1'b1);
+        send_volume(second);
+      end
+      begin
+        wait_started(first);
+        reg_write(ADDR_DEPTH, second.depth);
+      end
+      while (!second.complete) begin
+        @(posedge clk);
+        lanes_done = first.lane_rows + ((first.lane_rows == first.depth) ? second.lane_rows : 0);
+        writer_done = first.writer_rows + ((first.writer_rows == first.depth) ? second.writer_rows : 0);
+        lag = lanes_done - writer_done;
+        if (lag > worst) begin
+          worst = lag;
+          if (worst > WRITER_LAG_ROWS) begin
+            fail($sformatf("background writer %0d rows behind the lanes (%0d rows written by every lane, %0d by the writer)",
+                           lag, lanes_done, writer_done));
+          end
+        end
+      end
+    join
+    $display("FIGURE writer_lag_rows %0d", worst);
+    final_checks();
+  endtask
+
   // configuration limits: smallest sizes, widest and zero steps, a group with no inside value
   task automatic run_limits();
     dsc_volume volume;
@@ -1627,6 +1689,7 @@ module dsc_tb;
       "limits":       run_limits();
       "admission":    run_admission();
       "whole_volume": run_whole_volume();
+      "writer_lag":   run_writer_lag();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

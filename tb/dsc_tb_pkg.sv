@@ -193,6 +193,10 @@ package dsc_tb_pkg;
     longint complete_cycle;
     int shared_parity_writes;
     int writer_row;
+    int inside_left [256];
+    int outside_left [256];
+    int lane_rows;
+    int writer_rows;
     int window_base [64];
     int coef [32][4];
     int range_values [64][64];
@@ -228,6 +232,8 @@ package dsc_tb_pkg;
       complete_cycle = -1;
       shared_parity_writes = 0;
       writer_row = -1;
+      lane_rows = 0;
+      writer_rows = 0;
       for (int z = 0; z < 256; z++) begin
         beam_word[z] = '0;
         elev_word[z] = '0;
@@ -371,6 +377,34 @@ package dsc_tb_pkg;
           end
         end
       end
+      count_rows();
+    endfunction
+
+    // voxels of each row still to come from the lanes (inside) and from the background writer (outside)
+    function void count_rows();
+      int inside_count;
+      for (int z = 0; z < depth; z++) begin
+        inside_count = 0;
+        for (int y = 0; y < height; y++) inside_count += is_inside(z, y);
+        inside_left[z] = inside_count * width;
+        outside_left[z] = (height - inside_count) * width;
+      end
+      lane_rows = 0;
+      writer_rows = 0;
+      advance_rows();
+    endfunction
+
+    // rows 0 to lane_rows - 1 have every inside voxel written, rows 0 to writer_rows - 1 every outside voxel
+    function void advance_rows();
+      while (lane_rows < depth && inside_left[lane_rows] == 0) lane_rows++;
+      while (writer_rows < depth && outside_left[writer_rows] == 0) writer_rows++;
+    endfunction
+
+    // a write holds voxels of one row, all inside or all outside
+    function void row_written(int z, int y, int count);
+      if (is_inside(z, y)) inside_left[z] -= count;
+      else outside_left[z] -= count;
+      advance_rows();
     endfunction
 
     // a value of y is inside the sector at row z when its elevation position lies on lines 0 to 63
