@@ -192,7 +192,7 @@ lane   both    outputs          -0.9 to 0.4    -0.9 to 0.4    -0.5 to 0.2    -0.
 
 Before the change the models were 15.4 to 22.8 ps optimistic at FF on the top's inputs and 5.8 to 13.2 ps on the lane's. ``fo_tkeep`` agrees within 0.5 ps on this layout, which gives the four odd bits their own buffers.
 
-Three lane inputs stay optimistic in hold, and stand in ``signoff/pending``: ``plan_width`` by 9.4 ps at SS and 7.2 ps at TT, ``plan_base`` by 8.1 and 4.3 ps and ``plan_beam_start`` by 7.3 ps at SS. Each of these pins carries about 18 fF of wire inside the lane, which the model lumps into the pin. The port's driver then reads about 11 ps slower into the lumped load than into the extracted wire, and the model's own arc has already counted the wire. The same effect makes the plan inputs 3.4 to 6.1 ps pessimistic in setup at TT and FF, and is the pessimism that remains. All other lane inputs agree within 2.2 ps in hold and 4.1 ps in setup. At the top, a lane's plan inputs are driven by the spine's registers, and their worst hold path there has more than 150 ps of slack at SS.
+Three lane inputs read up to 9.4 ps optimistic in hold on that layout (``plan_width``, ``plan_base`` and ``plan_beam_start``), because the first buffer behind each sat about 110 um from its pin, and the model lumps the 18 fF of wire between them into the pin. The lane's clock tree stage now places the buffer behind every input at its pin (``flow/dsc_lane/cts.tcl``). On the lane rebuilt so, every lane group agrees with flat timing within 0.8 ps in both modes at SS, TT and FF, and no input's first cell lies more than 10 um from its pin (run lane-ports-01).
 
 Scan
 ----
@@ -234,7 +234,6 @@ Known weaknesses
 * The setup arcs of ``rst_n`` and ``reg_rst_n`` carry the reset bound without clock latency, and are pessimistic by the insertion for a reader that times the resets with it.
 * The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
 * The top's worst setup path at sign-off is +19.6 ps at SS, from ``fo_tready`` into the output FIFO's count (make-signoff-02). ``fo_tready`` reaches the FIFO's pop and the output registers' load enables through logic, not flops alone (doc/design_review.rst, L5), so the chip must meet its input budget on this port. The lane keeps only +2.2 ps of setup at SS on its ``in_data`` inputs (runs/lane-signoff-03.rst).
-* The lane's model reads ``plan_width``, ``plan_base`` and ``plan_beam_start`` up to 9.4 ps optimistic in hold at SS against flat timing of the lane, because it lumps the wire behind these pins into their capacitance (Timing models). Flat timing of the routed top and sign-off against the corrected views agree within 0.1 ps on hold across the lanes' pins (doc/flat_timing.rst).
 * The top's drop of 1.64% on ``VDD`` leaves 0.36% of its 2.0% share, and the lane's 0.65% leaves 0.35% of its 1.0%.
 * The capture test applies one pattern without timing, with the SRAMs' read data held constant (doc/scan.rst). CI shifts the top's chains over a stub of the lanes; with the real lanes the shift passed outside CI (run scan-capture-01).
 * One extraction serves all three corners, and crosstalk was not analysed.

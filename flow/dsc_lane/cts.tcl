@@ -5,6 +5,19 @@ source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(TIMER_SETUP)
 set_routing_layers -signal M2-M6 -clock M2-M6
 
+# the buffer behind an input goes to its pin, since a reader of the lane's timing model takes the
+# wire behind a pin as lumped on the pin (plan inputs read 9 ps optimistic in hold with 100 um of it)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+proc move_to_pin {cell port} {
+  set pin_box [[$::block findBTerm $port] getBBox]
+  set inst [$::block findInst [get_full_name $cell]]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$::core xMin]), [$::core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$::core yMin]), [$::core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
+
 # a buffer behind every input that meets logic
 # each is kept from later repairs, since setup repair at global route took three of them out again
 # scan_en is left out, because it already drives its own buffer tree and a small cell
@@ -28,6 +41,11 @@ foreach port [all_inputs -no_clocks] {
       -buffer_name ${base}_port_buffer -net_name ${base}_port
     set_dont_touch [get_cells ${base}_port_buffer*]
     incr port_buffers
+    move_to_pin [get_cells ${base}_port_buffer*] $name
+  } elseif {[llength $loads] == 1} {
+    set buffer [get_cells -of_objects $loads]
+    set_dont_touch $buffer
+    move_to_pin $buffer $name
   }
 }
 set kept [llength [get_cells -quiet *_port_buffer*]]
