@@ -3,6 +3,8 @@ EQUIV := $(BUILD)/equiv
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 600
 EQUIV_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+# spare gates and flops have tied inputs and open outputs, and match nothing in the RTL
+EQUIV_SPARE_CELLS := spare_*
 
 # netlist of each level under proof, by the stage that writes it
 EQUIV_LANE_STAGE ?= 6_final
@@ -32,7 +34,8 @@ define equiv_run
 	cp $(call equiv_libraries,$(5)) $(EQUIV)/$(1)/in/
 	cp -r $(2)/stages $(EQUIV)/$(1)/in/stages
 	python3 tools/equiv_netlist.py $(2)/$(3).v $(EQUIV)/$(1)/in/net.v --remove-port scan_out \
-	  $(foreach pattern,$(EQUIV_PHYSICAL_CELLS),--drop-cells '$(pattern)')
+	  $(foreach pattern,$(EQUIV_PHYSICAL_CELLS),--drop-cells '$(pattern)') \
+	  $(foreach pattern,$(EQUIV_SPARE_CELLS),--drop-instances '$(pattern)')
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(call equiv_libraries,$(5))) $(6) --remove-port scan_out \
 	  --threads $(EQUIV_THREADS) --findings $(EQUIV)/$(1)/in/ref.findings -o $(EQUIV)/$(1)/in/ref.v \
 	  $$($(equiv_sources) $(4)) > $(EQUIV)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV)/$(1)/ref.log; exit 1; }

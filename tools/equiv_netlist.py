@@ -21,6 +21,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
     parser.add_argument("--drop-cells", action="append", default=[], metavar="PATTERN")
+    parser.add_argument("--drop-instances", action="append", default=[], metavar="PATTERN",
+                        help="instance names to leave out, such as the spare cells, whose outputs are open")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -41,6 +43,11 @@ def main():
 
         words = line.split()
         if words and any(fnmatch.fnmatchcase(words[0], pattern) for pattern in args.drop_cells):
+            dropped[words[0]] = dropped.get(words[0], 0) + 1
+            skipping = not line.rstrip().endswith(";")
+            continue
+        instance = len(words) > 1 and words[0] not in ("wire", "input", "output", "inout", "assign")
+        if instance and any(fnmatch.fnmatchcase(words[1].lstrip("\\"), pattern) for pattern in args.drop_instances):
             dropped[words[0]] = dropped.get(words[0], 0) + 1
             skipping = not line.rstrip().endswith(";")
             continue
