@@ -54,10 +54,14 @@ $(LANE)/floorplan.inputs: $(LANE)/synth.v flow/read_kit.tcl flow/set_rc.tcl flow
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.inputs
 	$(LANE_ENV) NETLIST=$(LANE)/synth.v $(PNR) -log $(LANE)/2_floorplan.log flow/dsc_lane/floorplan.tcl
 
-$(LANE)/place.inputs: $(LANE)/2_floorplan.odb flow/scan_swap.tcl flow/dsc_lane/place.tcl FORCE
+# the placement holds about a quarter fewer cells than the final layout, to which repair and the tree
+# add buffers, so the share of spares is held to its limits on the final layout (make check-spares)
+SPARE_PLACED_SHARE := --share 0.75 2.0
+$(LANE)/place.inputs: $(LANE)/2_floorplan.odb flow/scan_swap.tcl flow/spares.tcl flow/dsc_lane/place.tcl FORCE
 	$(inputs_stamp)
 $(LANE)/3_place.odb: $(LANE)/place.inputs
 	$(LANE_ENV) $(PNR) -log $(LANE)/3_place.log flow/dsc_lane/place.tcl
+	$(SPARE_CHECK) $(SPARE_PLACED_SHARE) $(LANE)/3_place.def
 
 lane-place: $(LANE)/3_place.odb $(LANE)/3_place.png
 
@@ -154,10 +158,11 @@ $(TOP)/floorplan.inputs: $(TOP)/synth.v flow/read_kit.tcl flow/set_rc.tcl flow/d
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.inputs
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(PNR) -log $(TOP)/2_floorplan.log flow/dsc_top/floorplan.tcl
 
-$(TOP)/place.inputs: $(TOP)/2_floorplan.odb flow/scan_swap.tcl flow/dsc_top/place.tcl $(LANE_VIEW_LIBS) FORCE
+$(TOP)/place.inputs: $(TOP)/2_floorplan.odb flow/scan_swap.tcl flow/spares.tcl flow/dsc_top/place.tcl $(LANE_VIEW_LIBS) FORCE
 	$(inputs_stamp)
 $(TOP)/3_place.odb: $(TOP)/place.inputs
 	$(TOP_ENV) $(PNR) -log $(TOP)/3_place.log flow/dsc_top/place.tcl
+	$(SPARE_CHECK) $(SPARE_PLACED_SHARE) --lef $(LANE)/views/dsc_lane.lef $(TOP)/3_place.def
 
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
 
@@ -233,7 +238,7 @@ top-signoff: top-final
 # runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
-  ir-estimate-top
+  ir-estimate-top check-spares
 SIGNOFF_FLAGS ?=
 signoff: top-final
 	status=0; \

@@ -1,7 +1,7 @@
 Checks of the project's own
 ===========================
 
-The sign-off command judges function, logic, timing, layout and the rule decks of each level, but four targets of the specification lie outside what it measures: the SLVT share, the idle power, the sum of the two levels' static drops, and the approved cell list in the layouts. Each of these has a short script in ``scripts/`` and a make target in ``mk/checks.mk``. A target fails when its figure is over the bar, and also when an input is missing, unreadable or incomplete.
+The sign-off command judges function, logic, timing, layout and the rule decks of each level, but five targets of the specification lie outside what it measures: the SLVT share, the idle power, the sum of the two levels' static drops, the approved cell list in the layouts, and the spare cells. Each of these has a short script in ``scripts/`` and a make target in ``mk/checks.mk``. A target fails when its figure is over the bar, and also when an input is missing, unreadable or incomplete.
 
 ================================= ===================================== ========================= ======================
 target                            bar                                   make target               script
@@ -10,9 +10,11 @@ SLVT share of each level          at most 35% of the standard cells     ``check-
 approved list, netlists, layouts  no instance of another cell           ``check-approved-all``    ``check_approved.py``
 idle power of each level          at most 15% of full-load power        ``check-idle-power``      ``check_idle_power.py``
 static drop, lane and top added   at most 3% on each rail               ``check-ir-split``        ``check_ir_split.py``
+spare cells of each level         0.75% to 1.5% of the logic cells,     ``check-spares``          ``check_spares.py``
+                                  one mix, every cell within 25 um
 ================================= ===================================== ========================= ======================
 
-``make checks`` runs all four, and ``make check-cases`` runs the small bad inputs of ``tests/cases`` that each check must reject. Every target reads the level folders as they stand and never rebuilds them, so synthesis and layout must have run first.
+``make checks`` runs all five, and ``make check-cases`` runs the small bad inputs of ``tests/cases`` that each check must reject. Every target reads the level folders as they stand and never rebuilds them, so synthesis and layout must have run first.
 
 SLVT share
 ----------
@@ -25,6 +27,11 @@ Approved cell list
 ------------------
 
 ``check_approved.py`` reads gate netlists (synthesis and the router's ``3_place.v`` and ``6_final.v``), the COMPONENTS of a DEF, and GDS, and lists every instance whose cell is not in ``build/kit/approved.txt``. The three macros of the design (``fakeram7_128x64``, ``fakeram7_256x32`` and ``dsc_lane``) are not judged. Taps, fill and decap are, because the list holds the kit's physical cells of every threshold flavour. ``check-approved-all`` checks every netlist, DEF and GDS of both levels, and fails when one of them is missing. The ``check-approved`` target of the Makefile covers the two synthesized netlists alone.
+
+Spare cells
+-----------
+
+``check_spares.py`` reads a placed or final DEF with the LEFs of its cells. Logic cells are those of class ``CORE`` other than taps, fill and decap, and not named ``spare_*``. Spares are grouped into clusters by the number in their names (``spare_N_KIND``), and a cluster's position is the mean of its cells' centres. The check fails when the spare gates, tie cells not counted, are under 0.75% or over 1.5% of the logic cells, when a cluster's cells differ from the mix of the most common cluster, when a spare lies over 10 um from its cluster's position, or when a logic cell's centre lies over 25 um from every cluster. The place stage of each level runs it on ``3_place.def`` with the share held to 0.75% to 2.0%, since placement holds about a quarter fewer cells than the final layout, and fails when it fails, and ``check-spares`` runs it on both final DEFs. With ``--list FILE`` it writes every spare's cluster, name, cell and centre, which ``make handoff`` uses (doc/integration.rst).
 
 Idle power
 ----------
@@ -83,6 +90,10 @@ script                          cases                                           
 ``ir_split_check.sh``           a rail missing at one level, a drop check that did not run            exit 2
 ``ir_estimate_check.sh``        a voltage file without voltages                                       exit 2
 ``ir_estimate_check.sh``        a rail at 1.000% against a limit of 0.8%                              exit 1
+``spares_check.sh``             one cluster of two (0.50%), a cluster with ``NAND2x2`` in place of    exit 1
+                                ``NAND2x1``, a logic cell 60 um away, a spare flop 15 um from its
+                                cluster
+``spares_check.sh``             a missing DEF                                                         exit 2
 =============================== =================================================================== =======
 
 Each script prints a line for every case and ends with the counts of passed and failed cases.

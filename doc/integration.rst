@@ -27,6 +27,7 @@ parasitics           ``LEVEL_SS.spef``, ``_TT``,       the final stage's extract
 constraints          ``LEVEL_MODE_CORNER.sdc``         ``constraints/LEVEL.MODE.sdc`` by                       OpenSTA: read with the model and with the netlist
                                                        ``scripts/boundary_sdc.tcl``
 scan chains          ``dsc_top_scan_chains.txt``       ``make chain-list``                                     the list's own check of gaps and pipeline registers
+spare cells          ``LEVEL_spares.txt``              the final DEF, by ``scripts/check_spares.py``           the spare check itself: share, mix and reach
 ==================== ================================= ======================================================= =====================================================
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The timing models are written from constraints without a driving cell on the clock port, so that no port driver is counted into every arc, and with the block's own derates (Timing models below). Each is written in a session with its corner alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses. ASAP7 has one set of wire values, so the three parasitics files are copies of one extraction. The SRAM macros have typical views only, so every timing figure through them is an estimate.
@@ -210,6 +211,20 @@ ports        content                                    shift cycles   inverting
 ============ ========================================== ============== ==========
 
 During shift the tester must hold ``scan_en`` at 1, which also opens every clock gate, hold ``rst_n`` and ``reg_rst_n`` high, and run ``clk`` and ``reg_clk`` at 100 MHz in phase, because chain 55 passes the 81 ``reg_clk`` flops between its two lockup latches. ``scan_en`` must be 0 in function. The pipeline registers have no scan enable and load at every ``clk`` edge, so in a capture cycle each takes the bit in front of it, and pattern generation must model them as non-scan stages. ``dsc_top_scan_chains.txt`` lists every chain in shift order (port, shift cycle, element, kind, clock), and doc/scan.rst describes the chains.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare gates for fixes in the metal layers alone (doc/plan.rst, Spare cells). Each cluster has the same ten RVT cells: ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``, ``OA22x2``, ``XOR2x1``, ``SDFHx1`` and the ``TIELOx1`` and ``TIEHIx1`` that tie their inputs. ``AO22x1`` with the cluster's inverter stands in for a 2:1 mux, which the approved list lacks.
+
+======== ======== =========== ========== ================================ ==========================
+level    clusters spare gates tie cells  share of the final logic cells   farthest logic cell
+======== ======== =========== ========== ================================ ==========================
+lane     67       536         134        0.96% of 55,579                  22.8 um
+top      127      1,016       254        1.19% of 85,062                  25.0 um
+======== ======== =========== ========== ================================ ==========================
+
+``LEVEL_spares.txt`` lists every spare by cluster, name, cell and the position of its centre in um. Every input of a spare sits on its cluster's tie nets and every output is open, so a fix disconnects the ties it needs and routes new wires. The spare flops have their clock tied low and are in no scan chain. A fix that uses one must connect ``CLK`` to a leaf of the clock tree, and its ``SE`` to ``scan_en`` only if the flop is also stitched into a chain, which changes the chain list. The six lanes of the top are copies of one layout, so a metal fix inside the lane changes all six.
 
 Sender of the input stream
 --------------------------

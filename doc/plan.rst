@@ -207,6 +207,39 @@ Power grid
 
 The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The M5 straps stand in VDD and VSS pairs at a 5.4 um pitch. Rows end at the macro halos and at the core's east edge, where the nearest regular pair can lie in the halo or beyond the core, and a rail there would be fed from one end only over up to 4.6 um. Each such row end without a regular pair within 1.5 um gets a pair of its own, 0.2 um inside it (seven pairs in the lane), because the clock tree places its root buffers in the channels. The top has rails, M5 straps, M6 straps at a 10.8 um pitch that join them to the M7 straps (M5 and M7 both run vertically), M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. The top's own straps keep 1.08 um from each lane's outline. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
 
+Spare cells
+-----------
+
+Both levels carry spare gates, so that a later functional fix can be made in the metal layers alone, with the base layers unchanged. They stand in clusters of one fixed mix, about 1% of each level's logic cells in all, and every logic cell of the level lies within 25 um of a cluster. Each cluster holds eight gates and two tie cells, all of the approved list in the RVT flavour, so that the SLVT share does not rise:
+
+======================== ========================================================================
+cell                     use
+======================== ========================================================================
+``INVx1``                inverter, or the select inverter of a 2:1 mux
+``BUFx2``                buffer
+``NAND2x1``, ``NOR2x1``  two-input NAND and NOR
+``AO22x1``               two-group AND-OR, or a 2:1 mux with the inverter
+``OA22x2``               two-group OR-AND
+``XOR2x1``               exclusive OR
+``SDFHx1``               scan flop, used as a plain flop
+``TIELOx1``, ``TIEHIx1`` the cluster's inputs
+======================== ========================================================================
+
+The approved list has no 2:1 mux cell. ``AO22x1`` with the select on ``B2`` and its inverse from the cluster's ``INVx1`` on ``A2`` gives ``Y = A1 & !S | B1 & S``, a non-inverting mux in two cells of the same cluster.
+
+Every input is tied, the NAND and OR-AND inputs high and all others low, and every output is open. The gates and the tie nets are kept from optimization (``set_dont_touch``). The spare flops are left free, because the tree builder stops on a flop under ``dont_touch`` (ODB-0370). Their clock, data, scan input and scan enable are tied low, so they take no clock and stand in no scan chain. Every spare instance is named ``spare_N_KIND`` (for example ``spare_12_nand``), with N the cluster.
+
+``flow/spares.tcl`` places the clusters after global placement and before the first legalization, so that the rows still have room for them. It counts logic cells, the level's signal ports and, at the top, the lanes' pins on a square grid, and takes the squares fullest first. A square gets clusters until every point in it lies within the reach of one, each cluster at the cell nearest the centre of the points still out of reach. A cell that global placement left over a macro counts at the macro's nearest edge. The reach at placement is smaller than the 25 um bar, because the clock tree, repair and hold buffers come later and the legalizer moves cells:
+
+======== ========= ========= ======== ========== ================ ===============================
+level    grid      reach     clusters spare gates share at place   farthest logic cell, final
+======== ========= ========= ======== ========== ================ ===============================
+lane     22 um     16 um     67       536        1.02% of 52,566  22.8 um
+top      30 um     17 um     127      1,016      1.53% of 66,525  25.0 um
+======== ========= ========= ======== ========== ================ ===============================
+
+``scripts/check_spares.py`` checks the placed DEF of each level at the end of placement and both final DEFs in ``make check-spares`` (doc/checks.rst). The placed layout holds about a quarter fewer cells than the final one, so the share at placement is held to 0.75% to 2.0% and the final share to 0.75% to 1.5%. With a reach of 18 um at the top, three load buffers that repair put into the channel between lanes 1 and 2 after placement lay 25.0 to 26.0 um from the nearest cluster. A reach of 17 um covers them, with 127 clusters, 1.19% of the final logic cells. The figures are those of the routed lane and top of commit 18907c1's flow with the spare cells added, before the timing model changes.
+
 Timing budgets
 --------------
 

@@ -43,6 +43,8 @@ latch                after flop     clock             between
 
 Each latch is a ``DLLx1``, transparent while the launching flop's clock is low, which gives the next flop half a period of hold. A latch adds no shift cycle. Every scan port therefore sees ``clk`` flops only, because the constraints time ``scan_in`` and ``scan_out`` on ``clk``, and a ``reg_clk`` flop next to a port would meet a bound of one core period across the clocks. The synchronizer flops are not scan flops, so no chain starts or ends on one.
 
+The spare flops (``spare_N_flop``, doc/plan.rst, Spare cells) are ``SDFHx1`` cells with clock, data, scan input and scan enable tied low, and stay off the chains. The stitching stage skips every instance named ``spare_*``, and the shift test's list check, the chain trace and the capture test leave them out of their counts of scan flops and of the registers outside the chains. The equivalence check drops them with the other spare cells, whose outputs are open.
+
 Ordering
 --------
 

@@ -71,6 +71,10 @@ foreach line [split $setup_text \n] {
   if {$name eq "" || [string match "Warning: There are *" $name]} {
     continue
   }
+  # spare flops have their clock pin tied low until a metal fix uses them
+  if {[string match spare_*_flop/CLK $name]} {
+    continue
+  }
   set port [get_ports -quiet $name]
   if {[llength $port] && [get_property $port direction] eq "input"
       && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {

@@ -193,7 +193,7 @@ set upward [expr {$port_y < ([$die yMin] + [$die yMax]) / 2}]
 # scan flops by clock
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [scan_clock_root [[$inst findITerm CLK] getNet]]

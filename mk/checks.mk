@@ -1,4 +1,5 @@
-.PHONY: unit-counts checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane ir-estimate-top check-cases
+.PHONY: unit-counts checks check-slvt check-approved-all check-idle-power check-ir-split ir-estimate-lane ir-estimate-top check-cases \
+  check-spares
 
 CHECKS := $(BUILD)/checks
 CHECK_LEFS := $(wildcard $(KIT)/lef/*.lef) $(LANE)/views/dsc_lane.lef
@@ -8,10 +9,16 @@ LANE_DESIGNS ?= $(LANE)/synth.v $(LANE)/3_place.v $(LANE)/3_place.def $(LANE)/6_
 TOP_DESIGNS ?= $(TOP)/synth.v $(TOP)/3_place.v $(TOP)/3_place.def $(TOP)/6_final.v $(TOP)/6_final.def
 LAYOUT_GDS ?= $(LANE)/6_final.gds $(TOP)/6_final.gds
 
-checks: check-slvt check-approved-all check-idle-power check-ir-split
+checks: check-slvt check-approved-all check-idle-power check-ir-split check-spares
 
 check-slvt:
 	python3 scripts/check_slvt.py --limit 35 $(addprefix --lef ,$(CHECK_LEFS)) $(LANE_DESIGNS) $(TOP_DESIGNS)
+
+# spare clusters of each level: share of the logic cells, one mix, and reach from every logic cell
+SPARE_CHECK = python3 scripts/check_spares.py $(addprefix --lef ,$(wildcard $(KIT)/lef/*.lef))
+check-spares:
+	$(SPARE_CHECK) $(LANE)/6_final.def
+	$(SPARE_CHECK) --lef $(LANE)/views/dsc_lane.lef $(TOP)/6_final.def
 
 check-approved-all:
 	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_approved.py --approved $(KIT)/approved.txt \
@@ -106,6 +113,7 @@ ir-estimate-top: $(POWER)/top/windows.txt scripts/level_ir.tcl
 check-cases:
 	bash tests/cases/approved_check.sh
 	bash tests/cases/slvt_check.sh
+	sh tests/cases/spares_check.sh
 	bash tests/cases/ir_split_check.sh
 	bash tests/cases/idle_power_check.sh
 	bash tests/cases/power_windows_check.sh

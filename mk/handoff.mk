@@ -52,6 +52,11 @@ $(HANDOFF)/$(1)/$(1)_SS.spef: $(2)/6_final.odb
 	mkdir -p $(HANDOFF)/$(1)
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; done
 
+# every spare cell by name, cell and position, for metal-only fixes
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(2)/6_final.odb scripts/check_spares.py
+	mkdir -p $(HANDOFF)/$(1)
+	$$(SPARE_CHECK) $(if $(3),--lef $(3)) --list $$@ $(2)/6_final.def
+
 # abstract, GDS and the model of each corner and mode read back
 $(HANDOFF)/$(1)/abstracts.txt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v \
   scripts/handoff_layout.py scripts/handoff_timing.tcl scripts/check_handoff.py
@@ -141,7 +146,8 @@ $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt: chain-list
 	cp $(TOP)/scan_chains_ports.txt $@
 
 handoff: $(HANDOFF)/dsc_lane/readback.txt $(HANDOFF)/dsc_top/readback.txt $(HANDOFF)/dsc_lane/flat_check.txt \
-  $(HANDOFF)/dsc_top/flat_check.txt $(HANDOFF)/dsc_lane/edited_arc.txt $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt
+  $(HANDOFF)/dsc_top/flat_check.txt $(HANDOFF)/dsc_lane/edited_arc.txt $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt \
+  $(HANDOFF)/dsc_lane/dsc_lane_spares.txt $(HANDOFF)/dsc_top/dsc_top_spares.txt
 
 # LEF and Liberty of both levels, read back, for CI
 handoff-abstracts: $(HANDOFF)/dsc_lane/abstracts.txt $(HANDOFF)/dsc_top/abstracts.txt

@@ -3,16 +3,23 @@ import argparse
 import collections
 import csv
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 EXPECTED_STAGE = {"scan": 1, "pipeline": 0, "lockup": 0}
+SPARE = re.compile(r"spare_\d+_\w+$")
 
 
 class Unreadable(Exception):
     pass
+
+
+def spare(name):
+    """Spare cells have every input tied and stand outside the chains."""
+    return bool(SPARE.match(name.rsplit("/", 1)[-1]))
 
 
 def storage(cell):
@@ -114,7 +121,7 @@ def enable_problems(design):
     problems = collections.Counter()
     example = {}
     for name, cell, pins in design.instances.values():
-        if "SE" not in pins:
+        if "SE" not in pins or spare(name):
             continue
         found, inversions = back(design, pins["SE"][0])
         if found != ("port", "scan_en") or inversions % 2:
@@ -243,14 +250,16 @@ def main():
     if twice:
         checks.append(f"{len(twice)} elements in more than one chain, such as {twice[0]}")
     loose = sorted(name for name, (_, cell, _) in design.instances.items()
-                   if (storage(cell) or ("",))[0] in ("scan", "lockup") and name not in traced)
+                   if (storage(cell) or ("",))[0] in ("scan", "lockup") and name not in traced and not spare(name))
     if loose:
         checks.append(f"{len(loose)} scan flops or latches in no chain, such as {loose[0]}")
     checks += enable_problems(design)
     for check in checks:
         print(f"trace: FAIL, {check}")
-    scan_flops = sum(1 for _, cell, _ in design.instances.values() if (storage(cell) or ("",))[0] == "scan")
-    print(f"trace: {scan_flops} scan flops, {len(design.instances)} cells and macros")
+    scan_flops = sum(1 for name, cell, _ in design.instances.values()
+                     if (storage(cell) or ("",))[0] == "scan" and not spare(name))
+    spares = sum(1 for name in design.instances if spare(name))
+    print(f"trace: {scan_flops} scan flops, {len(design.instances)} cells and macros, {spares} of them spares")
     failed += len(checks)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

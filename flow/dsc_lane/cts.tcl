@@ -76,7 +76,8 @@ report_clock_latency
 # the buffer macros must be clocked with the registers around them, not on a macro tree of their own
 set register_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fakeram* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
     lappend register_arrivals [get_property $pin arrival_max_rise]
   }
 }

@@ -8,6 +8,13 @@ global_connect
 
 set_routing_layers -signal M2-M6 -clock M2-M6
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# spare gates for metal-only fixes, placed while the rows still have room
+set spare_pitch 22
+set spare_reach 16
+set spare_pin_blocks {}
+source $::env(FLOW_DIR)/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

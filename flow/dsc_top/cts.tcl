@@ -147,8 +147,9 @@ report_clock_latency
 # lane and table arrivals against the top's registers
 set register_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {![string match fakeram* $master] && $master ne "dsc_lane"} {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![string match fakeram* $master] && $master ne "dsc_lane" && ![string match spare_* [get_full_name $cell]]} {
     lappend register_arrivals [get_property $pin arrival_max_rise]
   }
 }

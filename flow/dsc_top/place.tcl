@@ -10,6 +10,13 @@ global_connect
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# spare gates for metal-only fixes, placed while the rows still have room
+set spare_pitch 30
+set spare_reach 17
+set spare_pin_blocks dsc_lane
+source $::env(FLOW_DIR)/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

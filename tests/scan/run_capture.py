@@ -318,7 +318,8 @@ def main():
 
     # the registers outside the chains, replayed over the last shift cycles
     chained = {name for positions, _ in chains.values() for name, _ in positions}
-    loose = sorted(name for name, (_, cell, _) in design.instances.items() if cell.kind == "ff" and name not in chained)
+    loose = sorted(name for name, (_, cell, _) in design.instances.items()
+                   if cell.kind == "ff" and name not in chained and not trace_chains.spare(name))
     clock_cache = {}
     try:
         loose_state = {}

@@ -10,6 +10,8 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCAN_FLOP = re.compile(r"^\s*SDFHx\d_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\(", re.M)
+# spare flops have their clock and inputs tied and belong to no chain
+SPARE_FLOP = re.compile(r"^spare_\d+_\w+$")
 CHAIN_LINE = re.compile(r"^chain (\d+): (pass|FAIL)")
 SUMMARY_LINE = re.compile(r"^(\d+) passed, (\d+) failed$")
 FLAVOURS = ("R", "L", "SL")
@@ -32,6 +34,7 @@ def check_list(netlist, chains):
     problems = []
     with open(netlist) as handle:
         flops = [name.lstrip("\\") for name in SCAN_FLOP.findall(handle.read())]
+    flops = [name for name in flops if not SPARE_FLOP.match(name)]
     listed = collections.Counter(flop for chain in chains.values() for _, flop, _ in chain)
     for chain, members in sorted(chains.items()):
         if [position for position, _, _ in members] != list(range(1, len(members) + 1)):

@@ -1,0 +1,46 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/../.."
+kit=${KIT_DIR:-build/kit}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+lefs=""
+for lef in "$kit"/lef/*.lef; do
+  lefs="$lefs --lef $lef"
+done
+
+verdict() {
+  if [ "$1" = ok ]; then
+    passed=$((passed + 1))
+    echo "pass: $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $2"
+  fi
+}
+
+# expect FAULT STATUS MESSAGE NAME
+expect() {
+  python3 tests/cases/spares_case.py "$1" "$work/$1.def" || { verdict bad "$4"; return; }
+  output=$(python3 scripts/check_spares.py $lefs --list "$work/$1.txt" "$work/$1.def")
+  status=$?
+  echo "$output"
+  [ $status -eq "$2" ] && echo "$output" | grep -q "$3" && verdict ok "$4" || verdict bad "$4"
+}
+
+expect none 0 "^spares: pass" "two clusters over 1,600 logic cells pass at 1.00%"
+expect count 1 "outside 0.75% to 1.5%" "one cluster fails at 0.50%"
+expect mix 1 "1 of 2 clusters differ from the common mix" "a cluster with NAND2x2 in place of NAND2x1 fails"
+expect far 1 "1 logic cells lie over 25.0 um" "a logic cell 60 um from the clusters fails"
+expect spread 1 "spare_1_flop lies" "a spare flop 15 um from its cluster fails"
+
+[ "$(grep -c '^[0-9]' "$work/none.txt")" -eq 20 ] && verdict ok "the list names all 20 spares" \
+  || verdict bad "the list names all 20 spares"
+
+python3 scripts/check_spares.py $lefs "$work/missing.def" > /dev/null
+[ $? -eq 2 ] && verdict ok "a missing DEF fails" || verdict bad "a missing DEF fails"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
