@@ -249,6 +249,7 @@ signoff: top-final
 	done; \
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DB=$(TOP)/6_final.odb FLAT_TOP_NETLIST=$(TOP)/6_final.v \
 	  FLAT_TOP_SPEF=$(TOP)/6_final.spef FLAT_TOP_CLOCKS=propagated || { echo "signoff: flat-timing failed"; status=1; }; \
+	$(MAKE) --no-print-directory compare-lane-pins || { echo "signoff: compare-lane-pins failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
 

@@ -114,6 +114,7 @@ check-cases:
 	bash tests/cases/approved_check.sh
 	bash tests/cases/slvt_check.sh
 	sh tests/cases/spares_check.sh
+	sh tests/cases/lane_pins_check.sh
 	bash tests/cases/ir_split_check.sh
 	bash tests/cases/idle_power_check.sh
 	bash tests/cases/power_windows_check.sh

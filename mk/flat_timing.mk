@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-cases
+.PHONY: flat-timing flat-timing-cases compare-lane-pins
 
 # flat timing of the top with the six routed lanes
 FLAT := $(BUILD)/flat_timing
@@ -89,3 +89,7 @@ flat-timing-cases:
 	grep -q "^flat timing: missing input tests/cases/flat_timing_absent.spef" $(FLAT_CASES)/no_spef.log \
 	  || { echo "FAIL: the missing parasitics were not named"; tail -20 $(FLAT_CASES)/no_spef.log; exit 1; }
 	echo "pass: missing lane parasitics fail"
+
+# the worst paths across the lanes' pins, the top's sign-off against flat timing of the routed top
+compare-lane-pins:
+	python3 scripts/compare_lane_pins.py --signoff $(BUILD)/signoff/dsc_top/timing --flat $(FLAT)/summary.txt
