@@ -50,3 +50,5 @@ ci-18907c1,18907c1,both,CI,,,,,,,28 of 28 in 57 min with an empty home folder; h
 timing-correlation-02,48ffb27,both,final timing,,,,,,,compare with sign-off on the routed lane and top of 18907c1: 240 endpoints a level within 0.2 and 0.4 ps with output ports included; 120 and 114 outside 3 ps before
 handoff-02,18907c1,both,handoff,0.015,,0.010,,,,"models with the blocks' derates and the mean in their clock tree paths; top within 2.5 ps of flat timing, lane within 2.2 ps in hold but three plan inputs (9.4 ps, pending)"
 lane-ports-01,899e6c6,dsc_lane,handoff,0.015,,0.013,,,,buffer behind every input at its pin; lane model within 0.8 ps of flat timing on every group and corner (from 9.4 ps on three plan inputs)
+make-signoff-03,1fe2d0a,both,signoff,0.025,0.000,0.013,0,0,,"SIGNOFF PASS both levels with --record (lane +25.3/+14.2 ps, top +26.0/+12.6 ps); failed: flat timing hold -3.0 ps at fo_tdata[87], top drop estimate 2.208% VSS, top spare reach 26.4 um"
+ci-1fe2d0a,1fe2d0a,both,CI,,,,,,,28 of 28 in 51 min with an empty home folder
