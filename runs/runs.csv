@@ -28,8 +28,8 @@ make-signoff-01,d734f88,both,make signoff,,,,,,,lane PASS and top OPEN; top idle
 scan-capture-01,d734f88,both,scan,,,,,,,trace 56 of 56; capture 8 and 56 of 56 with six real lanes; top shift with six real lanes 56 of 56
 top-ir-01,d734f88,dsc_top,power and ir,,,,,,,power 1249 mW passes; drop 7.02% VDD 6.01% VSS fails at the lanes' pin centres; with the lane's pins cut at its M5 straps 1.65% and 1.53%
 timing-correlation-01,ce4a69b,dsc_top,final timing,0.002,,0.012,,,,working tree; final timing of the top-signoff-02 layout within 1.2 ps of sign-off on its 120 worst endpoints; the lane within 0.4 ps but for scan_out[1] at FF (17.8 ps)
-handoff-01,ce4a69b,both,hand-off views,0.043,,0.013,,,,make handoff passes; top model 15 to 35 ps optimistic on clk inputs against flat timing, outputs within 0.7 ps
-lane-ir-01,ce4a69b,dsc_lane,sign-off groups,0.030,0.000,0.010,0,0,,M5 pairs at the row ends; drop 0.65% on both rails at the SRAMs; timing layout drc and goals only, working tree
+handoff-01,ce4a69b,both,hand-off views,0.043,,0.013,,,,"make handoff passes; top model 15 to 35 ps optimistic on clk inputs against flat timing, outputs within 0.7 ps"
+lane-ir-01,ce4a69b,dsc_lane,sign-off groups,0.030,0.000,0.010,0,0,,"M5 pairs at the row ends; drop 0.65% on both rails at the SRAMs; timing layout drc and goals only, working tree"
 idle-power-01,ce4a69b,both,idle power,,,,,,,check-idle-power in 9.2 min; lane 5.8% and top 26.8% as in make-signoff-01; four-state simulator
 lane-signoff-03,88dfacf,dsc_lane,sign-off,0.002,0.000,0.013,0,0,,FAIL on record alone (setup 2.2 ps against 20.1 recorded); cut supply pins and row-end straps; drop 0.65% on both rails
 rtl-mutants-01,86853e0,dsc_top,mutants,,,,,,,working tree with the idle gates and port registers; 28 of 30 and 14 of 20; an earlier state left 13 of 20 (survivor 95)
