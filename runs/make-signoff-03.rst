@@ -64,7 +64,7 @@ Failures
 
 * **Flat timing, hold at FF.** The top's output register ``u_output_stage.fo_tdata[87]`` to the port reads -3.0 ps flat and +12.6 ps against the lane views. The path is the top's own, but flat timing takes the reference register of the port budgets from every register, the lanes' included, and picks ``u_lane3/u_elev_pass.tap_high[10]``, whose clock arrives 8 ps later than the top's reference. The lanes now reach their registers later against the top's tree than in release 1.0, where flat timing read +7.2 ps on the same kind of path. Which reference the chip takes for the block's outputs is to be settled before the flow is changed for it.
 * **Top drop estimate.** The router's power grid analysis reads 2.208% on ``VSS`` at a clock leaf buffer near (272, 224) um, where sign-off reads 1.55% on the same rail. The estimate has read 0.2 to 0.3 points above sign-off before (doc/checks.rst); the cause of the larger gap was not found.
-* **Spare reach at the top.** Two logic cells near (341, 460) um lie 26.4 um from the nearest cluster, against 25 um. They are cells that the clock tree or repair put there after placement, where the placement reach of 17 um covered the cells then present.
+* **Spare reach at the top.** Two logic cells at (340.8, 458.5) and (340.8, 459.5) um lie up to 26.4 um from the nearest cluster, against 25 um. They are slew repair buffers (``load_slew19563`` and ``load_slew19564``, ``BUFx2``) that repair put at the left edge of a row segment after placement, where the placement reach of 17 um had covered the cells then present.
 
 Not run
 -------
