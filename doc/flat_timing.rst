@@ -207,6 +207,8 @@ Routed top
 
 On the routed top of commit 2cf16dc with the signed-off lane the run passed at every corner in both modes, with +17.3 ps of setup at SS (inside a lane, as alone) and +11.8 ps of hold at FF (the top's output register to ``fo_tdata[7]``). runs/flat-timing-01.rst holds the figures. On the routed top of make-signoff-01 (RTL of commit 19bcfd1, with the FIFO storage gates and the scan pipeline registers) it passed again, with +5.6 ps of setup at SS (the input ``bf_tuser`` into the splitter) and +12.5 ps of hold at FF. runs/flat-timing-02.rst holds the figures.
 
+On the routed top of make-signoff-03 (commit 1fe2d0a, with the corrected lane views) the run failed on one path. Hold at FF reads -3.0 ps in both modes from the top's output register to ``fo_tdata[87]``, where sign-off against the lane views reads +12.6 ps as the top's worst hold. Setup passed at every corner, the worst +11.9 ps at SS from ``fo_tready`` into the output FIFO's count, and the worst paths inside a lane read as in the lane alone (+26.1 ps of setup at SS, +14.3 ps of hold at FF). ``scripts/compare_lane_pins.py`` set sign-off's timing of the top beside flat timing for the worst path of each mode, corner, check and direction across the lanes' pins. The 24 paths agree within 0.3 ps, none over the 5 ps limit. runs/make-signoff-03.rst holds the figures.
+
 Corrected lane views
 ~~~~~~~~~~~~~~~~~~~~
 

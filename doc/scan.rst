@@ -32,7 +32,7 @@ The pipeline registers have no scan enable and load on every ``clk`` edge, so in
 
 Chain ``c`` runs from ``scan_in[c]`` to ``scan_out[c]``. The top wires the eight chains of lane ``l`` to bits ``8 l`` to ``8 l + 7`` in its RTL, through a plain register on ``clk`` at each end (``scan_in_stage`` and ``scan_out_stage``), so a full top has 56 chains and each lane chain is two shift cycles longer at the top's ports than at the lane's. The pipeline registers do not invert and are left out of the scan swap. Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` at 1, which also opens every clock gate.
 
-The lane has ``clk`` alone. The top's 81 ``reg_clk`` flops of the register port stand in chain 55 between two lockup latches:
+The lane has ``clk`` alone. The top's 129 ``reg_clk`` flops of the register port stand in chain 55 between two lockup latches:
 
 ==================== ============== ================= =====================================
 latch                after flop     clock             between
