@@ -209,6 +209,8 @@ On the routed top of commit 2cf16dc with the signed-off lane the run passed at e
 
 On the routed top of make-signoff-03 (commit 1fe2d0a, with the corrected lane views) the run failed on one path. Hold at FF reads -3.0 ps in both modes from the top's output register to ``fo_tdata[87]``, where sign-off against the lane views reads +12.6 ps as the top's worst hold. Setup passed at every corner, the worst +11.9 ps at SS from ``fo_tready`` into the output FIFO's count, and the worst paths inside a lane read as in the lane alone (+26.1 ps of setup at SS, +14.3 ps of hold at FF). ``scripts/compare_lane_pins.py`` set sign-off's timing of the top beside flat timing for the worst path of each mode, corner, check and direction across the lanes' pins. The 24 paths agree within 0.3 ps, none over the 5 ps limit. runs/make-signoff-03.rst holds the figures.
 
+The flat session had taken the reference register of the port budgets from every register, the lanes' included, and chose one in lane 3 whose clock arrives 8 ps after the top's own reference. ``scripts/flat_timing.tcl`` now chooses it among the top's own registers, as sign-off and the boundary constraints do. On the same layouts flat timing then passed with +26.1 ps of setup at SS and +12.6 ps of hold at FF, equal to sign-off, and the 24 paths across the lanes' pins stayed within 0.3 ps (runs/flat-timing-03.rst).
+
 Corrected lane views
 ~~~~~~~~~~~~~~~~~~~~
 

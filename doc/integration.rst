@@ -146,7 +146,7 @@ ports                                        clock   budget        SS         TT
 
 Every minimum delay is 0 from the mean arrival, so an input must hold until the mean insertion delay after the edge at the pin, and an output may change from the same time on. In scan shift every port has 30% of the 10 ns period. The budgets take each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF (8 fF on ``fo_*``).
 
-With data at exactly these budgets, flat timing of the routed block with its six routed lanes gave +11.9 ps of setup at SS from ``fo_tready`` into the output FIFO's count, the worst input, and -3.0 ps of hold at FF on ``fo_tdata[87]``, the worst output, in both modes (``build/flat_timing/summary.txt``). That hold miss failed the flat timing check of make-signoff-03. Sign-off, which times the top against the lanes' views, gave +44.7 ps on the same ``fo_tready`` path and +12.6 ps as the top's worst hold at FF. Flat timing propagates every clock from its port and counts the budgets from the mean arrival over the registers of the whole flat design, lanes included, so its reference differs from that of sign-off (doc/flat_timing.rst). The chip should plan on the flat figures at these two ports.
+With data at exactly these budgets, flat timing of the routed block with its six routed lanes gave +26.1 ps of setup at SS and +12.6 ps of hold at FF, equal to sign-off's worst figures within 0.1 ps (run flat-timing-03, on the layouts of make-signoff-03). Flat timing counts the budgets from the mean arrival at the top's own registers, as sign-off and the boundary constraints do. With the reference taken over the lanes' registers as well, as ``make signoff`` of make-signoff-03 still took it, the same layout read -3.0 ps of hold at FF on ``fo_tdata[87]``, because that reference arrives 8 ps later.
 
 Timing models
 -------------
@@ -250,7 +250,7 @@ Known weaknesses
 * The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
 * The models agree with flat timing within 0.8 ps in the lane. At the top they range from 3.0 ps optimistic (``bf_tlast`` hold at TT, at the comparison's limit) to 4.6 ps pessimistic (``fo_tready`` setup at SS) in make-signoff-03.
 * The top's worst setup path at sign-off is +26.0 ps at SS, from ``u_planner.step[0]`` into the beam table's ``ce_in`` (make-signoff-03). Flat timing of the routed top reads +11.9 ps at SS on the path from ``fo_tready`` into the output FIFO's count, which sign-off reads at +44.7 ps. ``fo_tready`` reaches the FIFO's pop and the output registers' load enables through logic, not flops alone (doc/design_review.rst, L5), so the chip must meet its input budget on this port. The lane keeps only +2.2 ps of setup at SS on its ``in_data`` inputs (runs/lane-signoff-03.rst).
-* Flat timing of the routed top misses hold by 3.0 ps at FF from the top's output register to ``fo_tdata[87]``, in both modes, while sign-off passes with +12.6 ps as the top's worst hold at FF (make-signoff-03).
+* Flat timing of the routed top in make-signoff-03 missed hold by 3.0 ps at FF on ``fo_tdata[87]`` with a reference register taken among the lanes' registers as well. With the top's own reference it passes with +12.6 ps (run flat-timing-03), and a whole ``make signoff`` with that script has not run yet.
 * The top's drop of 1.62% on ``VDD`` leaves 0.38% of its 2.0% share, and the lane's 0.65% leaves 0.35% of its 1.0% (make-signoff-03). ``make ir-estimate-top`` reads 2.21% on ``VSS`` at a clock leaf buffer and fails the top's share.
 * Two logic cells of the top lie beyond the 25.0 um reach of the spare clusters, the farthest at 26.4 um, so the top's spare list was not handed over in make-signoff-03.
 * The capture test applies one pattern without timing, with the SRAMs' read data held constant (doc/scan.rst). CI shifts the top's chains over a stub of the lanes; with the real lanes the shift passed outside CI (run scan-capture-01).

@@ -50,6 +50,7 @@ top drop estimate          1.916% VDD, 2.208% VSS, against 2.0%                 
 spare cells                lane 67 clusters, 0.96%, within 22.8 um; top 124 clusters, 1.19%,     fail
                            2 cells at 26.4 um
 flat timing                setup +11.9 ps at SS, hold -3.0 ps at FF on ``fo_tdata[87]``          fail
+                           (+26.1 ps and +12.6 ps with the top's own reference, flat-timing-03)
 worst paths at lane pins   24 paths, sign-off and flat timing within 0.3 ps                      pass
 timing models              lane within 0.8 ps of flat timing on every group, top from 3.0 ps     pass
                            optimistic to 4.6 ps pessimistic, both modes and every corner
@@ -62,7 +63,7 @@ The last row was run by hand on the same build after the run, with ``scripts/com
 Failures
 --------
 
-* **Flat timing, hold at FF.** The top's output register ``u_output_stage.fo_tdata[87]`` to the port reads -3.0 ps flat and +12.6 ps against the lane views. The path is the top's own, but flat timing takes the reference register of the port budgets from every register, the lanes' included, and picks ``u_lane3/u_elev_pass.tap_high[10]``, whose clock arrives 8 ps later than the top's reference. The lanes now reach their registers later against the top's tree than in release 1.0, where flat timing read +7.2 ps on the same kind of path. Which reference the chip takes for the block's outputs is to be settled before the flow is changed for it.
+* **Flat timing, hold at FF.** The top's output register ``u_output_stage.fo_tdata[87]`` to the port reads -3.0 ps flat and +12.6 ps against the lane views. The path is the top's own, but flat timing took the reference register of the port budgets from every register, the lanes' included, and picked ``u_lane3/u_elev_pass.tap_high[10]``, whose clock arrives 8 ps later than the top's reference. With the reference taken among the top's own registers, as sign-off and the hand-off constraints take it, the same layout passes flat timing with +26.1 ps of setup and +12.6 ps of hold (runs/flat-timing-03.rst).
 * **Top drop estimate.** The router's power grid analysis reads 2.208% on ``VSS`` at a clock leaf buffer near (272, 224) um, where sign-off reads 1.55% on the same rail. The estimate has read 0.2 to 0.3 points above sign-off before (doc/checks.rst); the cause of the larger gap was not found.
 * **Spare reach at the top.** Two logic cells at (340.8, 458.5) and (340.8, 459.5) um lie up to 26.4 um from the nearest cluster, against 25 um. They are slew repair buffers (``load_slew19563`` and ``load_slew19564``, ``BUFx2``) that repair put at the left edge of a row segment after placement, where the placement reach of 17 um had covered the cells then present.
 

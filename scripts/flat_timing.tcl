@@ -103,7 +103,25 @@ if {$built} {
   set ::clock_tree_built 1
   read_parasitics
 }
+# the port budgets count from the mean arrival at the top's own registers, as at sign-off and in the
+# hand-off constraints, so the reference register is chosen among those alone when the lanes are flat
+if {$step eq "flat"} {
+  rename all_registers all_registers_with_lanes
+  proc all_registers {args} {
+    set found {}
+    foreach object [all_registers_with_lanes {*}$args] {
+      if {![string match u_lane*/* [get_full_name $object]]} {
+        lappend found $object
+      }
+    }
+    return $found
+  }
+}
 read_sdc $sdc_file
+if {$step eq "flat"} {
+  rename all_registers {}
+  rename all_registers_with_lanes all_registers
+}
 if {$built} {
   set_propagated_clock [all_clocks]
 }
