@@ -58,7 +58,7 @@ hand-off views             every view written and read back; the top's spare lis
                            since its check failed
 ========================== ===================================================================== ==========
 
-The last row was run by hand on the same build after the run, with ``scripts/compare_lane_pins.py`` of commit d42b610, since ``make signoff`` of commit 1fe2d0a does not call it yet.
+Run by hand on the same build afterwards: ``make compare-timing-lane`` passed with 241 endpoints within 0.2 ps of sign-off, and ``make compare-timing-top`` with 240 endpoints within 1.3 ps, output ports included. The lane-pin row was run by hand on the same build after the run, with ``scripts/compare_lane_pins.py`` of commit d42b610, since ``make signoff`` of commit 1fe2d0a does not call it yet.
 
 Failures
 --------

@@ -5,47 +5,27 @@ import pathlib
 import re
 import sys
 
+from compare_timing import ReportError, signoff_slacks
+
 LANE_PIN = re.compile(r"^u_lane\d+/[^/]+$")
 SUMMARY = re.compile(r"^(\w+) (\w+) (setup|hold) (\w+): flat (-?[\d.]+),")
 SIDES = {"max": "setup", "min": "hold"}
 KINDS = ("top_to_lane", "lane_to_top")
 
 
-class ReportError(Exception):
-    pass
-
-
 def read_signoff(path):
     """Worst slack in ps of each kind and check, from sign-off's sta.tsv of the top."""
-    if not path.is_file():
-        raise ReportError(f"{path}: missing")
     worst = {}
-    ended = False
-    with open(path) as lines:
-        for number, line in enumerate(lines, 1):
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "end":
-                ended = True
-            if fields[0] != "slack":
-                continue
-            if len(fields) < 7 or fields[1] not in SIDES:
-                raise ReportError(f"{path}:{number}: cannot read slack line")
-            try:
-                slack = float(fields[4]) * 1000.0
-            except ValueError:
-                raise ReportError(f"{path}:{number}: slack is not a number") from None
-            endpoint, startpoint = fields[5].replace("\\", ""), fields[6].replace("\\", "")
-            if LANE_PIN.match(endpoint):
-                kind = "top_to_lane"
-            elif LANE_PIN.match(startpoint):
-                kind = "lane_to_top"
-            else:
-                continue
-            key = (SIDES[fields[1]], kind)
-            if key not in worst or slack < worst[key][0]:
-                worst[key] = (slack, f"{startpoint} to {endpoint}")
-    if not ended:
-        raise ReportError(f"{path}: report is cut off (no end line)")
+    for side, slack, endpoint, startpoint in signoff_slacks(path):
+        if LANE_PIN.match(endpoint):
+            kind = "top_to_lane"
+        elif LANE_PIN.match(startpoint):
+            kind = "lane_to_top"
+        else:
+            continue
+        key = (SIDES[side], kind)
+        if key not in worst or slack < worst[key][0]:
+            worst[key] = (slack, f"{startpoint} to {endpoint}")
     return worst
 
 

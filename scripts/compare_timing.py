@@ -26,11 +26,11 @@ def keep_worst(table, side, endpoint, slack_ps):
         ends[endpoint] = slack_ps
 
 
-def read_signoff(path):
-    """Slack in ps of every endpoint, by side, from sign-off's sta.tsv."""
+def signoff_slacks(path):
+    """(side, slack in ps, endpoint, startpoint) of every slack line of sign-off's sta.tsv."""
     if not path.is_file():
         raise ReportError(f"{path}: missing")
-    table = {}
+    found = []
     ended = False
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -45,9 +45,17 @@ def read_signoff(path):
                 slack_ps = float(fields[4]) * 1000.0
             except ValueError:
                 raise ReportError(f"{path}:{number}: slack is not a number") from None
-            keep_worst(table, fields[1], plain(fields[5]), slack_ps)
+            found.append((fields[1], slack_ps, plain(fields[5]), plain(fields[6])))
     if not ended:
         raise ReportError(f"{path}: report is cut off (no end line)")
+    return found
+
+
+def read_signoff(path):
+    """Slack in ps of every endpoint, by side, from sign-off's sta.tsv."""
+    table = {}
+    for side, slack_ps, endpoint, _ in signoff_slacks(path):
+        keep_worst(table, side, endpoint, slack_ps)
     for side in SIDES:
         if not table.get(side):
             raise ReportError(f"{path}: no {SIDES[side]} slack")
