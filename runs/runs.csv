@@ -53,3 +53,4 @@ lane-ports-01,899e6c6,dsc_lane,handoff,0.015,,0.013,,,,buffer behind every input
 make-signoff-03,1fe2d0a,both,signoff,0.025,0.000,0.013,0,0,,"SIGNOFF PASS both levels with --record (lane +25.3/+14.2 ps, top +26.0/+12.6 ps); failed: flat timing hold -3.0 ps at fo_tdata[87], top drop estimate 2.208% VSS, top spare reach 26.4 um"
 ci-1fe2d0a,1fe2d0a,both,CI,,,,,,,28 of 28 in 51 min with an empty home folder
 flat-timing-03,b6345f8,dsc_top,flat timing,0.026,,0.013,,,,"reference register among the top's own registers; PASS on the layouts of make-signoff-03, from -3.0 ps hold at fo_tdata[87]"
+ci-cbc3d8d,cbc3d8d,both,CI,,,,,,,28 of 28 in 45 min with an empty home folder
