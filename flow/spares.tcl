@@ -61,9 +61,63 @@ foreach inst [$block getInsts] {
   }
 }
 
+# rows near the logic count too, every fourth row at every 5 um up to 20 um from a point above,
+# because repair and later fixes put cells where placement left none, such as the end of a row
+# segment beside a block. They take the larger reach spare_row_reach, and they stand 2 um inside
+# the segment's ends, so that a cluster there keeps to its segment.
+set bin [expr {5 * $micron}]
+set occupied [dict create]
+dict for {key points} $squares {
+  foreach point $points {
+    set column [expr {[lindex $point 0] / $bin}]
+    set row [expr {[lindex $point 1] / $bin}]
+    for {set dx -4} {$dx <= 4} {incr dx} {
+      for {set dy -4} {$dy <= 4} {incr dy} {
+        dict set occupied [list [expr {$column + $dx}] [expr {$row + $dy}]] 1
+      }
+    }
+  }
+}
+set row_step [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set row_sample [expr {5 * $micron}]
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc spare_free {x y blocked} {
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x0 [expr {[$box xMin] + 2 * $micron}]
+  set x1 [expr {[$box xMax] - 2 * $micron}]
+  if {$x1 >= $x0} {
+    lappend segments [list $y $x0 $x1]
+  }
+  if {([$box yMin] / $row_step) * $row_step != [$box yMin]} {
+    continue
+  }
+  for {set x $x0} {$x <= $x1} {incr x $row_sample} {
+    if {$x + $row_sample > $x1} {
+      set x $x1
+    }
+    if {[dict exists $occupied [list [expr {$x / $bin}] [expr {$y / $bin}]]] && [spare_free $x $y $blocked]} {
+      dict lappend squares [list [expr {$x / $spare_grid}] [expr {$y / $spare_grid}]] [list $x $y $spare_row_reach]
+    }
+  }
+}
+
 # cluster sites, fullest square first: a square takes clusters until everything in it lies
 # within the reach of one, each at the point nearest the centre of what is still out of reach
-set reach [expr {double($spare_reach * $micron)}]
 set sites [dict create]
 set order {}
 dict for {key points} $squares {
@@ -85,10 +139,14 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
     }
     set open {}
     foreach point [dict get $squares $key] {
-      lassign $point x y
+      lassign $point x y point_reach
       set covered 0
+      if {$point_reach eq ""} {
+        set point_reach $spare_reach
+      }
+      set point_reach [expr {$point_reach * $micron}]
       foreach site $near {
-        if {hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $reach} {
+        if {hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $point_reach} {
           set covered 1
           break
         }
@@ -120,6 +178,25 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
     lappend cluster_sites $site
   }
 }
+
+# each site moves to the nearest point of a row segment that leaves the cluster room, since a
+# cell over a block counts at the block's edge and a cell at a segment's end may sit there
+set placeable {}
+foreach site $cluster_sites {
+  lassign $site x y
+  set best ""
+  foreach segment $segments {
+    lassign $segment row_y x0 x1
+    set nearest_x [expr {min(max($x, $x0), $x1)}]
+    set distance [expr {abs($nearest_x - $x) + abs($row_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set moved [list $nearest_x $row_y]
+    }
+  }
+  lappend placeable $moved
+}
+set cluster_sites $placeable
 
 # one fixed mix a cluster, every input on the cluster's own tie cells
 set spare_mix {
@@ -181,5 +258,5 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-puts [format "spares: %d clusters of %d gates, %d gates, on a %s um grid within %s um of all logic" \
-  $clusters [expr {[llength $spare_mix] / 3}] $spare_gates $spare_pitch $spare_reach]
+puts [format "spares: %d clusters of %d gates, %d gates, on a %s um grid within %s um of all logic and %s um of all rows" \
+  $clusters [expr {[llength $spare_mix] / 3}] $spare_gates $spare_pitch $spare_reach $spare_row_reach]

@@ -14,6 +14,7 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # spare gates for metal-only fixes, placed while the rows still have room
 set spare_pitch 30
 set spare_reach 17
+set spare_row_reach 22
 set spare_pin_blocks dsc_lane
 source $::env(FLOW_DIR)/spares.tcl
 
