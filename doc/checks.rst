@@ -49,7 +49,7 @@ The drops of the lane and the top add, and the specification shares the 3% of ea
 
 ``make ir-estimate-lane`` estimates the lane's drop independently, as a cross-check of the sign-off figure and not as a judgement. It runs the router's power grid analysis on the routed lane with the activity of the full-load window, the SRAMs at 2.5 mW each, and sources along every supply pin shape on M6 (``level_ir.tcl``), and reports the worst drop of each rail from the voltage files (``ir_estimate.py``).
 
-The sign-off command does not measure the top's drop (signoff/pending, ``dsc_top:ir``), so ``make ir-estimate-top`` stands in for it and fails above the top's 2.0% share. It runs the same analysis on the routed top with the top's full-load activity, the two tables at 2.5 mW, each lane at the total power of the lane's own sign-off run (``power_mw`` in its ``report.json``, drawn at the lane's M6 supply pins), M8 and M9 at 8.4 and 8.9 ohm/um, and sources along every M9 pin shape. The drop inside each lane comes on top of this figure and is the lane's own sign-off figure.
+Sign-off measures the top's drop too. ``make ir-estimate-top`` cross-checks it at full load and fails above the top's 2.0% share. It runs the same analysis on the routed top with the top's full-load activity, the two tables at 2.5 mW, each lane at the total power of the lane's own sign-off run (``power_mw`` in its ``report.json``, drawn at the lane's M6 supply pins), M8 and M9 at 8.4 and 8.9 ohm/um, and sources along every M9 pin shape. The drop inside each lane comes on top of this figure and is the lane's own sign-off figure.
 
 Estimate against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~

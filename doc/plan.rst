@@ -205,7 +205,7 @@ A lane is about 160 x 206 um. Its 32 macros stand in four columns of eight: buff
 Power grid
 ----------
 
-The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The M5 straps stand in VDD and VSS pairs at a 5.4 um pitch. Rows end at the macro halos and at the core's east edge, where the nearest regular pair can lie in the halo or beyond the core, and a rail there would be fed from one end only over up to 4.6 um. Each such row end without a regular pair within 1.5 um gets a pair of its own, 0.2 um inside it (seven pairs in the lane), because the clock tree places its root buffers in the channels. The top has rails, M5 straps, M6 straps at a 10.8 um pitch that join them to the M7 straps (M5 and M7 both run vertically), M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. The top's own straps keep 1.08 um from each lane's outline. Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
+The lane has rails on M1 and M2, straps on M5 over the macros' M4 pins, and M6 straps that are its supply pins. The M5 straps stand in VDD and VSS pairs at a 5.4 um pitch. Rows end at the macro halos and at the core's east edge, where the nearest regular pair can lie in the halo or beyond the core, and a rail there would be fed from one end only over up to 4.6 um. Each such row end without a regular pair within 1.5 um gets a pair of its own, 0.2 um inside it (seven pairs in the lane), because the clock tree places its root buffers in the channels. The top has rails, M5 straps, M6 straps at a 10.8 um pitch that join them to the M7 straps (M5 and M7 both run vertically), M7 straps onto the lanes' M6 pins and an M8 and M9 mesh fed at modelled bumps on M9. The top's own straps keep 1.08 um from each lane's outline. The rows beside the two tables end at their halos in the same way, and the row ends without a regular pair within 1.5 um get a pair of their own there too (three pairs), because a clock buffer at the east end of the rows beside the elevation table, 4.9 um from the nearest pair, read the top's worst drop (runs/top-grid-01.rst). Static IR drop is held to 3% a rail in total, 1.0% in the lane and 2.0% at the top, with 2.5 mW for each macro.
 
 Spare cells
 -----------
@@ -229,16 +229,16 @@ The approved list has no 2:1 mux cell. ``AO22x1`` with the select on ``B2`` and 
 
 Every input is tied, the NAND and OR-AND inputs high and all others low, and every output is open. The gates and the tie nets are kept from optimization (``set_dont_touch``). The spare flops are left free, because the tree builder stops on a flop under ``dont_touch`` (ODB-0370). Their clock, data, scan input and scan enable are tied low, so they take no clock and stand in no scan chain. Every spare instance is named ``spare_N_KIND`` (for example ``spare_12_nand``), with N the cluster.
 
-``flow/spares.tcl`` places the clusters after global placement and before the first legalization, so that the rows still have room for them. It counts logic cells, the level's signal ports and, at the top, the lanes' pins on a square grid, and takes the squares fullest first. A square gets clusters until every point in it lies within the reach of one, each cluster at the cell nearest the centre of the points still out of reach. A cell that global placement left over a macro counts at the macro's nearest edge. The reach at placement is smaller than the 25 um bar, because the clock tree, repair and hold buffers come later and the legalizer moves cells:
+``flow/spares.tcl`` places the clusters after global placement and before the first legalization, so that the rows still have room for them. It counts logic cells, the level's signal ports and, at the top, the lanes' pins on a square grid, and takes the squares fullest first. A square gets clusters until every point in it lies within the reach of one, each cluster at the point nearest the centre of the points still out of reach. A cell that global placement left over a macro counts at the macro's nearest edge. Free rows within 20 um of any of those points count as well, sampled every 5 um on every fourth row and 2 um inside each row segment's ends, with the larger row reach, because repair and later fixes put cells where placement left none. Each site then moves to the nearest point of a row segment that leaves 2 um at its ends, so that a cluster at a macro's edge keeps to one segment. The reach at placement is smaller than the 25 um bar, because the clock tree, repair and hold buffers come later and the legalizer moves cells:
 
-======== ========= ========= ======== ========== ================ ===============================
-level    grid      reach     clusters spare gates share at place   farthest logic cell, final
-======== ========= ========= ======== ========== ================ ===============================
-lane     22 um     16 um     67       536        1.02% of 52,566  22.8 um
-top      30 um     17 um     127      1,016      1.53% of 66,525  25.0 um
-======== ========= ========= ======== ========== ================ ===============================
+======== ========= ========= ========= ======== ========== ================ =================================
+level    grid      reach     row reach clusters spare gates share at place   final share, farthest logic cell
+======== ========= ========= ========= ======== ========== ================ =================================
+lane     22 um     16 um     22 um     69       552        1.05% of 52,558  0.99% of 55,485, 23.0 um
+top      30 um     17 um     22 um     138      1,104      1.66% of 66,356  1.32% of 83,768, 21.8 um
+======== ========= ========= ========= ======== ========== ================ =================================
 
-``scripts/check_spares.py`` checks the placed DEF of each level at the end of placement and both final DEFs in ``make check-spares`` (doc/checks.rst). The placed layout holds about a quarter fewer cells than the final one, so the share at placement is held to 0.75% to 2.0% and the final share to 0.75% to 1.5%. With a reach of 18 um at the top, three load buffers that repair put into the channel between lanes 1 and 2 after placement lay 25.0 to 26.0 um from the nearest cluster. A reach of 17 um covers them, with 127 clusters, 1.19% of the final logic cells. The figures are those of the routed lane and top of commit 18907c1's flow with the spare cells added, before the timing model changes.
+``scripts/check_spares.py`` checks the placed DEF of each level at the end of placement and both final DEFs in ``make check-spares`` (doc/checks.rst). The placed layout holds about a quarter fewer cells than the final one, so the share at placement is held to 0.75% to 2.0% and the final share to 0.75% to 1.5%. Counting the placed cells alone left two slew repair buffers, which repair put into the channel between lanes 1 and 2 after placement, 26.4 um from the nearest cluster in run make-signoff-03. Every free row sampled instead took 180 clusters at the top, 2.2% at placement, most of them in the empty strips along the die's edges. Rows within 10 um of the placed logic left a repair buffer on the north edge strip at 27.5 um, and rows within 20 um cover every final cell (runs/top-fixes-01.rst).
 
 Timing budgets
 --------------
