@@ -54,3 +54,4 @@ make-signoff-03,1fe2d0a,both,signoff,0.025,0.000,0.013,0,0,,"SIGNOFF PASS both l
 ci-1fe2d0a,1fe2d0a,both,CI,,,,,,,28 of 28 in 51 min with an empty home folder
 flat-timing-03,b6345f8,dsc_top,flat timing,0.026,,0.013,,,,"reference register among the top's own registers; PASS on the layouts of make-signoff-03, from -3.0 ps hold at fo_tdata[87]"
 ci-cbc3d8d,cbc3d8d,both,CI,,,,,,,28 of 28 in 45 min with an empty home folder
+top-fixes-01,95bd457,dsc_top,final timing,0.028,,0.013,,,,"row-end M5 pairs beside the tables, spare sites on free rows, kept hold buffers moved onto the short path; drop estimate 1.868% VDD and 1.773% VSS, spares 138 clusters within 21.8 um"
