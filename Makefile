@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all kit synth lane-place lane-route lane-final lane-signoff top-place top-route top-final top-signoff signoff views bench model check-model \
-  check-approved check-floorplan early-lane early-top equiv compare-timing-lane compare-timing-top clean FORCE
+  check-approved check-floorplan early-lane early-top equiv compare-timing-lane compare-timing-top \
+  compare-timing-top-reference clean FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
@@ -218,6 +219,19 @@ compare-timing-lane:
 	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_lane/timing --flow $(LANE)
 compare-timing-top:
 	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_top/timing --flow $(TOP)
+
+# the top's comparison again with sign-off's reference register of each clock in the router's session;
+# it stands in while the two timers rank the reference registers differently (README, Status)
+REFERENCE_TIMING := $(BUILD)/reference_timing
+compare-timing-top-reference:
+	mkdir -p $(REFERENCE_TIMING)
+	for mode in func shift; do for corner in SS TT FF; do \
+	  $(TOP_ENV) MODE=$$mode SDC_FILE=constraints/dsc_top.$$mode.sdc CORNER=$$corner OUT_DIR=$(REFERENCE_TIMING) \
+	    REFERENCE_SDC=$(REFERENCE_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
+	    $(PNR) -log $(REFERENCE_TIMING)/$${mode}_$$corner.log scripts/reference_timing.tcl || exit 1; \
+	done; done
+	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_top/timing --flow $(REFERENCE_TIMING)
+REFERENCE_SIGNOFF ?= $(BUILD)/signoff/dsc_top
 
 # the lanes' layout comes from the lane's own GDS
 TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
