@@ -1,5 +1,5 @@
 Whole sign-off with the row-end straps, the spare rows and the moved hold buffers
-================================================================================
+=================================================================================
 
 The clone of make-signoff-03, updated to commit 95bd457, ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` with an empty home folder. The commit adds to the flow of make-signoff-03 the top's M5 pairs at the row ends beside the tables, spare sites on the free rows near the logic, the hold trim's move of kept buffers onto the short path (runs/top-fixes-01.rst) and flat timing's reference among the top's own registers (runs/flat-timing-03.rst). The layouts of both levels had been built in that clone from the same files during top-fixes-01. Make compares the content of each stage's inputs, so it ran again only the hold trim of both levels, whose script had gained a comment since and whose outputs came out unchanged, and then both sign-off runs and every project check::
 
@@ -69,6 +69,11 @@ Run by hand on the same build afterwards, since ``make signoff`` does not call t
    compare timing: 241 endpoints in 6 sessions, largest difference 3.8 ps, 22 outside 3 ps or unmatched
 
 The two timers count these outputs from different reference registers. The constraints take the reference from the sign-off command's own helper (``at_mean_arrival``), which has one implementation for OpenSTA and one for the router's timer. At FF the sign-off session chose the scan lockup latch ``scan_lockup_55_2`` (clock arrival 207.0 to 232.1 ps), and the flow's final timing ``u_reg_port.reg_rdata[8]`` (203.5 to 228.5 ps), 3.5 and 3.6 ps apart, which is the whole difference. The router's implementation ranks the edge-triggered registers alone, and OpenSTA's ranks the latches as well, so the two differ wherever a latch lies nearest the mean. At TT they chose the same two registers (1.5 ps apart), and at SS two others. The item is open (README, Status), since the cause lies in the sign-off command and the port budgets of the block are sign-off's.
+
+``make compare-timing-top-reference`` (``scripts/reference_timing.tcl``) stands in for it. It times the routed top again in the router's timer in both modes at every corner, with each clock's port budgets counted from the reference register that sign-off's effective constraints name (``build/signoff/dsc_top/timing/MODE/CORNER/effective.sdc``), and runs the same comparison. On this build it passed, with 240 endpoints within 0.3 ps of sign-off. With a copy of sign-off's constraints in which the FF reference of ``reg_clk`` was replaced by the flow's ``u_reg_port.reg_rdata[8]`` (``REFERENCE_SIGNOFF`` set to the copy), it failed as it must, with 22 endpoints 3.8 ps apart. Both runs were made after the record run, on the same build::
+
+   compare timing: 240 endpoints in 6 sessions, largest difference 0.3 ps, 0 outside 3 ps or unmatched
+   compare timing: 240 endpoints in 6 sessions, largest difference 3.8 ps, 22 outside 3 ps or unmatched
 
 .. image:: top-fixes-01-top.png
 
