@@ -250,7 +250,7 @@ Known weaknesses
 * The models leave out the constraints' exceptions that name ``-to`` (the bounds between ``clk`` and ``reg_clk``). This can make them tighter on those paths, never looser.
 * The models range from 0.6 ps optimistic to 0.8 ps pessimistic against flat timing in the lane. At the top they range from 2.3 ps optimistic (``bf_tlast`` hold at SS and TT) to 6.8 ps pessimistic (``scan_in`` setup at SS) in make-signoff-04.
 * The top's worst setup path at sign-off is +28.5 ps at SS, from ``product_high[0]`` through the adder of ``volume_total`` into ``volume_total[22]`` (make-signoff-04). Sign-off reads +33.1 ps at SS on the path from ``fo_tready`` into the output FIFO's count. ``fo_tready`` reaches the FIFO's pop and the output registers' load enables through logic, not flops alone (doc/design_review.rst, L5), so the chip must meet its input budget on this port. Flat timing of the routed block reads +24.0 ps of setup at SS, on a path inside a lane, and +12.6 ps of hold at FF.
-* The flow's final timing and sign-off read the top's ``reg_clk`` outputs (``reg_rdata``, ``reg_ack``) up to 3.8 ps apart at FF (``make compare-timing-top`` on the build of make-signoff-04). The reference register of the port budgets is chosen by the sign-off command's own ``at_mean_arrival``. Its version for the router's timer ranks the edge-triggered registers only, while the version for OpenSTA also ranks latches. At FF sign-off therefore takes the scan lockup latch ``scan_lockup_55_2`` (clock arrival 207.0 to 232.1 ps) and the flow takes ``u_reg_port.reg_rdata[8]`` (203.5 to 228.5 ps). The hand-off constraints name no reference register. ``dsc_top_func_FF.sdc`` defines ``reg_clk`` on the block's pin and moves every ``reg_clk`` budget by the mean register arrival of 203.078 ps that the hand-off session in the router's timer wrote (``dsc_top_FF.latency``), so a chip that applies them counts from that mean and not from either register.
+* The flow's final timing and sign-off read the top's ``reg_clk`` outputs (``reg_rdata``, ``reg_ack``) up to 3.8 ps apart at FF (``make compare-timing-top`` on the build of make-signoff-04). The reference register of the port budgets is chosen by the sign-off command's own ``at_mean_arrival``. Its version for the router's timer ranks the edge-triggered registers only, while the version for OpenSTA also ranks latches. At FF sign-off therefore takes the scan lockup latch ``scan_lockup_55_2`` (clock arrival 207.0 to 232.1 ps) and the flow takes ``u_reg_port.reg_rdata[8]`` (203.5 to 228.5 ps). The hand-off constraints name no reference register. ``dsc_top_func_FF.sdc`` defines ``reg_clk`` on the block's pin and moves every ``reg_clk`` budget by the mean register arrival of 203.078 ps that the hand-off session in the router's timer wrote (``dsc_top_FF.latency``), so a chip that applies them counts from that mean and not from either register. Timed again with sign-off's reference registers, the flow agrees with sign-off within 0.3 ps on all 240 endpoints (``make compare-timing-top-reference``, run make-signoff-04).
 * The top's drop of 1.627% on ``VDD`` leaves 0.373% of its 2.0% share, and the lane's 0.651% leaves 0.349% of its 1.0% (make-signoff-04). ``make ir-estimate-top`` reads 1.868% on ``VDD``, 0.132% below the top's share.
 * The capture test applies one pattern without timing, with the SRAMs' read data held constant (doc/scan.rst). CI shifts the top's chains over a stub of the lanes; with the real lanes the shift passed outside CI (run scan-capture-01).
 * One extraction serves all three corners, and crosstalk was not analysed.

@@ -231,12 +231,12 @@ Every input is tied, the NAND and OR-AND inputs high and all others low, and eve
 
 ``flow/spares.tcl`` places the clusters after global placement and before the first legalization, so that the rows still have room for them. It counts logic cells, the level's signal ports and, at the top, the lanes' pins on a square grid, and takes the squares fullest first. A square gets clusters until every point in it lies within the reach of one, each cluster at the point nearest the centre of the points still out of reach. A cell that global placement left over a macro counts at the macro's nearest edge. Free rows within 20 um of any of those points count as well, sampled every 5 um on every fourth row and 2 um inside each row segment's ends, with the larger row reach, because repair and later fixes put cells where placement left none. Each site then moves to the nearest point of a row segment that leaves 2 um at its ends, so that a cluster at a macro's edge keeps to one segment. The reach at placement is smaller than the 25 um bar, because the clock tree, repair and hold buffers come later and the legalizer moves cells:
 
-======== ========= ========= ========= ======== ========== ================ =================================
-level    grid      reach     row reach clusters spare gates share at place   final share, farthest logic cell
-======== ========= ========= ========= ======== ========== ================ =================================
-lane     22 um     16 um     22 um     69       552        1.05% of 52,558  0.99% of 55,485, 23.0 um
-top      30 um     17 um     22 um     138      1,104      1.66% of 66,356  1.32% of 83,768, 21.8 um
-======== ========= ========= ========= ======== ========== ================ =================================
+======== ========= ========= ========= ======== =========== ================ =================================
+level    grid      reach     row reach clusters spare gates  share at place   final share, farthest logic cell
+======== ========= ========= ========= ======== =========== ================ =================================
+lane     22 um     16 um     22 um     69       552         1.05% of 52,558  0.99% of 55,485, 23.0 um
+top      30 um     17 um     22 um     138      1,104       1.66% of 66,356  1.32% of 83,768, 21.8 um
+======== ========= ========= ========= ======== =========== ================ =================================
 
 ``scripts/check_spares.py`` checks the placed DEF of each level at the end of placement and both final DEFs in ``make check-spares`` (doc/checks.rst). The placed layout holds about a quarter fewer cells than the final one, so the share at placement is held to 0.75% to 2.0% and the final share to 0.75% to 1.5%. Counting the placed cells alone left two slew repair buffers, which repair put into the channel between lanes 1 and 2 after placement, 26.4 um from the nearest cluster in run make-signoff-03. Every free row sampled instead took 180 clusters at the top, 2.2% at placement, most of them in the empty strips along the die's edges. Rows within 10 um of the placed logic left a repair buffer on the north edge strip at 27.5 um, and rows within 20 um cover every final cell (runs/top-fixes-01.rst).
 
