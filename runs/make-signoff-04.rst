@@ -68,7 +68,7 @@ Run by hand on the same build afterwards, since ``make signoff`` does not call t
    shift  FF     setup    +6419.3   +6415.6    -3.8  reg_rdata[31]  DIFFERS
    compare timing: 241 endpoints in 6 sessions, largest difference 3.8 ps, 22 outside 3 ps or unmatched
 
-The two timers count these outputs from different reference registers. The constraints take the reference from the sign-off command's own helper (``at_mean_arrival``), which has one implementation for OpenSTA and one for the router's timer. At FF the sign-off session chose the scan lockup latch ``scan_lockup_55_2`` (clock arrival 207.0 to 232.1 ps), and the flow's final timing ``u_reg_port.reg_rdata[8]`` (203.5 to 228.5 ps), 3.5 and 3.6 ps apart, which is the whole difference. The router's implementation ranks the edge-triggered registers alone, and OpenSTA's ranks the latches as well, so the two differ wherever a latch lies nearest the mean. At TT they chose the same two registers (1.5 ps apart), and at SS two others. The item is open (README, Status), since the cause lies in the sign-off command and the port budgets of the block are sign-off's.
+The two timers count these outputs from different reference registers. The constraints take the reference from the sign-off command's own procedure (``at_mean_arrival``), which has one implementation for OpenSTA and one for the router's timer. At FF the sign-off session chose the scan lockup latch ``scan_lockup_55_2`` (clock arrival 207.0 to 232.1 ps), and the flow's final timing ``u_reg_port.reg_rdata[8]`` (203.5 to 228.5 ps), 3.5 and 3.6 ps apart, which is the whole difference. The router's implementation ranks the edge-triggered registers alone, and OpenSTA's ranks the latches as well, so the two differ wherever a latch lies nearest the mean. At TT they chose the same two registers (1.5 ps apart), and at SS two others. The item is open (README, Status), since the cause lies in the sign-off command and the port budgets of the block are sign-off's.
 
 ``make compare-timing-top-reference`` (``scripts/reference_timing.tcl``) stands in for it. It times the routed top again in the router's timer in both modes at every corner, with each clock's port budgets counted from the reference register that sign-off's effective constraints name (``build/signoff/dsc_top/timing/MODE/CORNER/effective.sdc``), and runs the same comparison. On this build it passed, with 240 endpoints within 0.3 ps of sign-off. With a copy of sign-off's constraints in which the FF reference of ``reg_clk`` was replaced by the flow's ``u_reg_port.reg_rdata[8]`` (``REFERENCE_SIGNOFF`` set to the copy), it failed as it must, with 22 endpoints 3.8 ps apart. Both runs were made after the record run, on the same build::
 
