@@ -101,6 +101,30 @@ Each script prints a line for every case and ends with the counts of passed and 
 Results
 -------
 
+Results at commit 7caecbc
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plain ``make signoff`` of a fresh clone of commit 7caecbc, the release 1.1 run (runs/release-1.1.rst), gave the figures below, equal to those of run make-signoff-04 on the same design files.
+
+============================= ================================================================ ==========
+check                         figure                                                           verdict
+============================= ================================================================ ==========
+SLVT share                    lane 8,668 of 56,175 standard cells (15.43%), top 6,158 of       pass
+                              85,148 (7.23%), in each final netlist and DEF
+approved list                 every netlist, DEF and GDS file of both levels, no cell outside  pass
+                              the list
+idle power, lane              1.336 mW idle of 23.262 mW full load (5.7%)                      pass
+idle power, top               3.455 mW idle of 47.898 mW full load (7.2%)                      pass
+drop split                    VDD 0.651% + 1.627% = 2.278%, VSS 0.650% + 1.503% = 2.153%       pass
+top drop estimate             1.868% VDD and 1.773% VSS, both at ``u_planner.u_elev_table``    pass
+spare cells, lane             69 clusters, 0.99% of 55,485 logic cells, every cell within      pass
+                              23.0 um
+spare cells, top              138 clusters, 1.32% of 83,768 logic cells, every cell within     pass
+                              21.8 um
+============================= ================================================================ ==========
+
+In run make-signoff-03 the estimate had read 2.208% on ``VSS`` at a clock leaf buffer at the end of the rows beside the elevation table, 4.9 um from the nearest M5 strap pair, where sign-off read 1.55%. With an M5 pair at that row end (doc/plan.rst, Power grid) both analyses put their worst point at the elevation table again, and the estimate reads 0.24 and 0.27 points above sign-off, as before (runs/top-fixes-01.rst).
+
 Results at commit e5b5fcd
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
