@@ -91,4 +91,4 @@ Both levels keep more than 10 ps of setup and hold at sign-off and in flat timin
 Not run
 -------
 
-The admission and whole-volume runs and the writer-lag runs, which are make targets outside ``make signoff`` (runs tb-admission-02 and tb-whole-volume-01, doc/verification.rst). CI on a clean clone of commit e60a492, whose design files equal the release's, passed 28 of 28 steps in 82 minutes, with the record run beside it; CI was not run on 7caecbc itself, which differs from e60a492 in runs/signoff.csv alone.
+The admission and whole-volume runs and the writer-lag runs, which are make targets outside ``make signoff`` (runs tb-admission-02 and tb-whole-volume-01, doc/verification.rst). CI on a clean clone of commit e60a492, whose design files equal the release's, passed 28 of 28 steps in 82 minutes, with the record run beside it; After the release runs, CI on a clean clone of commit 685c045, which adds run records, documents and the stand-in comparison to 7caecbc, passed 28 of 28 steps in 47 minutes.

@@ -57,3 +57,4 @@ ci-cbc3d8d,cbc3d8d,both,CI,,,,,,,28 of 28 in 45 min with an empty home folder
 top-fixes-01,95bd457,dsc_top,final timing,0.028,,0.013,,,,"row-end M5 pairs beside the tables, spare sites on free rows, kept hold buffers moved onto the short path; drop estimate 1.868% VDD and 1.773% VSS, spares 138 clusters within 21.8 um"
 make-signoff-04,95bd457,both,sign-off,0.0241,,0.0126,,0,,"make signoff --record in the clone of make-signoff-03 at 95bd457: SIGNOFF PASS both levels (lane +24.1/+13.5 ps, top +28.5/+12.6 ps), every project check passed; compare-timing-top 3.8 ps on reg_clk outputs at FF (reference register chosen differently by the two timers)"
 release-1.1,7caecbc,both,sign-off,0.0241,,0.0126,,0,,"plain make signoff of a fresh clone of 7caecbc: SIGNOFF PASS both levels with record (25 and 26 figures equal), every project check passed; then signoff run --release at both levels"
+ci-685c045,685c045,both,CI,,,,,,,28 of 28 in 47 min with an empty home folder, after the release run
