@@ -241,3 +241,43 @@ Cases found in a review of the design as it landed at RTL freeze. For each, the 
      - low
      - Kept. A register stage that takes ``fo_tready`` into flops alone puts a mux behind the ``fo_`` output registers, and synthesis then missed the output budget by 143 to 146 ps. The path is timed at sign-off in both modes at every corner.
      - sign-off timing
+
+Review of the revision 1.2 change
+---------------------------------
+
+Cases worked through the metal-only change of revision 1.2 (``STATUS`` bit 3 ``ERROR_ANY``, ``ID`` 0x4453_4302) before its sign-off configuration and its layout script were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A configuration of the change that points only ``files.synth`` at revision 1.2 still runs ``rtl`` and the testbenches on revision 1.1, and the unit testbench of the register abort expects ``ID`` 0x4453_4301.
+     - high
+     - The configuration names its own design description, ``eco/design.json``, whose RTL and testbench files, and the extra unit testbenches, are the patched copies under ``build/eco/src/``.
+     - sign-off of ``dsc_top_eco`` (``rtl``, ``bench``, ``gatesim``, coverage, mutants)
+   * - E2
+     - A start database without fillers makes ``frozen`` count every filler of the final layout as added.
+     - high
+     - The change starts from the frozen top's ``6_final`` database, fillers placed, and no filler, tap or placement step runs after it. ``frozen.start`` is that layout's DEF.
+     - ``frozen`` and the goal ``cells_added`` = 0
+   * - E3
+     - A configuration whose name has no locked limits file fails ``lock``.
+     - medium
+     - The configuration is ``signoff/dsc_top_eco.toml`` and includes its locked limits, ``signoff/dsc_top_eco.limits.toml``.
+     - ``lock``
+   * - E4
+     - An incremental route moves neighbouring nets and clock trunks to make way, and ``frozen`` does not see that as a change of the patch.
+     - high
+     - The patch's nets are routed in a session in which every other net is held as special wiring with its own shapes, and only their wiring is spliced into the layout (``flow/dsc_top_eco/route.tcl``, ``scripts/splice_nets.py``).
+     - ``frozen`` (``clock_tree``) and the goal ``nets_rerouted`` at most the 44 nets of the patch
+   * - E5
+     - Every comparison against a rebuild of the frozen top passes even if the rebuild has drifted from release 1.1.
+     - high
+     - Checksums of release 1.1's final DEF and of each of its GDS layers are committed with their script, and the change's first stage waits for their comparison.
+     - ``make eco-frozen-check`` and its case on a changed layout
