@@ -11,6 +11,18 @@ BUILD := build
 KIT := $(BUILD)/kit
 LANE := $(BUILD)/dsc_lane
 TOP := $(BUILD)/dsc_top
+
+# the top's final layout, which sign-off, the project's checks and the hand-off read: the metal-only ECO
+# on the frozen top, which $(TOP) still builds; TOP_FINAL := $(TOP) makes them read the frozen top again
+TOP_FINAL := $(BUILD)/dsc_top_eco
+TOP_SIGNOFF := $(BUILD)/signoff/$(notdir $(TOP_FINAL))
+ifeq ($(TOP_FINAL),$(TOP))
+TOP_FINAL_STAGE := top-final
+else
+TOP_FINAL_STAGE := eco-final
+TOP_FINAL_MASKS := eco-masks
+endif
+
 THREADS ?= 8
 PYTHON_EXE ?= python3
 SIMULATOR_BUILD := verilator --binary --timing -Wno-fatal -j 4 -O2
@@ -218,7 +230,7 @@ $(TOP)/6_final.odb: $(TOP)/final.inputs
 compare-timing-lane:
 	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_lane/timing --flow $(LANE)
 compare-timing-top:
-	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_top/timing --flow $(TOP)
+	python3 scripts/compare_timing.py --signoff $(TOP_SIGNOFF)/timing --flow $(TOP_FINAL)
 
 # the top's comparison again with sign-off's reference register of each clock in the router's session;
 # it stands in while the two timers rank the reference registers differently (README, Status)
@@ -226,12 +238,13 @@ REFERENCE_TIMING := $(BUILD)/reference_timing
 compare-timing-top-reference:
 	mkdir -p $(REFERENCE_TIMING)
 	for mode in func shift; do for corner in SS TT FF; do \
-	  $(TOP_ENV) MODE=$$mode SDC_FILE=constraints/dsc_top.$$mode.sdc CORNER=$$corner OUT_DIR=$(REFERENCE_TIMING) \
+	  $(TOP_ENV) RESULTS_DIR=$(TOP_FINAL) MODE=$$mode SDC_FILE=constraints/dsc_top.$$mode.sdc CORNER=$$corner \
+	    OUT_DIR=$(REFERENCE_TIMING) \
 	    REFERENCE_SDC=$(REFERENCE_SIGNOFF)/timing/$$mode/$$corner/effective.sdc \
 	    $(PNR) -log $(REFERENCE_TIMING)/$${mode}_$$corner.log scripts/reference_timing.tcl || exit 1; \
 	done; done
-	python3 scripts/compare_timing.py --signoff $(BUILD)/signoff/dsc_top/timing --flow $(REFERENCE_TIMING)
-REFERENCE_SIGNOFF ?= $(BUILD)/signoff/dsc_top
+	python3 scripts/compare_timing.py --signoff $(TOP_SIGNOFF)/timing --flow $(REFERENCE_TIMING)
+REFERENCE_SIGNOFF ?= $(TOP_SIGNOFF)
 
 # the lanes' layout comes from the lane's own GDS
 TOP_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -247,22 +260,22 @@ top-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 top-signoff: top-final
 	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top
 
-# the whole sign-off: both levels rebuilt to GDS, the command at each level, then the project's own
-# checks, flat timing of the routed top among them, and the views for chip integration; every part
-# runs, and any failure fails the target
+# the whole sign-off: the lane and the top's final layout built to GDS, the command on the lane and on the
+# final top, each with its own configuration, then the project's own checks, flat timing of the final top
+# among them, and the views for chip integration; every part runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
   ir-estimate-top check-spares
 SIGNOFF_FLAGS ?=
-signoff: top-final
+signoff: $(LANE)/6_final.gds $(TOP_FINAL_STAGE)
 	status=0; \
 	signoff run signoff/dsc_lane.toml --out $(BUILD)/signoff/dsc_lane $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/dsc_top.toml --out $(BUILD)/signoff/dsc_top $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(notdir $(TOP_FINAL)).toml --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DB=$(TOP)/6_final.odb FLAT_TOP_NETLIST=$(TOP)/6_final.v \
-	  FLAT_TOP_SPEF=$(TOP)/6_final.spef FLAT_TOP_CLOCKS=propagated || { echo "signoff: flat-timing failed"; status=1; }; \
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_DB=$(TOP_FINAL)/6_final.odb FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v \
+	  FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_TOP_CLOCKS=propagated || { echo "signoff: flat-timing failed"; status=1; }; \
 	$(MAKE) --no-print-directory compare-lane-pins || { echo "signoff: compare-lane-pins failed"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	exit $$status
@@ -316,6 +329,6 @@ early-top: $(TOP)/3_place.odb
 	signoff run signoff/dsc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_top
 
 clean:
-	rm -rf $(BUILD)/dsc_lane $(BUILD)/dsc_top $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/dsc_lane $(BUILD)/dsc_top $(TOP_FINAL) $(BUILD)/bench $(BUILD)/signoff
 
 FORCE:

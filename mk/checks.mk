@@ -6,8 +6,8 @@ CHECK_LEFS := $(wildcard $(KIT)/lef/*.lef) $(LANE)/views/dsc_lane.lef
 
 # every netlist and layout of both levels; a file that is missing fails the check
 LANE_DESIGNS ?= $(LANE)/synth.v $(LANE)/3_place.v $(LANE)/3_place.def $(LANE)/6_final.v $(LANE)/6_final.def
-TOP_DESIGNS ?= $(TOP)/synth.v $(TOP)/3_place.v $(TOP)/3_place.def $(TOP)/6_final.v $(TOP)/6_final.def
-LAYOUT_GDS ?= $(LANE)/6_final.gds $(TOP)/6_final.gds
+TOP_DESIGNS ?= $(TOP)/synth.v $(TOP)/3_place.v $(TOP)/3_place.def $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.def
+LAYOUT_GDS ?= $(LANE)/6_final.gds $(TOP_FINAL)/6_final.gds
 
 checks: check-slvt check-approved-all check-idle-power check-ir-split check-spares
 
@@ -18,14 +18,14 @@ check-slvt:
 SPARE_CHECK = python3 scripts/check_spares.py $(addprefix --lef ,$(wildcard $(KIT)/lef/*.lef))
 check-spares:
 	$(SPARE_CHECK) $(LANE)/6_final.def
-	$(SPARE_CHECK) --lef $(LANE)/views/dsc_lane.lef $(TOP)/6_final.def
+	$(SPARE_CHECK) --lef $(LANE)/views/dsc_lane.lef $(TOP_FINAL)/6_final.def
 
 check-approved-all:
 	PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_approved.py --approved $(KIT)/approved.txt \
 	  $(LANE_DESIGNS) $(TOP_DESIGNS) $(LAYOUT_GDS)
 
 # static drop of both levels from their sign-off reports, added on each rail
-LEVEL_REPORTS ?= $(BUILD)/signoff/dsc_lane/report.json $(BUILD)/signoff/dsc_top/report.json
+LEVEL_REPORTS ?= $(BUILD)/signoff/dsc_lane/report.json $(TOP_SIGNOFF)/report.json
 check-ir-split:
 	python3 scripts/check_ir_split.py --limit 3 $(LEVEL_REPORTS)
 
@@ -37,9 +37,9 @@ WORKLOAD_LOG ?= $(BUILD)/bench/logs/workload.log
 LANE_POWER_DB ?= $(LANE)/6_final.odb
 LANE_POWER_SPEF ?= $(LANE)/6_final.spef
 LANE_POWER_NETLIST ?= $(LANE)/6_final.v
-TOP_POWER_DB ?= $(TOP)/6_final.odb
-TOP_POWER_SPEF ?= $(TOP)/6_final.spef
-TOP_POWER_NETLIST ?= $(TOP)/6_final.v
+TOP_POWER_DB ?= $(TOP_FINAL)/6_final.odb
+TOP_POWER_SPEF ?= $(TOP_FINAL)/6_final.spef
+TOP_POWER_NETLIST ?= $(TOP_FINAL)/6_final.v
 POWER_SCOPE_lane := power_window_tb.bench.dut.u_lane0
 POWER_SCOPE_top := power_window_tb.bench.dut
 POWER_NETLIST_lane = $(LANE_POWER_NETLIST)

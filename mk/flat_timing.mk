@@ -7,7 +7,8 @@ FLAT_CORNERS ?= SS TT FF
 FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5
 
 # a routed top brings its own parasitics and tree:
-# FLAT_TOP_DB=$(TOP)/6_final.odb FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_TOP_SPEF=$(TOP)/6_final.spef FLAT_TOP_CLOCKS=propagated
+# FLAT_TOP_DB=$(TOP_FINAL)/6_final.odb FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef
+# FLAT_TOP_CLOCKS=propagated
 FLAT_TOP_DB ?= $(TOP)/3_place.odb
 FLAT_TOP_NETLIST ?= $(TOP)/3_place.v
 FLAT_TOP_SPEF ?=
@@ -92,4 +93,4 @@ flat-timing-cases:
 
 # the worst paths across the lanes' pins, the top's sign-off against flat timing of the routed top
 compare-lane-pins:
-	python3 scripts/compare_lane_pins.py --signoff $(BUILD)/signoff/dsc_top/timing --flat $(FLAT)/summary.txt
+	python3 scripts/compare_lane_pins.py --signoff $(TOP_SIGNOFF)/timing --flat $(FLAT)/summary.txt

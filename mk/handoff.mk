@@ -1,13 +1,14 @@
 .PHONY: chain-list scan-trace handoff handoff-abstracts handoff-cases
 
-# every chain of the top as the tester sees it, for pattern generation
-chain-list: $(TOP)/6_final.odb $(LANE)/6_final.odb scripts/chain_list.py
+# every chain of the top as the tester sees it, for pattern generation; the chains are stitched at
+# placement, and a metal fix of the final top adds no flop to them
+chain-list: $(TOP_FINAL)/6_final.odb $(LANE)/6_final.odb scripts/chain_list.py
 	python3 scripts/chain_list.py --top-chains $(TOP)/scan_chains.txt --top-lockups $(TOP)/scan_lockups.txt \
-	  --lane-chains $(LANE)/scan_chains.txt --top-netlist $(TOP)/6_final.v --out $(TOP)/scan_chains_ports.txt
+	  --lane-chains $(LANE)/scan_chains.txt --top-netlist $(TOP_FINAL)/6_final.v --out $(TOP_FINAL)/scan_chains_ports.txt
 
 # every chain traced through the final netlists of both levels, against the chain list
 scan-trace: chain-list scripts/trace_chains.py scripts/netlist.py
-	python3 scripts/trace_chains.py --chains $(TOP)/scan_chains_ports.txt --netlist $(TOP)/6_final.v \
+	python3 scripts/trace_chains.py --chains $(TOP_FINAL)/scan_chains_ports.txt --netlist $(TOP_FINAL)/6_final.v \
 	  --lane-netlist $(LANE)/6_final.v --kit $(KIT)
 
 # views for chip integration, from each level's final database
@@ -91,7 +92,7 @@ $(HANDOFF)/$(1)/readback.txt: $(HANDOFF)/$(1)/abstracts.txt $(HANDOFF)/$(1)/$(1)
 endef
 
 $(eval $(call handoff_level,dsc_lane,$(LANE),,M6,M1 M2 M3 M4 M5 M6,,))
-$(eval $(call handoff_level,dsc_top,$(TOP),$(LANE)/views/dsc_lane.lef,M9,M1 M2 M3 M4 M5 M6 M7 M8 M9,dsc_lane=6,rst_n reg_rst_n))
+$(eval $(call handoff_level,dsc_top,$(TOP_FINAL),$(LANE)/views/dsc_lane.lef,M9,M1 M2 M3 M4 M5 M6 M7 M8 M9,dsc_lane=6,rst_n reg_rst_n))
 
 # the top reads the lane's hand-off views
 $(HANDOFF)/dsc_top/readback.txt: $(HANDOFF)/dsc_lane/readback.txt
@@ -143,11 +144,12 @@ $(HANDOFF)/dsc_lane/edited_arc.txt: $(HANDOFF)/dsc_lane/flat_check.txt tests/cas
 handoff-cases: $(HANDOFF)/dsc_lane/edited_arc.txt
 
 $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt: chain-list
-	cp $(TOP)/scan_chains_ports.txt $@
+	cp $(TOP_FINAL)/scan_chains_ports.txt $@
 
+# a metal fix of the top hands off its masks with the views
 handoff: $(HANDOFF)/dsc_lane/readback.txt $(HANDOFF)/dsc_top/readback.txt $(HANDOFF)/dsc_lane/flat_check.txt \
   $(HANDOFF)/dsc_top/flat_check.txt $(HANDOFF)/dsc_lane/edited_arc.txt $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt \
-  $(HANDOFF)/dsc_lane/dsc_lane_spares.txt $(HANDOFF)/dsc_top/dsc_top_spares.txt
+  $(HANDOFF)/dsc_lane/dsc_lane_spares.txt $(HANDOFF)/dsc_top/dsc_top_spares.txt $(TOP_FINAL_MASKS)
 
 # LEF and Liberty of both levels, read back, for CI
 handoff-abstracts: $(HANDOFF)/dsc_lane/abstracts.txt $(HANDOFF)/dsc_top/abstracts.txt

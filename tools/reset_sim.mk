@@ -6,9 +6,13 @@ RESET_MODES := both core register
 RESET_SIMULATOR := timeout 600 poppy sim --timescale 1ns/1ps --threads 4 --seed 1 --top dsc_reset_tb
 RESET_SOURCES := $(PYTHON_EXE) tests/reset/sources.py --bench $(RESET_BENCH)
 
+# the design description whose RTL the run takes; the release's own unless the Makefile names another
+RESET_DESIGN ?= design.json
+RESET_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESET_DESIGN))
+
 # four-state run of the top from an unknown start, once for each reset mode; every mode runs before the verdict
-reset-sim: design.json $(RTL) $(SIM_MODELS) $(RESET_BENCH) tests/reset/sources.py
-	$(RESET_SOURCES) --out $(RESET_SIM)
+reset-sim: $(RESET_DESIGN) $(RESET_RTL) $(SIM_MODELS) $(RESET_BENCH) tests/reset/sources.py
+	$(RESET_SOURCES) --design $(RESET_DESIGN) --out $(RESET_SIM)
 	@failed=""; \
 	for mode in $(RESET_MODES); do \
 	  log=$(RESET_SIM)/$$mode.log; \

@@ -9,23 +9,24 @@ SCAN_TEST := python3 tests/scan/run_scan.py --memories $(SCAN_MEMORIES) --simula
 $(LANE)/place.inputs: flow/scan_stitch.tcl
 $(TOP)/place.inputs: flow/scan_stitch.tcl
 
-# scan shift of each level, placed and final
+# scan shift of each level, placed and final; the top's final netlist is that of $(TOP_FINAL), whose
+# chains are those stitched at placement
 scan-lane: $(LANE)/3_place.odb $(LANE)/6_final.odb tests/scan/run_scan.py tests/scan/scan_tb.sv
 	$(SCAN_TEST) --level lane --netlist $(LANE)/3_place.v --chains $(LANE)/scan_chains.txt --work $(SCAN)/lane
 	$(SCAN_TEST) --level lane --netlist $(LANE)/6_final.v --chains $(LANE)/scan_chains.txt --work $(SCAN)/lane_final
 
 # poppy stopped on an internal fault with six lane netlists below the top, so the top runs
 # with a stub of the lane whose chains are shift registers of the lane's own lengths
-scan-top: $(TOP)/3_place.odb $(LANE)/3_place.odb $(TOP)/6_final.odb $(LANE)/6_final.odb tests/scan/run_scan.py \
+scan-top: $(TOP)/3_place.odb $(LANE)/3_place.odb $(TOP_FINAL)/6_final.odb $(LANE)/6_final.odb tests/scan/run_scan.py \
   tests/scan/scan_tb.sv
 	$(SCAN_TEST) --level top --netlist $(TOP)/3_place.v --chains $(TOP)/scan_chains.txt \
 	  --lane-netlist $(LANE)/3_place.v --lane-chains $(LANE)/scan_chains.txt --work $(SCAN)/top
-	$(SCAN_TEST) --level top --netlist $(TOP)/6_final.v --chains $(TOP)/scan_chains.txt \
+	$(SCAN_TEST) --level top --netlist $(TOP_FINAL)/6_final.v --chains $(TOP)/scan_chains.txt \
 	  --lane-netlist $(LANE)/6_final.v --lane-chains $(LANE)/scan_chains.txt --work $(SCAN)/top_final
 
 # the top's final netlist over six copies of the lane's final netlist, run by hand
-scan-top-lanes: $(TOP)/6_final.odb $(LANE)/6_final.odb tests/scan/run_scan.py tests/scan/scan_tb.sv
-	$(SCAN_TEST) --level top --real-lanes --netlist $(TOP)/6_final.v --chains $(TOP)/scan_chains.txt \
+scan-top-lanes: $(TOP_FINAL)/6_final.odb $(LANE)/6_final.odb tests/scan/run_scan.py tests/scan/scan_tb.sv
+	$(SCAN_TEST) --level top --real-lanes --netlist $(TOP_FINAL)/6_final.v --chains $(TOP)/scan_chains.txt \
 	  --lane-netlist $(LANE)/6_final.v --lane-chains $(LANE)/scan_chains.txt --work $(SCAN)/top_final_lanes
 
 # load, one capture cycle with scan_en low, and unload, against the values that the netlist's own logic gives;
@@ -39,5 +40,5 @@ CAPTURE_SOURCES := tests/scan/run_capture.py tests/scan/capture_tb.sv tests/scan
 capture-lane: $(LANE)/6_final.odb $(CAPTURE_SOURCES)
 	$(CAPTURE_TEST) --netlist $(LANE)/6_final.v --work $(SCAN)/capture_lane
 
-capture-top: $(TOP)/6_final.odb $(LANE)/6_final.odb $(CAPTURE_SOURCES)
-	$(CAPTURE_TEST) --netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v --work $(SCAN)/capture_top
+capture-top: $(TOP_FINAL)/6_final.odb $(LANE)/6_final.odb $(CAPTURE_SOURCES)
+	$(CAPTURE_TEST) --netlist $(TOP_FINAL)/6_final.v --lane-netlist $(LANE)/6_final.v --work $(SCAN)/capture_top
