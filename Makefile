@@ -21,6 +21,7 @@ TOP_FINAL_STAGE := top-final
 else
 TOP_FINAL_STAGE := eco-final
 TOP_FINAL_MASKS := eco-masks
+RESET_DESIGN := eco/design.json
 endif
 
 THREADS ?= 8
