@@ -21,6 +21,7 @@ TOP_FINAL_STAGE := top-final
 else
 TOP_FINAL_STAGE := eco-final
 TOP_FINAL_MASKS := eco-masks
+TOP_FINAL_CHECKS := eco-netlist-registers eco-netlist-registers-frozen
 RESET_DESIGN := eco/design.json
 endif
 
@@ -266,7 +267,7 @@ top-signoff: top-final
 # among them, and the views for chip integration; every part runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
-  ir-estimate-top check-spares
+  ir-estimate-top check-spares $(TOP_FINAL_CHECKS)
 SIGNOFF_FLAGS ?=
 signoff: $(LANE)/6_final.gds $(TOP_FINAL_STAGE)
 	status=0; \
