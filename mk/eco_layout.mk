@@ -48,7 +48,16 @@ $(TOP_ECO)/6_final.png: $(TOP_ECO)/6_final.odb scripts/layout_picture.tcl
 	KIT_DIR=$(KIT) BLOCK_LEFS=$(LANE)/views/dsc_lane.lef DEF_FILE=$(TOP_ECO)/6_final.def IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(TOP_ECO)/picture_final.log 2>&1
 
-eco-final: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png $(TOP_ECO)/eco_patch.png
+# worst setup and hold path through each spare of the patch, at the slow and the fast corner
+ECO_PATH_TABLES := $(TOP_ECO)/eco_paths_SS.txt $(TOP_ECO)/eco_paths_FF.txt
+$(ECO_PATH_TABLES) &: $(TOP_ECO)/6_final.odb flow/dsc_top_eco/patch_paths.tcl
+	for corner in SS FF; do \
+	  $(TOP_ECO_ENV) MODE=func SDC_FILE=constraints/dsc_top.func.sdc CORNER=$$corner $(PNR) \
+	    -log $(TOP_ECO)/eco_paths_$$corner.log flow/dsc_top_eco/patch_paths.tcl || exit 1; \
+	done
+	cat $(ECO_PATH_TABLES)
+
+eco-final: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png $(TOP_ECO)/eco_patch.png $(ECO_PATH_TABLES)
 
 # the patch's nets and spares over the area that they span
 $(TOP_ECO)/eco_patch.png: $(TOP_ECO)/6_final.odb scripts/eco_picture.tcl
