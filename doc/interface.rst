@@ -66,9 +66,10 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ign
 ============= ================ ====== ========= ============= ============================================================
 address       name             access bits      reset         function
 ============= ================ ====== ========= ============= ============================================================
-0x0000        ID               RO     31:0      0x4453_4301   block identifier and version
+0x0000        ID               RO     31:0      0x4453_4302   block identifier, register map version in bits 7:0
 0x0004        STATUS           RO     1:0       0             volumes in flight (0 to 2)
                                       2         0             slab planner busy
+                                      3         0             ERROR_ANY: 1 while any bit of ERROR is set
 0x0008        ERROR            W1C    0         0             FRAME: input framing fault
                                       1         0             TABLE: table write refused during a volume
                                       2         0             CONFIG: illegal configuration value refused
@@ -89,16 +90,28 @@ address       name             access bits      reset         function
 
 Any other address reads 0, ignores writes and sets ERROR.ADDRESS. The table contents are not reset.
 
+Changes from revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map above is revision 1.2. Release 1.1 has revision 1.1, which differs in the two fields below and in nothing else.
+
+============ ====== ============== ==============
+register     bits   revision 1.1   revision 1.2
+============ ====== ============== ==============
+ID           31:0   0x4453_4301    0x4453_4302
+STATUS       3      reads 0        ERROR_ANY
+============ ====== ============== ==============
+
 Where requests meet
 -------------------
 
 * Register write and volume capture in the same cycle: the capture takes the value from before the write, and the write takes effect at the next volume.
 * Table write in the cycle in which the splitter takes a volume's first beat (the cycle after its transfer on ``bf_``): the write is performed (no volume was in flight before that edge), and the volume uses the new word, because the planner reads the tables only after the capture.
 * The first beat of a volume is accepted once the volume of its parity, two before it, has left the output port, whether or not a later volume is still in flight. ``bf_tready`` then stays low until the planner has given the volume's first group, and the beat is routed then.
-* A read of STATUS, ERROR or VOLUMES in the cycle in which the value changes returns the value from before the change.
+* A read of STATUS (ERROR_ANY included), ERROR or VOLUMES in the cycle in which the value changes returns the value from before the change.
 * Table write while a volume is in flight (STATUS bits 1:0 not zero): acknowledged, not performed, sets ERROR.TABLE. Table writes between volumes are performed.
 * Table read against the slab planner: the planner has priority for the table macros. A register read of a table waits until the planner leaves the macro free for a cycle, then is performed and acknowledged. Reads are allowed at any time and return the stored word.
-* ERROR write-one-to-clear against a new error in the same cycle: the new error wins and its bit stays set.
+* ERROR write-one-to-clear against a new error in the same cycle: the new error wins and its bit stays set, so STATUS.ERROR_ANY stays 1.
 * Register access during a core reset: performed and acknowledged once the core leaves reset, on the reset values of the configuration.
 * Register port reset during an access: ``reg_ack`` falls at once and the access is not acknowledged. A write that had already reached the core is performed.
 * Core reset after an access was acknowledged: the access is not performed again. A core reset before the acknowledgement: the access is performed once the core leaves reset.

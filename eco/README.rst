@@ -17,6 +17,13 @@ Sources
 
 The copy holds the files that ``eco/design.json`` and ``signoff/dsc_top_eco.toml`` name under ``build/eco/src/``, and every file that a patch changes. Each ``eco/*.patch`` is applied in name order with ``patch -p1`` and no fuzz, and a patch that does not apply stops the target with the patch's name. The copy is made again when the content of a source or a patch changes.
 
+Testbenches
+-----------
+
+``eco/bench.patch`` changes the top-level testbench and the two unit testbenches of the register block, since ``tb/README.rst`` and ``tests/unit/README.rst`` describe revision 1.1. In the ``registers`` run the top-level testbench reads ``ID`` as 0x4453_4302 and checks ``ERROR_ANY`` after each error that it can cause from the ports (ADDRESS, CONFIG, TABLE, FRAME), after partial and full clears, and across a clear of ERROR against a stray beat that sets FRAME, swept one ``clk`` cycle at a time so that one step meets the clear in the same cycle. The ``resets`` run expects ``ERROR_ANY`` at 1 after a core reset, because its stray beat sets FRAME. ``dsc_reg_tb`` checks each ERROR bit alone, a clear against a new error in the same cycle for the same and for another bit, and a STATUS read in the cycle in which FRAME is set. The patched testbenches fail on the RTL of release 1.1, and the testbenches of release 1.1 fail on revision 1.2 (``ID``, and ``STATUS`` after a core reset).
+
+Two mutants of the new bit stand as faults of the configuration: ``tests/faults/error_any_stuck.patch`` (``ERROR_ANY`` stuck at 0) and ``tests/faults/error_any_missing_bit.patch`` (ADDRESS left out of it). Each fails the ``registers`` run.
+
 Targets
 -------
 

@@ -125,3 +125,13 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through a dsc_reset_sync of its own clock"
+
+# mutants of the new STATUS bit, planted in the patched copy that make eco-source writes; no build
+# step runs, since one would write the copy again without them
+[[fault]]
+patch = "tests/faults/error_any_stuck.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/faults/error_any_missing_bit.patch"
+fails = "bench:run/test=registers,seed=1"
