@@ -10,18 +10,21 @@ SLVT share of each level          at most 35% of the standard cells     ``check-
 approved list, netlists, layouts  no instance of another cell           ``check-approved-all``    ``check_approved.py``
 idle power of each level          at most 15% of full-load power        ``check-idle-power``      ``check_idle_power.py``
 static drop, lane and top added   at most 3% on each rail               ``check-ir-split``        ``check_ir_split.py``
-spare cells of each level         0.75% to 1.5% of the logic cells,     ``check-spares``          ``check_spares.py``
-                                  one mix, every cell within 25 um
+spare cells of each level         gates left 0.75% to 1.5% of the       ``check-spares``          ``check_spares.py``
+                                  logic cells, one mix, every cell
+                                  within 25 um of gates left
 ================================= ===================================== ========================= ======================
 
 ``make checks`` runs all five, and ``make check-cases`` runs the small bad inputs of ``tests/cases`` that each check must reject. Every target reads the level folders as they stand and never rebuilds them, so synthesis and layout must have run first.
+
+The top's final layout is the one that ``TOP_FINAL`` names in the Makefile, the metal-only change of revision 1.2 in ``build/dsc_top_eco`` (doc/plan.rst, section Revision 1.2). Where the five checks read the top's final netlist, DEF, GDS, database, parasitics or sign-off report, they read those of the change, while the top's synthesized and placed files are still those of the frozen top in ``build/dsc_top``. ``make signoff`` builds the lane, the frozen top and the change to GDS and runs the sign-off command on ``signoff/dsc_lane.toml`` and on the change's ``signoff/dsc_top_eco.toml``. It then runs the project's checks (``SIGNOFF_OWN``), the two gate-level register runs of the change among them, flat timing of the change's layout with its comparison across the lanes' pins, and the hand-off, which carries the mask comparison. Every part runs, and any failure fails the target. The frozen top's own configuration, ``signoff/dsc_top.toml``, is not run by ``make signoff`` (``make top-signoff`` runs it). With ``TOP_FINAL`` set to ``build/dsc_top``, every part reads the frozen top again and the checks of the change are left out.
 
 SLVT share
 ----------
 
 The script counts the instances of a netlist or of the COMPONENTS of a DEF by the LEF class of their cell. Standard cells are those of class ``CORE`` with logic, and an SLVT cell is one whose name ends in ``_ASAP7_75t_SL``. Taps (``CORE WELLTAP``), fill and decap (``CORE SPACER``) have no logic and are counted apart, as are macros (``BLOCK``): the SRAMs in both levels and the six lanes in the top. The share at the top is that of the top's own cells, because each lane is judged at its own level. A cell that no LEF names fails the check.
 
-The inputs are the synthesized, placed and final netlists and DEFs of both levels (``LANE_DESIGNS`` and ``TOP_DESIGNS`` in ``mk/checks.mk``), with the top's final files still to come.
+The inputs are the synthesized, placed and final netlists and DEFs of both levels (``LANE_DESIGNS`` and ``TOP_DESIGNS`` in ``mk/checks.mk``), the top's final files being those of ``TOP_FINAL``. The change's own synthesized netlist, ``build/dsc_top_eco/synth.v``, is not among them.
 
 Approved cell list
 ------------------
@@ -31,7 +34,22 @@ Approved cell list
 Spare cells
 -----------
 
-``check_spares.py`` reads a placed or final DEF with the LEFs of its cells. Logic cells are those of class ``CORE`` other than taps, fill and decap, and not named ``spare_*``. Spares are grouped into clusters by the number in their names (``spare_N_KIND``), and a cluster's position is the mean of its cells' centres. The check fails when the spare gates, tie cells not counted, are under 0.75% or over 1.5% of the logic cells, when a cluster's cells differ from the mix of the most common cluster, when a spare lies over 10 um from its cluster's position, or when a logic cell's centre lies over 25 um from every cluster. The place stage of each level runs it on ``3_place.def`` with the share held to 0.75% to 2.0%, since placement holds about a quarter fewer cells than the final layout, and fails when it fails, and ``check-spares`` runs it on both final DEFs. With ``--list FILE`` it writes every spare's cluster, name, cell and centre, which ``make handoff`` uses (doc/integration.rst).
+``check_spares.py`` reads a placed or final DEF with the LEFs of its cells, which give each cell's class, size and pin directions. Logic cells are those of class ``CORE`` other than taps, fill and decap, and not named ``spare_*``. Spares are grouped into clusters by the number in their names (``spare_N_KIND``), and a cluster's position is the mean of its cells' centres.
+
+A spare gate is in use when its output is on a net, or when one of its inputs is on a net other than its cluster's tie nets (``spare_N_lo`` and ``spare_N_hi``). A tie cell is in use when its net reaches a pin outside its own cluster's spares. The connections are read from the NETS statements that name a spare. A gate in use counts as a logic cell, because it now does the work of one, so the share is that of the spare gates left, tie cells not counted. The mix and the spread are judged on every spare as placed, those in use included, because a metal fix changes no cell. The reach is measured to the clusters that still hold at least one gate left. For each kind of gate in use, the script also prints the distance from the farthest logic cell to a gate of that kind left. That figure is not judged, because a single gate in use can take some cells past 25 um for its kind.
+
+The check fails (exit 1) when:
+
+* the spare gates left are under 0.75% or over 1.5% of the logic cells,
+* a cluster's cells differ from the mix of the most common cluster,
+* a spare lies over 10 um from its cluster's position,
+* a logic cell's centre lies over 25 um from every cluster with a gate left, or no cluster holds one,
+* a spare gate has an input on no net,
+* a spare gate in use drives no net.
+
+It exits with 2 when an input cannot be read: a missing file, a cell that no LEF names or whose LEF gives no pin directions, a component that is not placed, a DEF without NETS, or a net statement that it cannot parse.
+
+The place stage of each level runs it on ``3_place.def`` with the share held to 0.75% to 2.0%, since placement holds about a quarter fewer cells than the final layout, and fails when it fails. ``check-spares`` runs it on the lane's final DEF and on that of ``TOP_FINAL``. With ``--list FILE`` it writes the spares in use and then the spares left, each part under a comment line with its count (``# spares in use: N, with the nets they drive`` and ``# spares left: N``) and a header line. Each line gives the spare's cluster, name, cell and centre in um, tab-separated, and a spare in use also gives the nets that it drives, or ``-`` for none. ``make handoff`` hands the list off for each level (doc/integration.rst).
 
 Idle power
 ----------
@@ -40,7 +58,7 @@ The workload run of the top-level testbench prints the full-load window (``full_
 
 The activity comes from a simulation of the layout netlist of the level, not of the RTL. For the lane, the testbench runs on the top's RTL with the lane's final netlist in all six lanes, and for the top on the top's netlist with the lanes as RTL. The SRAMs run as their models and the cells as zero-delay models written from the approved typical Liberty (``cell_models.py``). Every net of the netlist is traced, so the activity is exact for the workload, but glitches are not counted. The simulator counts the activity of the level's instance from a given time, so each window takes one run that counts from the window's start and stops at its end, and a third run of the whole workload must end in ``BENCH PASS`` with the same windows as the RTL run of ``make bench``. The three runs go side by side (``power_windows.py``, three threads). The simulation is four-state with every register starting at 0, and a window fails when one of its nets is unknown for any part of it, or when the file does not cover exactly the window. The power analysis reads activity for pins, so every cell pin of the window's file takes the activity of its net. The simulator and its options are set in ``tools/power.mk``. On 3 threads, with 4 for the power analysis, the lane's measurement takes about 4 minutes and the top's about 5, mostly the window runs (idle-power-01).
 
-The power of each window is then reported for the lane's ``u_lane0`` on its routed database and parasitics, and for the top on its own layout, at the typical corner with the approved Liberty, the functional constraints and the propagated tree (``window_power.tcl``, run as ``$(PNR)``). Standard-cell power is the total less the macro and pad groups, so the SRAMs and, at the top, the lanes are left out. The check fails when fewer than 90% of the pins take their activity from the simulation. The layouts are named by ``LANE_POWER_DB``, ``LANE_POWER_SPEF`` and ``LANE_POWER_NETLIST`` and the same for the top, whose defaults are the final files. For a placed top, ``TOP_POWER_SPEF`` is left empty, and the wires are then estimated from placement with ideal clocks.
+The power of each window is then reported for the lane's ``u_lane0`` on its routed database and parasitics, and for the top on its own layout, at the typical corner with the approved Liberty, the functional constraints and the propagated tree (``window_power.tcl``, run as ``$(PNR)``). Standard-cell power is the total less the macro and pad groups, so the SRAMs and, at the top, the lanes are left out. The check fails when fewer than 90% of the pins take their activity from the simulation. The layouts are named by ``LANE_POWER_DB``, ``LANE_POWER_SPEF`` and ``LANE_POWER_NETLIST`` and the same for the top, whose defaults are the final files of ``TOP_FINAL``. For a placed top, ``TOP_POWER_SPEF`` is left empty, and the wires are then estimated from placement with ideal clocks.
 
 Static drop of both levels
 --------------------------
@@ -72,34 +90,90 @@ router's analysis, sign-off's powers, feed and resistances       0.86%        1.
 
 At the top, sign-off would take the same feed (signoff/dsc_top.toml gives no sources) and the same lane power, so from the scripts its figure can be expected to differ from ``ir-estimate-top`` in four ways. The full-load activity of the top's own cells and the router's solver make the estimate the higher figure. The tables, which sign-off takes at their Liberty power plus 2.5 mW, and the lower M8 and M9 resistances make it the lower one. The sign of the difference was not known until sign-off ran there (Results at commit e5b5fcd). Two further points were not examined. The voltage files list each macro and lane at one point, so how each solver spreads a block's current over its pins is not known. The lane's figure is taken with its M6 pins fed along their whole length, while the top joins them only where its M7 straps cross, every 10.8 um, and whether the top's analysis counts the lane's M6 between those crossings was not checked.
 
+Checks of the revision 1.2 change
+---------------------------------
+
+Four further targets guard the metal-only change of the top. Two check that the frozen layout is still release 1.1's and that the change touched no layer outside the metal that it may use. The other two check that the change's netlist reads as revision 1.2 and that release 1.1's netlist does not. The targets are in ``mk/eco_checks.mk`` and ``mk/eco.mk``.
+
+=============================== ================================================ ======================================
+check                           fails when                                       make target
+=============================== ================================================ ======================================
+frozen top against release 1.1  a checksum of the final DEF or GDS differs       ``eco-frozen-check``
+masks of the change             a layer outside M1 to M7 and V1 to V6 differs    ``eco-masks``
+registers, the change's netlist the ``registers`` run does not pass              ``eco-netlist-registers``
+registers, release 1.1 netlist  the run does not fail on the ``ID`` read         ``eco-netlist-registers-frozen``
+=============================== ================================================ ======================================
+
+Frozen top
+~~~~~~~~~~
+
+``eco/frozen_top.checksums`` holds checksums of the frozen top's final DEF and GDS, written by ``scripts/frozen_checksums.py write`` from a build of commit 7caecbc (release 1.1), which the file's first line names. The DEF has one checksum for each section and for each kind of statement outside a section (``DIEAREA``, ``ROW`` and so on). Each is taken over the statements regardless of their order and spacing, with comments and ``HISTORY`` left out. The GDS has one for each layer and datatype, taken over every shape (as its polygon, or as a text) together with the cells that hold it and the places of their instances, and one each for the database unit and the names of the top cells. Each line also gives the number of statements or shapes. Dates and tool lines therefore count for nothing, while the same shapes moved into other cells change the checksum.
+
+``make eco-frozen-check`` compares ``build/dsc_top/6_final.def`` and ``6_final.gds`` with the file (``FROZEN_DEF``, ``FROZEN_GDS`` and ``FROZEN_CHECKSUMS``). The script exits with 1 when a checksum differs, is missing or is new, and names the section or layer. It exits with 2 when a file is missing, the DEF is cut short or a section holds another number of statements than it declares, the GDS cannot be read, or the checksum file lacks its DEF or its GDS lines. The first stage of the change depends on the check, so the patch is never made on a rebuild that has drifted from release 1.1. The stamp, ``build/eco_checks/frozen_top.ok``, is renewed only when the content of the layout, the checksums or the script changes, and it is removed before the comparison, so a failed comparison leaves none.
+
+Masks
+~~~~~
+
+``make eco-masks`` compares the change's GDS, ``build/dsc_top_eco/6_final.gds``, with the frozen top's, layer by layer (``scripts/compare_masks.py``). A layer whose checksum is the same on both sides, in the sense above, is equal. On any other layer the instances that both sides place alike cancel, and the rest is flattened and counted as shapes removed and added. The layers are named from the platform's layer properties and its technology file, and every datatype of an allowed layer is allowed, pins included. Only M1 to M7 and V1 to V6 may differ, the layers of the patch's wires, vias and pin access. The table, ``build/eco_checks/masks.txt``, lists each layer that differs with its GDS number, the shapes removed, added and changed, and whether it is allowed, and ends in a ``PASS`` or ``FAIL`` line. A layer that differs only in which cells hold its shapes is named apart and passes. The script exits with 1 when a layer outside the allowed ones differs. It exits with 2 when a GDS or the layer properties are missing or unreadable, an allowed name is not in them, the database units differ, or a GDS has more than one top cell. ``make handoff`` hands the table off as ``dsc_top_masks.txt``.
+
+Gate-level register runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs take the ``registers`` test of the patched top-level testbench (``build/eco/src/tb/``, seed 1, 0.714 ns period) on a netlist of the top, with the release 1.1 lane netlist ``build/dsc_lane/6_final.v`` in all six lanes, the SRAM models, and the platform's cell models without delays. Registers start at 0, because from an unknown start the table reads of the test leave x on ``reg_rdata`` while ``reg_ack`` is high. A run is stopped after 600 s, and its log is ``build/eco/gates/registers/registers.log`` or ``registers_frozen/registers.log``.
+
+``eco-netlist-registers`` runs the test on ``ECO_NETLIST``, by default ``build/dsc_top_eco/6_final.v``, and passes only when the last verdict of the log is ``BENCH PASS``. ``eco-netlist-registers-frozen`` runs it on release 1.1's ``build/dsc_top/6_final.v`` and passes only when the run ends in ``BENCH FAIL`` with a mismatch of the ``ID`` read at 0x0000 that gave 0x44534301. Either target fails when its netlist is missing or the run gives no verdict, as after a crash or the time-out. Release 1.1's netlist is thus the bad input of the register run, and it is run in every ``make signoff``. Neither target has a script under ``tests/cases``.
+
 Bad inputs
 ----------
 
-=============================== =================================================================== =======
-script                          cases                                                                expected
-=============================== =================================================================== =======
-``approved_check.sh``           a netlist, a DEF and a router netlist with cells outside the list     exit 1
-``slvt_check.sh``               3 SLVT of 7 standard cells (43%), in a netlist and a DEF              exit 1
-``slvt_check.sh``               a cell that no LEF names, and a missing file                          exit 2
-``idle_power_check.sh``         idle at 20% of full load                                              exit 1
-``idle_power_check.sh``         activity on the ports alone, and a level without reports              exit 2
-``power_windows_check.sh``      a file longer than its window, a net unknown for part of it, states   exit 2
+=============================== =================================================================== ====================
+script                          cases                                                               expected
+=============================== =================================================================== ====================
+``approved_check.sh``           a netlist, a DEF and a router netlist with cells outside the list   exit 1
+``slvt_check.sh``               3 SLVT of 7 standard cells (43%), in a netlist and a DEF            exit 1
+``slvt_check.sh``               a cell that no LEF names, and a missing file                        exit 2
+``idle_power_check.sh``         idle at 20% of full load                                            exit 1
+``idle_power_check.sh``         activity on the ports alone, and a level without reports            exit 2
+``power_windows_check.sh``      a file longer than its window, a net unknown for part of it, states exit 2
                                 that do not fill it, an unreadable net line, a file without its
                                 duration or the scope, and a simulator that fails
-``ir_split_check.sh``           0.98% in the lane and 2.10% at the top on VSS                         exit 1
-``ir_split_check.sh``           a rail missing at one level, a drop check that did not run            exit 2
-``ir_estimate_check.sh``        a voltage file without voltages                                       exit 2
-``ir_estimate_check.sh``        a rail at 1.000% against a limit of 0.8%                              exit 1
-``spares_check.sh``             one cluster of two (0.50%), a cluster with ``NAND2x2`` in place of    exit 1
+``ir_split_check.sh``           0.98% in the lane and 2.10% at the top on VSS                       exit 1
+``ir_split_check.sh``           a rail missing at one level, a drop check that did not run          exit 2
+``ir_estimate_check.sh``        a voltage file without voltages                                     exit 2
+``ir_estimate_check.sh``        a rail at 1.000% against a limit of 0.8%                            exit 1
+``spares_check.sh``             one cluster of two (0.50%), a cluster with ``NAND2x2`` in place of  exit 1
                                 ``NAND2x1``, a logic cell 60 um away, a spare flop 15 um from its
                                 cluster
-``spares_check.sh``             a missing DEF                                                         exit 2
-=============================== =================================================================== =======
+``spares_check.sh``             two gates and a tie cell in use (0.87% left), with the three listed exit 0
+                                with their nets and the 17 left
+``spares_check.sh``             a gate with an input moved and its output open, a gate with an      exit 1
+                                open input, five gates of one cluster in use (0.69% left)
+``spares_check.sh``             a missing DEF                                                       exit 2
+``frozen_check.sh``             the unchanged DEF and GDS, another date and tool line in the DEF,   exit 0
+                                other dates in the GDS, components in another order
+``frozen_check.sh``             one DEF coordinate changed, one GDS shape moved, a GDS layer left   exit 1
+                                out, the same shapes in other cells
+``frozen_check.sh``             a DEF cut short, a section with fewer statements than it declares,  exit 2
+                                a missing DEF or GDS, an unreadable GDS, a GDS cut short, checksums
+                                without the GDS, a missing checksum file
+``frozen_check.sh``             ``make eco-frozen-check`` on one DEF coordinate changed, which      exit 2 from make
+                                leaves no stamp (new dates alone pass without a new comparison)
+``masks_check.sh``              other dates, a wire moved and a via added on M1, V1 and M2, the     exit 0
+                                same shapes in other cells
+``masks_check.sh``              an inverter moved by one site (gate and active listed), an M8 wire  exit 1
+                                changed
+``masks_check.sh``              an unreadable GDS, a missing GDS, a layer name that the layer map   exit 2
+                                lacks, a missing layer map
+``masks_check.sh``              ``make eco-masks`` on the moved inverter, which writes its table    exit 2 from make
+                                and leaves no stamp
+=============================== =================================================================== ====================
 
-Each script prints a line for every case and ends with the counts of passed and failed cases.
+Each script prints a line for every case and ends with the counts of passed and failed cases. Rows with exit 0 are inputs that the check must accept.
 
 Results
 -------
+
+The figures below come from layouts of the frozen top and earlier ones. No figure of the change's layout is given here yet.
 
 Results at commit 7caecbc
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Bridle-DSC specification
 ========================
 
-Bridle-DSC is the volume scan converter of a matrix-probe 4D ultrasound SoC. It takes log-detected beam data, 64 x 64 lines of up to 1,024 16-bit range samples a volume, and writes a Cartesian volume of up to 256 x 256 x 256 16-bit voxels to the memory fabric. It is built on ASAP7 with the approved cell list, at a core clock of 1.4 GHz (0.714 ns), as a top level ``dsc_top`` that holds six identical hardened lane partitions ``dsc_lane`` (instances ``u_lane0`` to ``u_lane5``). Each lane holds 32 fakeram7_128x64 macros and the top holds two fakeram7_256x32, 194 macros in all.
+Bridle-DSC is the volume scan converter of a matrix-probe 4D ultrasound SoC. It takes log-detected beam data, 64 x 64 lines of up to 1,024 16-bit range samples a volume, and writes a Cartesian volume of up to 256 x 256 x 256 16-bit voxels to the memory fabric. It is built on ASAP7 with the approved cell list, at a core clock of 1.4 GHz (0.714 ns), as a top level ``dsc_top`` that holds six identical hardened lane partitions ``dsc_lane`` (instances ``u_lane0`` to ``u_lane5``). Each lane holds 32 fakeram7_128x64 macros and the top holds two fakeram7_256x32, 194 macros in all. Release 1.2 carries revision 1.2 of the register map, made as a metal-only change of the release 1.1 top (section Revision 1.2).
 
 Each lane resamples one elevation slab in three separable passes (range, beam, elevation), each a 4-tap, 32-phase polyphase interpolator, with a corner-turn buffer between passes. The top splits the input stream over the lanes, plans the slabs, writes the voxels that fall outside the sector, packs the lanes' output into 192-bit writes and decodes the register port.
 
@@ -227,7 +227,7 @@ cell                     use
 
 The approved list has no 2:1 mux cell. ``AO22x1`` with the select on ``B2`` and its inverse from the cluster's ``INVx1`` on ``A2`` gives ``Y = A1 & !S | B1 & S``, a non-inverting mux in two cells of the same cluster.
 
-Every input is tied, the NAND and OR-AND inputs high and all others low, and every output is open. The gates and the tie nets are kept from optimization (``set_dont_touch``). The spare flops are left free, because the tree builder stops on a flop under ``dont_touch`` (ODB-0370). Their clock, data, scan input and scan enable are tied low, so they take no clock and stand in no scan chain. Every spare instance is named ``spare_N_KIND`` (for example ``spare_12_nand``), with N the cluster.
+Until a fix uses a spare, every input is tied, the NAND and OR-AND inputs high and all others low, and every output is open. The gates and the tie nets are kept from optimization (``set_dont_touch``). The spare flops are left free, because the tree builder stops on a flop under ``dont_touch`` (ODB-0370). Their clock, data, scan input and scan enable are tied low, so they take no clock and stand in no scan chain. Every spare instance is named ``spare_N_KIND`` (for example ``spare_12_nand``), with N the cluster.
 
 ``flow/spares.tcl`` places the clusters after global placement and before the first legalization, so that the rows still have room for them. It counts logic cells, the level's signal ports and, at the top, the lanes' pins on a square grid, and takes the squares fullest first. A square gets clusters until every point in it lies within the reach of one, each cluster at the point nearest the centre of the points still out of reach. A cell that global placement left over a macro counts at the macro's nearest edge. Free rows within 20 um of any of those points count as well, sampled every 5 um on every fourth row and 2 um inside each row segment's ends, with the larger row reach, because repair and later fixes put cells where placement left none. Each site then moves to the nearest point of a row segment that leaves 2 um at its ends, so that a cluster at a macro's edge keeps to one segment. The reach at placement is smaller than the 25 um bar, because the clock tree, repair and hold buffers come later and the legalizer moves cells:
 
@@ -240,6 +240,8 @@ top      30 um     17 um     22 um     138      1,104       1.66% of 66,356  1.3
 
 ``scripts/check_spares.py`` checks the placed DEF of each level at the end of placement and both final DEFs in ``make check-spares`` (doc/checks.rst). The placed layout holds about a quarter fewer cells than the final one, so the share at placement is held to 0.75% to 2.0% and the final share to 0.75% to 1.5%. Counting the placed cells alone left two slew repair buffers, which repair put into the channel between lanes 1 and 2 after placement, 26.4 um from the nearest cluster in run make-signoff-03. Every free row sampled instead took 180 clusters at the top, 2.2% at placement, most of them in the empty strips along the die's edges. Rows within 10 um of the placed logic left a repair buffer on the north edge strip at 27.5 um, and rows within 20 um cover every final cell (runs/top-fixes-01.rst).
 
+A fix connects the inputs of a spare gate to the nets that it needs and its output to a new net, and the gate keeps its place. From then on the spare check counts the gate as a logic cell, and the share and the 25 um reach are those of the gates left. At the top, ``make check-spares`` judges the final DEF of revision 1.2, which uses 18 gates (section Revision 1.2).
+
 Timing budgets
 --------------
 
@@ -249,3 +251,18 @@ Rates
 -----
 
 With X = Y = 256 and a full sector, a lane with 43 values of y needs 43 * 128 = 5,504 cycles a row. The beam pass needs 16 * 128 = 2,048 cycles a row and the range pass about 3,072 a group, against 22,016 for the group's four rows of the elevation pass. The input port carries a group in 4,096 W cycles (12,288 with W = 3), 56% of the group's time. Six lanes give 12 voxels a cycle at most, exactly one 192-bit word a cycle, so the merge chain runs at its capacity and the measured rate is expected just under 12 voxels a cycle. The input bounds smaller outputs: at most X * Y / (1,024 W) voxels a cycle.
+
+Revision 1.2
+------------
+
+Revision 1.2 of the register map adds ``ERROR_ANY`` as STATUS bit 3, which reads 1 while any bit of ERROR is set, and changes ID to 0x4453_4302 (the interface specification, section Changes from revision 1.1). It is made as a metal-only ECO on the final layout of the release 1.1 top, with the top's spare gates. The lanes are not touched.
+
+Frozen design. The RTL, testbenches, unit tests, constraints and flow of release 1.1 stay as they are, so ``make`` still rebuilds release 1.1, whose top in ``build/dsc_top`` is the frozen top. The change to the RTL and the testbenches is held as patches in ``eco/``, which ``make eco-source`` applies to a copy under ``build/eco/src/`` with the same relative paths, and ``eco/design.json`` describes the patched design. The patched RTL is synthesized with the top's script, and the change's netlist is proven equivalent to it.
+
+Checksum gate. Checksums of the final DEF of release 1.1, section by section, and of its GDS, layer by layer, were taken from a build of commit 7caecbc with dates and tool lines left out, and are kept in ``eco/frozen_top.checksums``. The first stage of the change runs only after the frozen top has matched them (``make eco-frozen-check``), so a rebuild that has drifted from release 1.1 is never patched.
+
+Patch. The first stage reads ``build/dsc_top/6_final.odb`` and builds the change from 18 gates (NAND, NOR, inverter, AND-OR and OR-AND) on nets of the frozen top. STATUS bit 3 enters through an OR-AND gate at the D pin of bit 3 of the read data register. ID bits 1:0 change through the hold inputs of the cells that drive the D pins of bits 0 and 1, which are far from critical, so that the decode paths into the read data keep their slack. Each gate takes a free spare of its kind, one whose every input is still on its cluster's tie nets, and the mapping seeks the least weighted wire. It starts from the free spare nearest the mean position of the frozen drivers and pins that each gate connects to, then moves one gate to another free spare or swaps two gates of a kind while the wire falls. The wire is the half perimeter of each new net plus the Manhattan distance from each gate to the frozen drivers and pins that it connects to, counted ten times for the seven gates on late paths (the decode of the access cycle and the gates into bits 0, 1 and 3).
+
+Routing. The nets whose pins change are the 18 new nets, the frozen nets that the gates read or take pins from, and the tie nets of the clusters used, 44 in all. Their wiring is removed, and the second stage routes them alone on M2 to M7, with their pin access on M1, while every other net is held as special wiring with its own shapes, which the router takes as a fixed obstacle. A route in place would also move neighbouring nets and the clock trunks to make way, and the top has little hold margin on its clock nets. ``scripts/splice_nets.py`` then copies the wiring of the 44 nets into the patched layout, in which every other net keeps the wiring of release 1.1. The final stage checks placement, routing and the router's rule checks, extracts the parasitics, times every mode and corner as for the frozen top, and lists the worst setup and hold path through each spare of the patch at SS and FF.
+
+Sign-off. The change has a sign-off configuration of its own, ``signoff/dsc_top_eco.toml``, with locked limits equal to the top's. Its ``[frozen]`` table compares the final layout with ``build/dsc_top/6_final.def``. It keeps the cells, fill, pins, pin order, outline, ports and clock tree, and every shape on V0, on V7 and above (the supply mesh on M8 and M9 among them) and on the pad layer. The goals hold the cells added, removed, resized and moved at 0 and the nets rerouted at 44 at most. ``make eco-masks`` compares the change's GDS with the frozen top's layer by layer, and only M1 to M7 and V1 to V6 may differ. The table of changed masks is handed off with the layout. ``make signoff`` builds and signs off the lane and the change, whose layout the Makefile names once as ``TOP_FINAL``, and runs the project's checks, flat timing and the hand-off on it. Among these checks, the register test of the patched testbench runs at gate level on the change's netlist, where it must pass, and on that of release 1.1, where it must fail on ID (doc/checks.rst).
