@@ -266,7 +266,7 @@ top-signoff: top-final
 # final top, each with its own configuration, then the project's own checks, flat timing of the final top
 # among them, and the views for chip integration; every part runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
-SIGNOFF_OWN := scan-lane scan-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
+SIGNOFF_OWN := scan-lane scan-top scan-trace capture-lane capture-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
   ir-estimate-top check-spares $(TOP_FINAL_CHECKS)
 SIGNOFF_FLAGS ?=
 signoff: $(LANE)/6_final.gds $(TOP_FINAL_STAGE)
