@@ -70,8 +70,9 @@ eco-netlist-registers: $(ECO)/sources.txt $(ECO_CELLS) $(ECO_MEMORIES)
 
 # release 1.1 reads ID 0x4453_4301, so the run must reach its verdict and fail on that read
 ECO_FROZEN_ID := 0x44534301
-eco-netlist-registers-frozen: $(ECO)/sources.txt $(ECO_CELLS) $(ECO_MEMORIES) $(TOP)/6_final.v
-	$(call eco_registers_run,$(ECO_GATES)/registers_frozen,$(TOP)/6_final.v)
+ECO_FROZEN_NETLIST ?= $(TOP)/6_final.v
+eco-netlist-registers-frozen: $(ECO)/sources.txt $(ECO_CELLS) $(ECO_MEMORIES) $(ECO_FROZEN_NETLIST)
+	$(call eco_registers_run,$(ECO_GATES)/registers_frozen,$(ECO_FROZEN_NETLIST))
 	@log=$(ECO_GATES)/registers_frozen/registers.log; \
 	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH FAIL" ] \
 	  && grep -q "^MISMATCH .*: ID: read 0x0000 gave $(ECO_FROZEN_ID)," $$log; then \

@@ -58,3 +58,6 @@ top-fixes-01,95bd457,dsc_top,final timing,0.028,,0.013,,,,"row-end M5 pairs besi
 make-signoff-04,95bd457,both,sign-off,0.0241,,0.0126,,0,,"make signoff --record in the clone of make-signoff-03 at 95bd457: SIGNOFF PASS both levels (lane +24.1/+13.5 ps, top +28.5/+12.6 ps), every project check passed; compare-timing-top 3.8 ps on reg_clk outputs at FF (reference register chosen differently by the two timers)"
 release-1.1,7caecbc,both,sign-off,0.0241,,0.0126,,0,,"plain make signoff of a fresh clone of 7caecbc: SIGNOFF PASS both levels with record (25 and 26 figures equal), every project check passed; then signoff run --release at both levels"
 ci-685c045,685c045,both,CI,,,,,,,28 of 28 in 47 min with an empty home folder, after the release run
+eco-1.2,be21dd1,dsc_top_eco,final timing,0.028,,0.013,,0,,"revision 1.2 as a metal-only change of the release 1.1 top: 18 spares, 44 nets rerouted with every other net held, no cell changed; worst patch path +58.0 ps setup at SS and +54.9 ps hold at FF; only M1 to M7 and V1 to V6 changed"
+make-signoff-05,be21dd1,both,sign-off,0.0241,,0.0126,,0,,"make signoff --record: SIGNOFF PASS dsc_lane and dsc_top_eco (frozen, goals, faults, equiv, rtl passing; top +28.5/+12.6 ps), every project check passed; record commit 35eb80e"
+ci-be21dd1,be21dd1,both,CI,,,,,,,"32 of 32 in 79 min with an empty home folder, beside make-signoff-05"
