@@ -61,5 +61,5 @@ eco-final: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png $(TOP_ECO)/eco_patch.pn
 
 # the patch's nets and spares over the area that they span
 $(TOP_ECO)/eco_patch.png: $(TOP_ECO)/6_final.odb scripts/eco_picture.tcl
-	KIT_DIR=$(KIT) BLOCK_LEFS=$(LANE)/views/dsc_lane.lef DEF_FILE=$(TOP_ECO)/6_final.def PATCH_NETS=$(TOP_ECO)/eco_nets.txt \
-	  IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/eco_picture.tcl > $(TOP_ECO)/picture_patch.log 2>&1
+	KIT_DIR=$(KIT) FLOW_DIR=flow BLOCK_LEFS=$(LANE)/views/dsc_lane.lef DEF_FILE=$(TOP_ECO)/6_final.def \
+	  PATCH_NETS=$(TOP_ECO)/eco_nets.txt IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/eco_picture.tcl > $(TOP_ECO)/picture_patch.log 2>&1

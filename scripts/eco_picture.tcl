@@ -1,16 +1,4 @@
-set kit_dir $::env(KIT_DIR)
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro_lef [glob -nocomplain $kit_dir/lef/fakeram7_*.lef] {
-  read_lef $macro_lef
-}
-foreach block_lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
-  if {$block_lef ne ""} {
-    read_lef $block_lef
-  }
-}
+source $::env(FLOW_DIR)/read_kit.tcl
 read_def $::env(DEF_FILE)
 
 # the patch's nets in one colour and its spares in another, over the area that they span
