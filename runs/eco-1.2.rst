@@ -94,7 +94,32 @@ nets rerouted                   none                           44, the patch's 4
 router check, final layout      0 markers                      0 markers
 =============================== ============================== ==============================
 
-The patch paths come from ``build/dsc_top_eco/eco_paths_SS.txt`` and ``eco_paths_FF.txt``, the worst path through each spare. The cell and net figures are those of sign-off's ``frozen`` check.
+The patch paths come from ``build/dsc_top_eco/eco_paths_SS.txt`` and ``eco_paths_FF.txt``: each spare's worst setup path at SS and worst hold path at FF, in ps.
+
+================ ==================== ========= ======== ==========================
+spare            net driven           setup, SS hold, FF endpoint of the setup path
+================ ==================== ========= ======== ==========================
+``spare_9_oai``  eco_read_data3_next  +86.8     +54.9    ``read_data[3]``
+``spare_9_nor``  eco_status_error     +165.4    +95.9    ``read_data[3]``
+``spare_5_oai``  eco_read_data0_load  +134.9    +110.8   ``read_data[0]``
+``spare_5_aoi``  eco_read_data1_keep  +78.0     +125.6   ``read_data[1]``
+``spare_9_aoi``  eco_read_data1_hold  +58.0     +102.6   ``read_data[1]``
+``spare_5_nor``  eco_register_cycle   +134.9    +125.6   ``read_data[0]``
+``spare_9_inv``  eco_register_cycle_n +134.9    +136.0   ``read_data[0]``
+``spare_2_nor``  eco_word01_low       +166.5    +124.6   ``read_data[1]``
+``spare_2_oai``  eco_word23_low       +58.0     +148.3   ``read_data[1]``
+``spare_2_aoi``  eco_id               +58.0     +168.6   ``read_data[1]``
+``spare_2_nand`` eco_id_n             +195.2    +124.6   ``read_data[0]``
+``spare_4_nor``  eco_word1_low        +255.6    +136.1   ``read_data[3]``
+``spare_4_nand`` eco_status_n         +165.4    +136.1   ``read_data[3]``
+``spare_6_oai``  eco_status_any_n     +165.4    +95.9    ``read_data[3]``
+``spare_5_nand`` eco_error01          +238.7    +107.5   ``read_data[3]``
+``spare_6_nand`` eco_error23          +259.1    +99.7    ``read_data[3]``
+``spare_6_nor``  eco_error03_none     +238.7    +99.7    ``read_data[3]``
+``spare_6_aoi``  eco_error_none       +238.7    +95.9    ``read_data[3]``
+================ ==================== ========= ======== ==========================
+
+The cell and net figures are those of sign-off's ``frozen`` check.
 
 Sign-off, make-signoff-05
 -------------------------
