@@ -28,30 +28,30 @@ Bits 0 and 1 enter through the mux cells' hold inputs so that the decode paths i
 
 Eighteen spare gates are used. ``flow/dsc_top_eco/patch.tcl`` finds each gate's spare by the least total wire, counted as half perimeters of the new nets and distances from the drivers of the nets that it reads, with ten times the weight on the gates of late paths. It starts from the nearest free spare in list order and moves or swaps gates of a kind while that gains. The nearest spare alone put the bit 3 OR 22 um from its flop.
 
-================== ====================== ========== ===================== ================================
-spare              cell                   position   net driven            function
-================== ====================== ========== ===================== ================================
-``spare_9_oai``    ``OA22x2_ASAP7_75t_R`` 214, 269   eco_read_data3_next   D of ``read_data[3]``
-``spare_9_nor``    ``NOR2x1_ASAP7_75t_R`` 213, 269   eco_status_error      STATUS read with an error
-``spare_5_oai``    ``OA22x2_ASAP7_75t_R`` 201, 258   eco_read_data0_load   A2 of the AO32 of bit 0
-``spare_5_aoi``    ``AO22x1_ASAP7_75t_R`` 200, 257   eco_read_data1_keep   A2 and A3 of the AO32 of bit 1
-``spare_9_aoi``    ``AO22x1_ASAP7_75t_R`` 214, 269   eco_read_data1_hold   A1 of the AO32 of bit 1
-``spare_5_nor``    ``NOR2x1_ASAP7_75t_R`` 200, 258   eco_register_cycle    register access in ACCESS
-``spare_9_inv``    ``INVx1_ASAP7_75t_R``  213, 269   eco_register_cycle_n
-``spare_2_nor``    ``NOR2x1_ASAP7_75t_R`` 173, 270   eco_word01_low        word bits 1:0 zero
-``spare_2_oai``    ``OA22x2_ASAP7_75t_R`` 174, 270   eco_word23_low        word bits 3:2 zero
-``spare_2_aoi``    ``AO22x1_ASAP7_75t_R`` 173, 271   eco_id                word 0
-``spare_2_nand``   ``NAND2x1_ASAP7_75t_R`` 174, 270  eco_id_n
-``spare_4_nor``    ``NOR2x1_ASAP7_75t_R`` 177, 242   eco_word1_low         word bits 1:0 equal 1
-``spare_4_nand``   ``NAND2x1_ASAP7_75t_R`` 178, 242  eco_status_n          not word 1
-``spare_6_oai``    ``OA22x2_ASAP7_75t_R`` 207, 241   eco_status_any_n      not (word 1 and an error)
-``spare_5_nand``   ``NAND2x1_ASAP7_75t_R`` 200, 257  eco_error01           ERROR bit 0 or 1
-``spare_6_nand``   ``NAND2x1_ASAP7_75t_R`` 207, 241  eco_error23           ERROR bit 2 or 3
-``spare_6_nor``    ``NOR2x1_ASAP7_75t_R`` 206, 241   eco_error03_none      no ERROR bit 0 to 3
-``spare_6_aoi``    ``AO22x1_ASAP7_75t_R`` 206, 241   eco_error_none        no ERROR bit
-================== ====================== ========== ===================== ================================
+================ ======================= ======== ==================== ==============================
+spare            cell                    position net driven           function
+================ ======================= ======== ==================== ==============================
+``spare_9_oai``  ``OA22x2_ASAP7_75t_R``  214, 269 eco_read_data3_next  D of ``read_data[3]``
+``spare_9_nor``  ``NOR2x1_ASAP7_75t_R``  213, 269 eco_status_error     STATUS read with an error
+``spare_5_oai``  ``OA22x2_ASAP7_75t_R``  201, 258 eco_read_data0_load  A2 of the AO32 of bit 0
+``spare_5_aoi``  ``AO22x1_ASAP7_75t_R``  200, 257 eco_read_data1_keep  A2 and A3 of the AO32 of bit 1
+``spare_9_aoi``  ``AO22x1_ASAP7_75t_R``  214, 269 eco_read_data1_hold  A1 of the AO32 of bit 1
+``spare_5_nor``  ``NOR2x1_ASAP7_75t_R``  200, 258 eco_register_cycle   register access in ACCESS
+``spare_9_inv``  ``INVx1_ASAP7_75t_R``   213, 269 eco_register_cycle_n
+``spare_2_nor``  ``NOR2x1_ASAP7_75t_R``  173, 270 eco_word01_low       word bits 1:0 zero
+``spare_2_oai``  ``OA22x2_ASAP7_75t_R``  174, 270 eco_word23_low       word bits 3:2 zero
+``spare_2_aoi``  ``AO22x1_ASAP7_75t_R``  173, 271 eco_id               word 0
+``spare_2_nand`` ``NAND2x1_ASAP7_75t_R`` 174, 270 eco_id_n
+``spare_4_nor``  ``NOR2x1_ASAP7_75t_R``  177, 242 eco_word1_low        word bits 1:0 equal 1
+``spare_4_nand`` ``NAND2x1_ASAP7_75t_R`` 178, 242 eco_status_n         not word 1
+``spare_6_oai``  ``OA22x2_ASAP7_75t_R``  207, 241 eco_status_any_n     not (word 1 and an error)
+``spare_5_nand`` ``NAND2x1_ASAP7_75t_R`` 200, 257 eco_error01          ERROR bit 0 or 1
+``spare_6_nand`` ``NAND2x1_ASAP7_75t_R`` 207, 241 eco_error23          ERROR bit 2 or 3
+``spare_6_nor``  ``NOR2x1_ASAP7_75t_R``  206, 241 eco_error03_none     no ERROR bit 0 to 3
+``spare_6_aoi``  ``AO22x1_ASAP7_75t_R``  206, 241 eco_error_none       no ERROR bit
+================ ======================= ======== ==================== ==============================
 
-Positions are cell centres in um. Inputs that a gate leaves unused stay on the tie net that they had. 1,086 spare gates and 276 tie cells are left in 138 clusters, 1.30% of the logic cells, and every logic cell lies within 21.8 um of a cluster that still holds a gate (``make check-spares``). The used tie-high cells of clusters 2, 4, 5, 6 and 9 now drive no pin.
+Positions are cell centres in um. Inputs that a gate leaves unused stay on the tie net that they had. 1,086 spare gates and 276 tie cells are left in 138 clusters, 1.30% of the logic cells, and every logic cell lies within 21.8 um of a cluster that still holds a gate (``make check-spares``). The tie-high cells of clusters 2 and 5 now drive no pin, since every input that they held went to the patch.
 
 Routing
 -------
@@ -161,7 +161,7 @@ registers, change's netlist    the patched ``registers`` run, cells without dela
 registers, release 1.1         the same run on release 1.1's netlist fails on ID 0x4453_4301             pass
 flat timing                    setup +24.0 ps at SS (inside lane 3), hold +12.6 ps at FF                 pass
 worst paths at lane pins       24 paths, sign-off and flat timing within 0.7 ps                          pass
-hand-off                       views written and read back; models against flat timing, lane -0.8 to    pass
+hand-off                       views written and read back; models against flat timing, lane -0.8 to     pass
                                +0.6 ps and top -6.8 to +2.3 ps; the list of changed masks
 ============================== ========================================================================= ==========
 
