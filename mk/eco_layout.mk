@@ -57,7 +57,9 @@ $(ECO_PATH_TABLES) &: $(TOP_ECO)/6_final.odb flow/dsc_top_eco/patch_paths.tcl
 	done
 	cat $(ECO_PATH_TABLES)
 
-eco-final: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png $(TOP_ECO)/eco_patch.png $(ECO_PATH_TABLES)
+# the change's sign-off reads the patched sources and their synthesis besides the layout
+eco-final: $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.png $(TOP_ECO)/eco_patch.png $(ECO_PATH_TABLES) $(ECO)/sources.txt \
+  $(TOP_ECO)/synth.v
 
 # the patch's nets and spares over the area that they span
 $(TOP_ECO)/eco_patch.png: $(TOP_ECO)/6_final.odb scripts/eco_picture.tcl
