@@ -153,6 +153,8 @@ The draw of the top was run again on the working tree after commit 19bcfd1, with
 
 The whole ``make signoff`` of commit e5b5fcd (run make-signoff-02), with the review runs, the register gates, the port registers and admission by parity, drew again at both levels. The top caught 28 of 30 over all modules and 17 of 20 in control logic, with survivors top 2, 3, 100, 101 and 105; the command set top 92 aside by its own rule (it changes only a memory's idle pins, unused reads, the order of words or scan mode) and redrew it. The lane caught 28 of 30 and 18 of 20, with survivors lane 13, 25, 90 and 98. Mutant numbers belong to each draw, so the same change can carry another number in another run.
 
+Revision 1.2 (``STATUS`` bit 3 ``ERROR_ANY`` and ``ID`` 0x4453_4302) patches the testbenches of the register block: the ``registers`` run checks ``ERROR_ANY`` after each error that the ports can cause, after partial and full clears and against a new error in the cycle of a clear, and the ``resets`` run expects it after a core reset (eco/README.rst). Its draw in make-signoff-05 caught 28 of 30 over all modules and 16 of 20 in control logic, with survivors top 2, 3, 92, 100, 101 and 105. Top 92 counted as a survivor there, where release 1.1's run had set it aside, because that run was made beside a CI run and the command's analysis of what the mutant changes did not finish; its reason stands in the table below. Two mutants of the new bit, ``ERROR_ANY`` stuck at 0 and with ADDRESS left out of it, are faults of the change's configuration, and the ``registers`` run catches both.
+
 Each check below was seen to fail on the mutant that it answers.
 
 ==================================================== ======================================= ==========================
