@@ -161,7 +161,7 @@ Each check below was seen to fail on the mutant that it answers.
 mutant                                               change at the ports                     caught by
 ==================================================== ======================================= ==========================
 top 8, gather slice 5 closes a word after every pair words of one pair from lane 5           packing check
-top 3, merge head uses the neighbour lane's low byte writer not reserved, 9 rows behind    writer_lag (``make bench-writer-lag``)
+top 3, merge head uses the neighbour lane's low byte writer not reserved, 9 rows behind      writer_lag (``make bench-writer-lag``)
 top 14, lane 1 plan queue reads row bit 5 as 0       rows 32 to 35 written over rows 0 to 3  limits (Z = 36)
 top 25, elevation table address bit 7 stuck at 1     rows z and z + 128 alias                registers (row walk)
 top 28, splitter window sign loaded every cycle      next group's window used during a group limits (alternating bases)
