@@ -61,3 +61,6 @@ ci-685c045,685c045,both,CI,,,,,,,28 of 28 in 47 min with an empty home folder, a
 eco-1.2,be21dd1,dsc_top_eco,final timing,0.028,,0.013,,0,,"revision 1.2 as a metal-only change of the release 1.1 top: 18 spares, 44 nets rerouted with every other net held, no cell changed; worst patch path +58.0 ps setup at SS and +54.9 ps hold at FF; only M1 to M7 and V1 to V6 changed"
 make-signoff-05,be21dd1,both,sign-off,0.0241,,0.0126,,0,,"make signoff --record: SIGNOFF PASS dsc_lane and dsc_top_eco (frozen, goals, faults, equiv, rtl passing; top +28.5/+12.6 ps), every project check passed; record commit 35eb80e"
 ci-be21dd1,be21dd1,both,CI,,,,,,,"32 of 32 in 79 min with an empty home folder, beside make-signoff-05"
+release-1.2-a,35eb80e,both,sign-off,,,,,,,"plain make signoff of a fresh clone of 35eb80e: lane SIGNOFF PASS, the change's sign-off found no patched sources or synthesis (make did not build them in an empty folder); stopped, mended in d7132c0"
+release-1.2-b,d7132c0,both,sign-off,0.0241,,0.0126,,0,,"plain make signoff of a fresh clone of d7132c0: SIGNOFF PASS dsc_lane and dsc_top_eco with record, every project check passed; signoff run --release not yet run"
+ci-50de168,50de168,both,CI,,,,,,,"32 of 32 in 80 min with an empty home folder, beside the fresh-clone run of d7132c0"
