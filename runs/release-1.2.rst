@@ -64,4 +64,10 @@ mutants, top, all and control   28 of 30, 17 of 20     28 of 30, 16 of 20
 coverage, top, lines, branches  100%, 99.69%           100%, 99.69%
 =============================== ====================== ======================
 
-Control mutant 92 counted as a survivor again (runs/eco-1.2.rst); this run's mutant draw overlapped the CI run's. ``signoff run --release`` has not been run for either configuration yet, so release 1.2 is not made.
+Control mutant 92 counted as a survivor again (runs/eco-1.2.rst); this run's mutant draw overlapped the CI run's.
+
+``signoff run signoff/dsc_lane.toml --release`` then passed in the same clone, in 17 minutes::
+
+   SIGNOFF PASS dsc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/dsc_top_eco.toml --release`` has not been run yet, so release 1.2 is not made.
