@@ -296,7 +296,7 @@ The volume store's reader must be programmed with the same range start, range st
 
 where ``r(z) = range_start + z * range_step``. The window holds every tap of the group when ``3 * range_step + 12 <= 8 * W``. Software must choose W to meet this rule, because the block does not check it: a tap outside the delivered window reads the background value. The first beat of a volume carries ``bf_tuser[0]`` and the last ``bf_tlast``. A volume is exactly Z / 4 * 4,096 * W beats.
 
-The stream may pause at any beat. The block holds ``bf_tready`` low while it plans a group (about 1,500 cycles at the start of a volume), while a lane's input FIFO is full, and while two volumes are in flight.
+The stream may pause at any beat. The block holds ``bf_tready`` low while it plans a group (about Y + 40 cycles for the first group of a volume, 295 at X = Y = 256), while a lane's input FIFO is full, and while two volumes are in flight.
 
 Memory fabric
 -------------

@@ -56,7 +56,7 @@ A volume is Z / 4 depth groups, each of every line in elevation-major, beam-mino
 Register port
 ~~~~~~~~~~~~~
 
-An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. They must stay stable until ``reg_ack`` rises. ``reg_ack`` rises once the access has been performed in the core, with ``reg_rdata`` valid for a read, and stays high until ``reg_req`` falls. ``reg_req`` may rise again only after ``reg_ack`` has fallen. Every access is acknowledged, including a refused write and an unmapped address.
+An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. They must stay stable until ``reg_ack`` rises. ``reg_ack`` rises once the access has been performed in the core, with ``reg_rdata`` valid for a read, and stays high until ``reg_req`` falls. ``reg_req`` may rise again only after ``reg_ack`` has fallen. Every access is acknowledged, including a refused write and an unmapped address. ``reg_clk`` may stop while no access is in progress (``reg_req`` and ``reg_ack`` low).
 
 Registers
 ---------
@@ -68,7 +68,7 @@ address       name             access bits      reset         function
 ============= ================ ====== ========= ============= ============================================================
 0x0000        ID               RO     31:0      0x4453_4302   block identifier, register map version in bits 7:0
 0x0004        STATUS           RO     1:0       0             volumes in flight (0 to 2)
-                                      2         0             slab planner busy
+                                      2         0             slab planner busy, from a volume's capture until the plans of its last depth group have been taken, which can be after its last write
                                       3         0             ERROR_ANY: 1 while any bit of ERROR is set
 0x0008        ERROR            W1C    0         0             FRAME: input framing fault
                                       1         0             TABLE: table write refused during a volume
@@ -113,7 +113,7 @@ Where requests meet
 * Table read against the slab planner: the planner has priority for the table macros. A register read of a table waits until the planner leaves the macro free for a cycle, then is performed and acknowledged. Reads are allowed at any time and return the stored word.
 * ERROR write-one-to-clear against a new error in the same cycle: the new error wins and its bit stays set, so STATUS.ERROR_ANY stays 1.
 * Register access during a core reset: performed and acknowledged once the core leaves reset, on the reset values of the configuration.
-* Register port reset during an access: ``reg_ack`` falls at once and the access is not acknowledged. A write that had already reached the core is performed.
+* Register port reset during an access: ``reg_ack`` falls at once and the access is not acknowledged. A write that had already reached the core is performed. A ``reg_req`` still high when the register port leaves reset starts a new access.
 * Core reset after an access was acknowledged: the access is not performed again. A core reset before the acknowledgement: the access is performed once the core leaves reset.
 * A beat offered in the first cycle after ``rst_n`` rises is not accepted until the core has left reset internally (``bf_tready`` stays low for the synchronizer's cycles).
 

@@ -12,7 +12,7 @@ The voxel values are computed in three passes over numpy arrays, with every prod
 
 The planner data are computed from the tables alone, without the passes. For every group the model gives the inside run of each row, ``q_lo``, ``q_hi``, the bounds ``B_0`` to ``B_6``, the six window bases and the share (first value of y and count) of every lane in every row. An empty share is given as first 0, count 0. The window check takes the lowest and highest tap line of each share and reports any that falls outside lines ``base_l`` to ``base_l + 15``.
 
-The output words are predicted per source. A lane's words follow its pairs in the order row, share y, x, and close at six pairs, at a pair whose index does not continue the word, and at the share's last pair. With X = 256 a word therefore runs on from one value of y to the next within a share. The background writer's words cover, row by row, the values of y below ``y_lo(z)`` and above ``y_hi(z)`` (every y of a row without inside values), as runs of consecutive index cut into words of 12 voxels from the start of each run. The specification leaves that cut open, so a word-level comparison of the background writer depends on this choice. A background word never crosses from one row z to the next.
+The output words are predicted per source. A lane's words follow its pairs in the order row, share y, x, and close at six pairs, at a pair whose index does not continue the word, and at the share's last pair. With X = 256 a word therefore runs on from one value of y to the next within a share. The background writer's words cover, row by row, the values of y below ``y_lo(z)`` and above ``y_hi(z)`` (every y of a row without inside values), as runs of consecutive index cut into words of 12 voxels from the start of each run. The model cuts them as the specification does (section Background writer). A background word never crosses from one row z to the next.
 
 The order between sources is free, so the model does not predict which word carries ``fo_tlast``. That word must be the last word of one of the seven sources, and the model lists those seven candidates. Given a transferred sequence of words, it also finds the word that completes the volume's count for its parity.
 

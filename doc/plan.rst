@@ -52,7 +52,7 @@ A volume is described by the configuration registers (see the interface specific
 
 The voxel at (x, y, z) has the index ``z * 65536 + y * 256 + x`` whatever the sizes. Voxels with ``x >= X`` or ``y >= Y`` are not written.
 
-The configuration is captured when the first beat of a volume is accepted. That copy, with the volume's parity bit, travels with the volume's plans to every lane pass, to the background writer and to the output logic, so a register write during a volume takes effect at the next volume in every unit at once. Tables are read only by the slab planner. A table write while a volume is in flight is acknowledged, not performed, and sets ERROR.TABLE.
+The configuration is captured when the splitter takes the first beat of a volume, one cycle after its transfer on ``bf_``. That copy, with the volume's parity bit, travels with the volume's plans to every lane pass, to the background writer and to the output logic, so a register write during a volume takes effect at the next volume in every unit at once. Tables are read only by the slab planner. A table write while a volume is in flight is acknowledged, not performed, and sets ERROR.TABLE.
 
 Output values
 -------------
@@ -78,7 +78,7 @@ and ``r(z)`` is the range position of row ``z``. Floors round toward minus infin
 
 Framing. The block counts beats and trusts the count. A beat that arrives while no volume is open and has ``bf_tuser[0]`` low is accepted, dropped, and sets ERROR.FRAME. A ``bf_tuser[0]`` inside a volume, a ``bf_tlast`` on any beat but the last, and a last beat without ``bf_tlast`` each set ERROR.FRAME, and the beat is used as its count says.
 
-Volume admission. Volumes alternate in parity, and at most one volume of each parity is in flight. The first beat of a new volume is held (``bf_tready`` low) while the volume of its parity is still in flight, so a volume's writes never meet those of the volume two before it, which carries the same parity. Because a volume can finish before the one ahead of it (a volume of Z = 4 with no background behind one that the background writer still serves), admission waits for the volume of the same parity, not for a count, and at most two volumes are in flight in any case. A volume is in flight from the acceptance of its first beat to the transfer of its write with ``fo_tlast``.
+Volume admission. Volumes alternate in parity, and at most one volume of each parity is in flight. The first beat of a new volume is held (``bf_tready`` low) while the volume of its parity is still in flight, so a volume's writes never meet those of the volume two before it, which carries the same parity. Because a volume can finish before the one ahead of it (a volume behind one whose last row one lane alone carries), admission waits for the volume of the same parity, not for a count, and at most two volumes are in flight in any case. A volume is in flight from when the splitter takes the first beat of a volume, one cycle after its transfer on ``bf_``, to the transfer of its write with ``fo_tlast``.
 
 Slab planner
 ------------
@@ -250,7 +250,7 @@ The steering read is the budget that sets the lane's pipeline. SRAM clock-to-out
 Rates
 -----
 
-With X = Y = 256 and a full sector, a lane with 43 values of y needs 43 * 128 = 5,504 cycles a row. The beam pass needs 16 * 128 = 2,048 cycles a row and the range pass about 3,072 a group, against 22,016 for the group's four rows of the elevation pass. The input port carries a group in 4,096 W cycles (12,288 with W = 3), 56% of the group's time. Six lanes give 12 voxels a cycle at most, exactly one 192-bit word a cycle, so the merge chain runs at its capacity and the measured rate is expected just under 12 voxels a cycle. The input bounds smaller outputs: at most X * Y / (1,024 W) voxels a cycle.
+With X = Y = 256 and a full sector, a lane with 43 values of y needs 43 * 128 = 5,504 cycles a row. The beam pass needs 16 * 128 = 2,048 cycles a row and the range pass about 3,072 a group, against 22,016 for the group's four rows of the elevation pass. The input port carries a group in 4,096 W cycles (12,288 with W = 3), 56% of the group's time. Six lanes give 12 voxels a cycle at most, exactly one 192-bit word a cycle, so the merge chain runs at its capacity and the measured rate is expected just under 12 voxels a cycle. The input bounds smaller outputs: at most X * Y / (1,024 W) voxels a cycle. The rate holds where the four rows of a depth group cover the same elevation lines; where they differ, the lane with the largest share of the group sets it.
 
 Revision 1.2
 ------------
