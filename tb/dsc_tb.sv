@@ -25,6 +25,9 @@ module dsc_tb;
   // is more than four rows behind, and a lane can still finish the row whose last pairs wait in its output queue
   localparam int     WRITER_LAG_ROWS    = 6;
 
+  // clk cycles over which a stray beat is swept against a W1C
+  localparam int     CLEAR_SWEEP_CYCLES = 16;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         reg_clk = 1'b0;
@@ -511,12 +514,15 @@ module dsc_tb;
   endtask
 
   // status and counter reads, judged against what the bench saw during the access
-  task automatic check_status(string what);
+  task automatic check_status(string what, bit error_any = 1'b0);
     logic [31:0] data;
     reg_read(ADDR_STATUS, data);
-    if (data[31:3] != 0 || int'(data[1:0]) < track_flight_min || int'(data[1:0]) > track_flight_max) begin
+    if (data[31:4] != 0 || int'(data[1:0]) < track_flight_min || int'(data[1:0]) > track_flight_max) begin
       fail($sformatf("%s: STATUS 0x%08x, volumes in flight between %0d and %0d", what, data,
                      track_flight_min, track_flight_max));
+    end
+    if (data[STATUS_ERROR_ANY] != error_any) begin
+      fail($sformatf("%s: STATUS 0x%08x, ERROR_ANY expected %0d", what, data, error_any));
     end
     if (track_flight_max == 0 && data[2]) fail($sformatf("%s: planner busy with no volume in flight", what));
   endtask
@@ -1039,6 +1045,59 @@ module dsc_tb;
     final_checks();
   endtask
 
+  // A W1C of ADDRESS and FRAME meets a stray beat that sets FRAME again, one clk cycle later at each step, so that the
+  // new error comes before the clear, in its cycle or after it. STATUS bit 3 must follow ERROR in every case. Steps are
+  // counted from the reg_clk edge that registers reg_req, because the clk edges from the rise of reg_req vary with the
+  // phase of the two clocks. Between volumes bf_tready is high in every other cycle at most, so a step that finds it
+  // low sends no beat and is tried again with the W1C a reg_clk cycle later.
+  task automatic clear_meets_frame();
+    logic [31:0] error;
+    logic [31:0] status;
+    string what;
+    bit taken;
+    int tries;
+    int first_kept;
+    first_kept = -1;
+    for (int step = 0; step < CLEAR_SWEEP_CYCLES; step++) begin
+      tries = 0;
+      do begin
+        check_read(16'h0040, '0, "unmapped read");
+        repeat (tries) @(negedge reg_clk);
+        taken = 1'b0;
+        fork
+          clear_error((32'd1 << ERROR_ADDRESS) | (32'd1 << ERROR_FRAME));
+          begin
+            while (!reg_req) @(reg_req);
+            @(posedge reg_clk);
+            repeat (step + 1) @(posedge clk);
+            @(negedge clk);
+            if (bf_tready) begin
+              taken = 1'b1;
+              offer_stray_beat();
+            end
+          end
+        join
+        reg_read(ADDR_ERROR, error);
+        reg_read(ADDR_STATUS, status);
+        if (taken) what = $sformatf("W1C of ADDRESS and FRAME, stray beat at step %0d", step);
+        else what = $sformatf("W1C of ADDRESS and FRAME, no beat at step %0d", step);
+        if (error != '0 && !(taken && error == 32'd1 << ERROR_FRAME)) fail($sformatf("%s: ERROR 0x%08x", what, error));
+        if (status != ((error != '0) ? 32'd1 << STATUS_ERROR_ANY : 32'd0)) begin
+          fail($sformatf("%s: STATUS 0x%08x with ERROR 0x%08x", what, status, error));
+        end
+        if (taken && error != '0 && first_kept < 0) first_kept = step;
+        if (taken && error == '0 && first_kept >= 0) begin
+          fail($sformatf("W1C of ADDRESS and FRAME cleared the stray beat of step %0d but not that of step %0d", step,
+                         first_kept));
+        end
+        if (error != '0) clear_error(ERROR_ALL);
+        tries++;
+      end while (!taken && tries < 4);
+      if (!taken) fail($sformatf("bench: bf_tready low at the edge of step %0d in four tries", step));
+    end
+    if (first_kept <= 0) fail("bench: the stray beats did not reach from before the W1C to after it");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] stored;
@@ -1143,14 +1202,17 @@ module dsc_tb;
     reg_write(ADDR_HEIGHT | 16'h1, 32'd99);
     check_read(ADDR_HEIGHT, 32'd99, "address bits 1:0");
 
-    // unmapped addresses read 0 and set ERROR.ADDRESS
+    // unmapped addresses read 0 and set ERROR.ADDRESS, which STATUS shows as ERROR_ANY
     unmapped = '{16'h0030, 16'h003C, 16'h0100, 16'h0810, 16'h0FFC, 16'h1800, 16'h2010, 16'h4000, 16'h8010, 16'hFFFC};
     foreach (unmapped[i]) begin
       check_read(unmapped[i], '0, "unmapped read");
       check_error(32'd1 << ERROR_ADDRESS, "unmapped read");
+      check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "ERROR_ANY after an unmapped read");
       clear_error(32'd1 << ERROR_ADDRESS);
+      check_read(ADDR_STATUS, '0, "ERROR_ANY after ERROR.ADDRESS cleared");
       reg_write(unmapped[i], 32'h0000_00F0);
       check_error(32'd1 << ERROR_ADDRESS, "unmapped write");
+      check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "ERROR_ANY after an unmapped write");
       clear_error(32'd1 << ERROR_ADDRESS);
     end
     check_read(ADDR_WIDTH, 32'd120, "WIDTH after unmapped writes");
@@ -1174,12 +1236,16 @@ module dsc_tb;
     reg_write(16'h0040, 32'd0);
     reg_write(ADDR_WIDTH, 32'd7);
     check_error((32'd1 << ERROR_ADDRESS) | (32'd1 << ERROR_CONFIG), "two errors");
+    check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "ERROR_ANY with two errors");
     clear_error(32'd0);
     check_error((32'd1 << ERROR_ADDRESS) | (32'd1 << ERROR_CONFIG), "W1C of zero");
     clear_error((32'd1 << ERROR_CONFIG) | (32'd1 << ERROR_WINDOW) | 32'hFFFF_FFE0);
     check_error(32'd1 << ERROR_ADDRESS, "W1C of CONFIG");
+    check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "ERROR_ANY with ADDRESS left after W1C of CONFIG");
     clear_error(32'd1 << ERROR_ADDRESS);
     check_error('0, "W1C of ADDRESS");
+    check_read(ADDR_STATUS, '0, "ERROR_ANY after W1C of the last bit");
+    clear_meets_frame();
 
     // a volume with table accesses during it
     volume = new_volume(32, 24, 4, 64, 3, 5.0, 3.0, 'h0300, 4);
@@ -1195,6 +1261,7 @@ module dsc_tb;
         check_status_planning("start of a volume");
         reg_write(ADDR_ELEV_TABLE + 16'(4 * 2), ~volume.elev_word[2]);
         check_error(32'd1 << ERROR_TABLE, "table write during a volume");
+        check_status("ERROR.TABLE set", 1'b1);
         clear_error(32'd1 << ERROR_TABLE);
         check_read(ADDR_ELEV_TABLE + 16'(4 * 2), volume.elev_word[2], "table read during a volume");
         reg_write(ADDR_BEAM_TABLE + 16'(4 * 200), 32'h0);
@@ -1220,6 +1287,7 @@ module dsc_tb;
     // a stray beat sets ERROR.FRAME
     send_garbage(1);
     check_error(32'd1 << ERROR_FRAME, "stray beat");
+    check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "ERROR_ANY after a stray beat");
     clear_error(32'd1 << ERROR_FRAME);
     final_checks();
   endtask
@@ -1268,7 +1336,7 @@ module dsc_tb;
     for (int addr = int'(ADDR_HEIGHT); addr <= int'(ADDR_BACKGROUND); addr += 4) begin
       check_read(16'(addr), config_reset(16'(addr)), "configuration after core reset");
     end
-    check_read(ADDR_STATUS, '0, "STATUS after core reset");
+    check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "STATUS after core reset and a stray beat");
     check_read(ADDR_VOLUMES, '0, "VOLUMES after core reset");
     check_error(32'd1 << ERROR_FRAME, "stray beat after core reset");
     clear_error(ERROR_ALL);
@@ -1474,7 +1542,7 @@ module dsc_tb;
       end
     join
     check_config_reset("configuration after both resets");
-    check_read(ADDR_STATUS, '0, "STATUS after both resets");
+    check_read(ADDR_STATUS, 32'd1 << STATUS_ERROR_ANY, "STATUS after both resets and a stray beat");
     check_read(ADDR_VOLUMES, '0, "VOLUMES after both resets");
     check_error(32'd1 << ERROR_FRAME, "stray beat after both resets");
     clear_error(ERROR_ALL);

@@ -16,7 +16,9 @@ package dsc_tb_pkg;
   localparam logic [15:0] ADDR_BEAM_TABLE   = 16'h1000;
   localparam logic [15:0] ADDR_ELEV_TABLE   = 16'h1400;
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4302;
+
+  localparam int STATUS_ERROR_ANY = 3;
 
   localparam int ERROR_FRAME   = 0;
   localparam int ERROR_TABLE   = 1;

@@ -307,7 +307,7 @@ module dsc_reg_abort_tb;
     reg_rst_n = 1'b1;
     repeat (40) @(posedge clk);
     access(1'b0, 16'h0000, 32'd0, result);
-    if (result != 32'h4453_4301) begin
+    if (result != 32'h4453_4302) begin
       fail($sformatf("ID reads %h", result));
     end
 

@@ -221,8 +221,8 @@ module dsc_reg_tb;
           end
         end else if (word[13:4] == 10'd0 && word[3:0] <= 4'd11) begin
           case (index)
-            0: performed_value = 32'h4453_4301;
-            1: performed_value = {29'd0, planner_busy, volumes_in_flight};
+            0: performed_value = 32'h4453_4302;
+            1: performed_value = {28'd0, model_error != 5'd0, planner_busy, volumes_in_flight};
             2: performed_value = {27'd0, model_error};
             3: performed_value = model_volumes;
             default: performed_value = model_config[index];
@@ -298,20 +298,38 @@ module dsc_reg_tb;
   end
 
   // core-side events, with an error pulse now and then in the cycle of an ERROR write
+  bit          directed = 1'b0;
+  logic [1:0]  raise = 2'b00;
+  logic [1:0]  collide = 2'b00;
+  logic [13:0] collide_word = '0;
+
   always @(posedge clk) begin
-    error_frame <= $urandom_range(0, 299) == 0;
-    error_window <= $urandom_range(0, 399) == 0;
-    volume_done <= $urandom_range(0, 149) == 0;
-    if ($urandom_range(0, 79) == 0) begin
-      volumes_in_flight <= 2'($urandom_range(0, 2));
-    end
-    if ($urandom_range(0, 39) == 0) begin
-      planner_busy <= ~planner_busy;
-    end
-    if (u_block.state == DECODE && u_block.access_write && u_block.access_word == 14'd2 && $urandom_range(0, 1) == 1) begin
-      error_wins++;
-      error_frame <= 1'b1;
-      error_window <= 1'b1;
+    if (directed) begin
+      // FRAME and WINDOW pulses on request, one of them in the cycle in which the core performs a chosen access
+      error_frame <= raise[0];
+      error_window <= raise[1];
+      volume_done <= 1'b0;
+      raise = 2'b00;
+      if (collide != 2'b00 && u_block.state == DECODE && u_block.access_word == collide_word) begin
+        error_frame <= collide[0];
+        error_window <= collide[1];
+        collide = 2'b00;
+      end
+    end else begin
+      error_frame <= $urandom_range(0, 299) == 0;
+      error_window <= $urandom_range(0, 399) == 0;
+      volume_done <= $urandom_range(0, 149) == 0;
+      if ($urandom_range(0, 79) == 0) begin
+        volumes_in_flight <= 2'($urandom_range(0, 2));
+      end
+      if ($urandom_range(0, 39) == 0) begin
+        planner_busy <= ~planner_busy;
+      end
+      if (u_block.state == DECODE && u_block.access_write && u_block.access_word == 14'd2 && $urandom_range(0, 1) == 1) begin
+        error_wins++;
+        error_frame <= 1'b1;
+        error_window <= 1'b1;
+      end
     end
   end
 
@@ -343,6 +361,7 @@ module dsc_reg_tb;
   int core_resets = 0;
   int register_resets = 0;
   bit master_done = 1'b0;
+  bit resets_done = 1'b0;
 
   initial begin
     int seed;
@@ -354,9 +373,11 @@ module dsc_reg_tb;
     reg_rst_n = 1'b1;
     while (!master_done) begin
       #($urandom_range(400000, 2000000));
+      if (master_done) break;
       case ($urandom_range(0, 3))
         3: begin
-          @(posedge done_level);
+          @(posedge done_level or posedge master_done);
+          if (master_done) break;
           #($urandom_range(0, 3000));
           rst_n = 1'b0;
           core_resets++;
@@ -388,6 +409,7 @@ module dsc_reg_tb;
         end
       endcase
     end
+    resets_done = 1'b1;
   end
 
   // register master
@@ -414,64 +436,173 @@ module dsc_reg_tb;
   int abandoned = 0;
   int compared = 0;
 
-  initial begin
+  task automatic issue(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_value);
     int timeout;
+    previous_write = issued_write;
+    previous_address = issued_address;
+    previous_data = issued_data;
+    issued_write = write;
+    issued_address = address;
+    issued_data = data;
+    reg_we = issued_write;
+    reg_addr = issued_address;
+    reg_wdata = issued_data;
+    performed_count = 0;
+    read_value = 'x;
+    reg_req = 1'b1;
+    timeout = 0;
+    while (!reg_ack && reg_rst_n && timeout < 400) begin
+      @(posedge reg_clk);
+      #10;
+      timeout++;
+    end
+    if (!reg_rst_n) begin
+      abandoned++;
+      reg_req = 1'b0;
+      @(posedge register_rst_n);
+      return;
+    end
+    if (!reg_ack) begin
+      fail($sformatf("no acknowledge for address %h", issued_address));
+      reg_req = 1'b0;
+      return;
+    end
+    acknowledged++;
+    read_value = reg_rdata;
+    if (performed_count == 0) begin
+      fail($sformatf("access to %h acknowledged without being performed", issued_address));
+    end
+    if (!issued_write && performed_count > 0) begin
+      compared++;
+      if (reg_rdata != performed_value) begin
+        fail($sformatf("read of %h gave %h, expected %h", issued_address, reg_rdata, performed_value));
+      end
+    end
+    repeat ($urandom_range(0, 2)) @(posedge reg_clk);
+    #10;
+    reg_req = 1'b0;
+    timeout = 0;
+    while (reg_ack && timeout < 100) begin
+      @(posedge reg_clk);
+      #10;
+      timeout++;
+    end
+    if (reg_ack) begin
+      fail("reg_ack stays high after reg_req fell");
+    end
+  endtask
+
+  // STATUS bit 3 against the value that the directed step leaves in ERROR
+  task automatic expect_error_any(input bit expected, input string what);
+    logic [31:0] status;
+    @(posedge reg_clk);
+    #10;
+    issue(1'b0, 16'h0004, 32'd0, status);
+    checks++;
+    if (status[3] !== expected) begin
+      fail($sformatf("ERROR_ANY %s reads %b, expected %b (STATUS %h, ERROR %b)", what, status[3], expected, status,
+                     u_block.error));
+    end
+  endtask
+
+  // one ERROR bit alone: FRAME and WINDOW from the core side, the others from a refused table write, an illegal WIDTH
+  // and an unmapped read
+  task automatic cause_error(input int index);
+    logic [31:0] unused;
+    @(posedge reg_clk);
+    #10;
+    case (index)
+      0: raise = 2'b01;
+      1: begin
+        volumes_in_flight = 2'd1;
+        issue(1'b1, 16'h1000, 32'h1234_5678, unused);
+        volumes_in_flight = 2'd0;
+      end
+      2: issue(1'b1, 16'h0010, 32'd3, unused);
+      3: raise = 2'b10;
+      default: issue(1'b0, 16'h0030, 32'd0, unused);
+    endcase
+    repeat (4) @(posedge clk);
+    checks++;
+    if (u_block.error != 5'(1 << index)) begin
+      fail($sformatf("ERROR is %b after causing bit %0d alone", u_block.error, index));
+    end
+  endtask
+
+  task automatic clear_errors(input logic [4:0] bits, input logic [1:0] new_errors);
+    logic [31:0] unused;
+    collide = new_errors;
+    collide_word = 14'd2;
+    @(posedge reg_clk);
+    #10;
+    issue(1'b1, 16'h0008, 32'(bits), unused);
+    checks++;
+    if (collide != 2'b00) begin
+      fail("the error pulse missed the cycle of the ERROR write");
+      collide = 2'b00;
+    end
+  endtask
+
+  initial begin
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] unused;
     @(posedge rst_n);
     for (int access = 0; access < ACCESSES; access++) begin
       repeat ($urandom_range(0, 3)) @(posedge reg_clk);
       #10;
-      previous_write = issued_write;
-      previous_address = issued_address;
-      previous_data = issued_data;
-      issued_write = $urandom_range(0, 1) == 1;
-      issued_address = pick_address();
-      issued_data = pick_data(issued_address);
-      reg_we = issued_write;
-      reg_addr = issued_address;
-      reg_wdata = issued_data;
-      performed_count = 0;
-      reg_req = 1'b1;
-      timeout = 0;
-      while (!reg_ack && reg_rst_n && timeout < 400) begin
-        @(posedge reg_clk);
-        #10;
-        timeout++;
-      end
-      if (!reg_rst_n) begin
-        abandoned++;
-        reg_req = 1'b0;
-        @(posedge register_rst_n);
-        continue;
-      end
-      if (!reg_ack) begin
-        fail($sformatf("no acknowledge for address %h", issued_address));
-        reg_req = 1'b0;
-        continue;
-      end
-      acknowledged++;
-      if (performed_count == 0) begin
-        fail($sformatf("access to %h acknowledged without being performed", issued_address));
-      end
-      if (!issued_write && performed_count > 0) begin
-        compared++;
-        if (reg_rdata != performed_value) begin
-          fail($sformatf("read of %h gave %h, expected %h", issued_address, reg_rdata, performed_value));
-        end
-      end
-      repeat ($urandom_range(0, 2)) @(posedge reg_clk);
-      #10;
-      reg_req = 1'b0;
-      timeout = 0;
-      while (reg_ack && timeout < 100) begin
-        @(posedge reg_clk);
-        #10;
-        timeout++;
-      end
-      if (reg_ack) begin
-        fail("reg_ack stays high after reg_req fell");
-      end
+      write = $urandom_range(0, 1) == 1;
+      address = pick_address();
+      data = pick_data(address);
+      issue(write, address, data, unused);
     end
     master_done = 1'b1;
+
+    // ERROR_ANY after a core reset, with the random events stopped
+    wait (resets_done);
+    directed = 1'b1;
+    rst_n = 1'b0;
+    #(714 * 20);
+    rst_n = 1'b1;
+    wait (core_rst_n && register_rst_n);
+    repeat (30) @(posedge clk);
+    expect_error_any(1'b0, "after a core reset");
+    for (int index = 0; index < 5; index++) begin
+      cause_error(index);
+      expect_error_any(1'b1, $sformatf("with ERROR bit %0d alone", index));
+      clear_errors(5'(1 << index), 2'b00);
+      expect_error_any(1'b0, $sformatf("after the W1C of ERROR bit %0d", index));
+    end
+
+    // clears against new errors in the same cycle, and a bit left after a clear
+    raise = 2'b01;
+    repeat (4) @(posedge clk);
+    expect_error_any(1'b1, "with FRAME set");
+    clear_errors(5'b00001, 2'b10);
+    expect_error_any(1'b1, "after a W1C of FRAME met by a new WINDOW error");
+    clear_errors(5'b01000, 2'b10);
+    expect_error_any(1'b1, "after a W1C of WINDOW met by a new WINDOW error");
+    clear_errors(5'b01000, 2'b00);
+    expect_error_any(1'b0, "after the W1C of the last bit");
+    raise = 2'b11;
+    repeat (4) @(posedge clk);
+    clear_errors(5'b00001, 2'b00);
+    expect_error_any(1'b1, "with WINDOW left after a W1C of FRAME");
+    clear_errors(5'b01000, 2'b00);
+    expect_error_any(1'b0, "after the W1C of WINDOW");
+
+    // a STATUS read in the cycle in which FRAME is set returns the value from before it
+    collide = 2'b01;
+    collide_word = 14'd1;
+    expect_error_any(1'b0, "read in the cycle in which FRAME is set");
+    checks++;
+    if (collide != 2'b00 || u_block.error != 5'b00001) begin
+      fail("the FRAME pulse missed the cycle of the STATUS read");
+    end
+    expect_error_any(1'b1, "read after FRAME was set");
+    clear_errors(5'b11111, 2'b00);
+
     $display("dsc_reg_tb: %0d accesses acknowledged, %0d reads compared, %0d abandoned by %0d register resets, %0d core resets, %0d errors against a clear, %0d checks",
              acknowledged, compared, abandoned, register_resets, core_resets, error_wins, checks);
     if (compared < ACCESSES / 4 || core_resets == 0 || register_resets == 0 || error_wins == 0) begin
