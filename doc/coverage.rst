@@ -32,7 +32,7 @@ both               ``dsc_range_pass_tb``          the range pass in IDLE with no
 ``dsc_top``        ``dsc_reg_abort_tb``           a register port reset that drops the request while the core decodes, performs or waits on the tables for an access
 ================== ============================== ==================================================================
 
-The planner's case needs the background writer's row queue to be full when the planner's gated clock runs, which the top-level runs do not produce. The register block's cases need the request to fall within the two cycles between capture and access, which the random resets of ``dsc_tb`` and ``dsc_reg_tb`` did not hit. ``dsc_reg_abort_tb`` sweeps the release of a core reset in steps of 179 ps across one register clock period, against a register port reset at a fixed point, so that the core's capture moves across the fall of the request. Each run must see accesses that were not performed and at least five that were performed without an acknowledge, and every access that was acknowledged must have been performed. It also resets the register port while a table write waits on the planner and reads the same word at once, which must return the written word.
+The planner's case needs the background writer's row queue to be full when the planner's gated clock runs, which the top-level runs do not produce. The register block's cases need the request to fall within the two cycles between capture and access, which the random resets of ``dsc_tb`` and ``dsc_reg_tb`` did not hit. ``dsc_reg_abort_tb`` sweeps the release of a core reset across one register clock period, from 2.0 ns after a ``reg_clk`` edge in steps of 179 ps, against a register port reset 4.8 ns after the same edge. The core takes the pending request about two ``clk`` cycles after the release, so its capture moves across the fall of the request. Each run must see accesses that were not performed and at least five that were performed without an acknowledge, and every access that was acknowledged must have been performed. It also resets the register port while a table write waits on the planner and reads the same word at once, which must return the written word.
 
 Exclusions
 ~~~~~~~~~~

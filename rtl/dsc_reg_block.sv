@@ -56,7 +56,6 @@ module dsc_reg_block (
 
   logic        request_synced;
   logic [2:0]  state;
-  logic [3:0]  settle;
   logic        capture;
   logic        aborted;
   logic        access_write;
@@ -98,20 +97,9 @@ module dsc_reg_block (
   );
 
   // access sequence
-  assign capture = state == IDLE && request_synced && settle == 4'd15;
+  assign capture = state == IDLE && request_synced;
   // a request level that fell during the access came from a register port reset, so the access ends without done
   assign drop_done = aborted || !request_synced;
-
-  // after a core reset, wait 15 cycles before taking a request, longer than the register port needs (two reg_clk
-  // cycles) to act on a done level that the reset cut short, so that such an access is either finished by the port or
-  // performed again here, and its read data never change while the port samples them
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle <= 4'd0;
-    end else if (settle != 4'd15) begin
-      settle <= settle + 4'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,6 +1,7 @@
 module dsc_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -40,7 +41,11 @@ module dsc_reg_port (
 
   // a new request waits until the core has dropped the previous done level
   assign start = request_seen & ~request_level & ~acknowledge & ~done_synced;
-  assign finish = request_level & done_synced;
+  // no access finishes while the core is in reset, nor before done_synced shows a done level sampled after the
+  // reset (core_rst_n, the core reset on reg_clk, releases two edges after rst_n): a done level from before the
+  // reset belongs to an access that the reset undid, so the request level stays high and the core performs the
+  // access again once it leaves reset
+  assign finish = request_level & done_synced & core_rst_n;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin

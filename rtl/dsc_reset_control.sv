@@ -10,6 +10,7 @@ module dsc_reset_control #(
   output logic             core_rst_n,
   output logic             port_rst_n,
   output logic             register_rst_n,
+  output logic             register_core_rst_n,
   output logic [LANES-1:0] lane_rst_n,
   input  logic [GATES-1:0] gate_enable,
   output logic [GATES-1:0] gated_clk
@@ -36,6 +37,13 @@ module dsc_reset_control #(
     .clk         (reg_clk),
     .async_rst_n (reg_rst_n),
     .sync_rst_n  (register_rst_n)
+  );
+
+  // the core reset on reg_clk, for the register port: it asserts at once and releases two reg_clk edges after rst_n
+  dsc_reset_sync u_register_core_reset_sync (
+    .clk         (reg_clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (register_core_rst_n)
   );
 
   // lane reset pipeline, last stage copied once a lane

@@ -38,6 +38,7 @@ module dsc_top (
   logic       core_rst_n;
   logic       port_rst_n;
   logic       register_rst_n;
+  logic       register_core_rst_n;
   logic [5:0] lane_rst_n;
   logic       splitter_clk;
   logic       planner_clk;
@@ -60,6 +61,7 @@ module dsc_top (
     .core_rst_n     (core_rst_n),
     .port_rst_n     (port_rst_n),
     .register_rst_n (register_rst_n),
+    .register_core_rst_n (register_core_rst_n),
     .lane_rst_n     (lane_rst_n),
     .gate_enable    ({merge_enable, background_enable, planner_enable, splitter_enable}),
     .gated_clk      ({merge_clk, background_clk, planner_clk, splitter_clk})
@@ -98,6 +100,7 @@ module dsc_top (
   dsc_reg_port u_reg_port (
     .reg_clk            (reg_clk),
     .reg_rst_n          (register_rst_n),
+    .core_rst_n         (register_core_rst_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),

@@ -99,4 +99,17 @@ reason = "the read data are held from before the done level rises until the next
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through a dsc_reset_sync of its own clock"
+reason = "each reset asserts at once and is released through a dsc_reset_sync of its own clock; rst_n also reaches a dsc_reset_sync of reg_clk, which holds off the register port's acknowledgement during a core reset"
+
+# mutants of STATUS.ERROR_ANY and of the register port's hold-off during a core reset
+[[fault]]
+patch = "tests/faults/top/error_any_stuck.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/faults/top/error_any_missing_bit.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/faults/top/finish_in_core_reset.patch"
+fails = "bench:run/test=resets,seed=1"

@@ -3,7 +3,9 @@
 module dsc_reg_abort_tb;
 
   localparam int SWEEP = 28;
+  localparam int SWEEP_START_PS = 2000;
   localparam int SWEEP_STEP_PS = 179;
+  localparam int REGISTER_RESET_PS = 4800;
   localparam int TABLE_WAIT = 150;
   localparam logic [15:0] WIDTH_ADDRESS = 16'h0010;
   localparam logic [15:0] BEAM_TABLE_ADDRESS = 16'h1000;
@@ -16,6 +18,7 @@ module dsc_reg_abort_tb;
   logic        core_rst_n;
   logic        port_rst_n;
   logic        register_rst_n;
+  logic        register_core_rst_n;
   logic [5:0]  lane_rst_n;
 
   logic        reg_req = 1'b0;
@@ -72,6 +75,7 @@ module dsc_reg_abort_tb;
     .core_rst_n     (core_rst_n),
     .port_rst_n     (port_rst_n),
     .register_rst_n (register_rst_n),
+    .register_core_rst_n (register_core_rst_n),
     .lane_rst_n     (lane_rst_n),
     .gate_enable    (1'b0),
     .gated_clk      ()
@@ -80,6 +84,7 @@ module dsc_reg_abort_tb;
   dsc_reg_port u_port (
     .reg_clk            (reg_clk),
     .reg_rst_n          (register_rst_n),
+    .core_rst_n          (register_core_rst_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
@@ -241,13 +246,16 @@ module dsc_reg_abort_tb;
       ack_seen = 1'b0;
       repeat (24) @(posedge clk);
       @(posedge reg_clk);
+      // the core takes the request about two clk cycles after its release, and the request level falls at the first
+      // reg_clk edge after the register reset, so the sweep starts 2 ns after the edge to put that fall mid-sweep
       fork
         begin
+          #(SWEEP_START_PS);
           repeat (step) #(SWEEP_STEP_PS);
           rst_n = 1'b1;
         end
         begin
-          #14800;
+          #(REGISTER_RESET_PS);
           register_reset();
         end
       join

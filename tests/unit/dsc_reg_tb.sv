@@ -14,6 +14,7 @@ module dsc_reg_tb;
   logic        core_rst_n;
   logic        port_rst_n;
   logic        register_rst_n;
+  logic        register_core_rst_n;
   logic [5:0]  lane_rst_n;
 
   logic        reg_req = 1'b0;
@@ -82,6 +83,7 @@ module dsc_reg_tb;
     .core_rst_n     (core_rst_n),
     .port_rst_n     (port_rst_n),
     .register_rst_n (register_rst_n),
+    .register_core_rst_n (register_core_rst_n),
     .lane_rst_n     (lane_rst_n),
     .gate_enable    (1'b0),
     .gated_clk      ()
@@ -90,6 +92,7 @@ module dsc_reg_tb;
   dsc_reg_port u_port (
     .reg_clk            (reg_clk),
     .reg_rst_n          (register_rst_n),
+    .core_rst_n          (register_core_rst_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
@@ -186,6 +189,8 @@ module dsc_reg_tb;
   logic        previous_write;
   logic [15:0] previous_address;
   logic [31:0] previous_data;
+  bit          issued_acknowledged = 1'b0;
+  bit          previous_acknowledged = 1'b0;
 
   always @(posedge clk) begin
     logic [13:0] word;
@@ -200,6 +205,7 @@ module dsc_reg_tb;
       end
       model_error = 5'd0;
       model_volumes = 32'd0;
+      performed_count = 0;
     end else begin
       set = {1'b0, error_window, 1'b0, 1'b0, error_frame};
       clear = 5'd0;
@@ -212,7 +218,12 @@ module dsc_reg_tb;
           fail($sformatf("core performs an access that was never issued: word %h data %h", word, data));
         end
         if (u_block.access_write == issued_write && word == issued_address[15:2] && data == issued_data) begin
+          if (issued_acknowledged) begin
+            fail($sformatf("acknowledged access to word %h performed again", word));
+          end
           performed_count++;
+        end else if (previous_acknowledged) begin
+          fail($sformatf("acknowledged access to word %h performed again", word));
         end
         if (word[13:9] == 5'd2) begin
           table_refused_now = u_block.access_write && volumes_in_flight != 2'd0;
@@ -441,6 +452,8 @@ module dsc_reg_tb;
     previous_write = issued_write;
     previous_address = issued_address;
     previous_data = issued_data;
+    previous_acknowledged = issued_acknowledged;
+    issued_acknowledged = 1'b0;
     issued_write = write;
     issued_address = address;
     issued_data = data;
@@ -468,6 +481,7 @@ module dsc_reg_tb;
       return;
     end
     acknowledged++;
+    issued_acknowledged = 1'b1;
     read_value = reg_rdata;
     if (performed_count == 0) begin
       fail($sformatf("access to %h acknowledged without being performed", issued_address));
