@@ -12,18 +12,10 @@ KIT := $(BUILD)/kit
 LANE := $(BUILD)/dsc_lane
 TOP := $(BUILD)/dsc_top
 
-# the top's final layout, which sign-off, the project's checks and the hand-off read: the metal-only ECO
-# on the frozen top, which $(TOP) still builds; TOP_FINAL := $(TOP) makes them read the frozen top again
-TOP_FINAL := $(BUILD)/dsc_top_eco
+# the top's final layout, which sign-off, the project's checks and the hand-off read
+TOP_FINAL := $(TOP)
 TOP_SIGNOFF := $(BUILD)/signoff/$(notdir $(TOP_FINAL))
-ifeq ($(TOP_FINAL),$(TOP))
 TOP_FINAL_STAGE := top-final
-else
-TOP_FINAL_STAGE := eco-final
-TOP_FINAL_MASKS := eco-masks
-TOP_FINAL_CHECKS := eco-netlist-registers eco-netlist-registers-frozen
-RESET_DESIGN := eco/design.json
-endif
 
 THREADS ?= 8
 PYTHON_EXE ?= python3
@@ -120,7 +112,8 @@ $(LANE)/5_4_trim.odb: $(LANE)/trim.inputs
 
 lane-route: $(LANE)/5_4_trim.odb
 
-$(LANE)/final.inputs: $(LANE)/5_4_trim.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl FORCE
+$(LANE)/final.inputs: $(LANE)/5_4_trim.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl \
+  constraints/dsc_lane.func.sdc constraints/dsc_lane.shift.sdc FORCE
 	$(inputs_stamp)
 $(LANE)/6_final.odb: $(LANE)/final.inputs
 	$(LANE_ENV) ROUTED_DB=$(LANE)/5_4_trim.odb $(PNR) -log $(LANE)/6_final.log flow/finish.tcl
@@ -215,7 +208,8 @@ $(TOP)/5_4_trim.odb: $(TOP)/trim.inputs
 
 top-route: $(TOP)/5_4_trim.odb
 
-$(TOP)/final.inputs: $(TOP)/5_4_trim.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl $(LANE_VIEW_LIBS) FORCE
+$(TOP)/final.inputs: $(TOP)/5_4_trim.odb flow/finish.tcl flow/extract.tcl flow/final_timing.tcl $(LANE_VIEW_LIBS) \
+  constraints/dsc_top.func.sdc constraints/dsc_top.shift.sdc FORCE
 	$(inputs_stamp)
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(TOP_ENV) ROUTED_DB=$(TOP)/5_4_trim.odb $(PNR) -log $(TOP)/6_final.log flow/finish.tcl
@@ -267,7 +261,7 @@ top-signoff: top-final
 # among them, and the views for chip integration; every part runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OWN := scan-lane scan-top scan-trace capture-lane capture-top reset-sim reset-sim-bad check-slvt check-approved-all check-idle-power check-ir-split \
-  ir-estimate-top check-spares $(TOP_FINAL_CHECKS)
+  ir-estimate-top check-spares
 SIGNOFF_FLAGS ?=
 signoff: $(LANE)/6_final.gds $(TOP_FINAL_STAGE)
 	status=0; \
@@ -331,6 +325,6 @@ early-top: $(TOP)/3_place.odb
 	signoff run signoff/dsc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_top
 
 clean:
-	rm -rf $(BUILD)/dsc_lane $(BUILD)/dsc_top $(TOP_FINAL) $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/dsc_lane $(BUILD)/dsc_top $(BUILD)/bench $(BUILD)/signoff
 
 FORCE:

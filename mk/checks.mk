@@ -124,8 +124,6 @@ check-cases:
 	CAPTURE_SIMULATOR='$(CAPTURE_SIMULATOR)' bash tests/cases/capture_check.sh
 	bash tests/cases/timing_compare_check.sh
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/handoff_check.sh
-	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/frozen_check.sh
-	PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/masks_check.sh
 
 # cells of each level's synthesized netlist by unit, registers and logic apart
 unit-counts: $(LANE)/synth.v $(TOP)/synth.v $(LANE)/views/dsc_lane.lef

@@ -146,15 +146,9 @@ handoff-cases: $(HANDOFF)/dsc_lane/edited_arc.txt
 $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt: chain-list
 	cp $(TOP_FINAL)/scan_chains_ports.txt $@
 
-# a metal fix of the top hands off its list of changed masks beside the spare list
-$(HANDOFF)/dsc_top/dsc_top_masks.txt: $(ECO_CHECKS)/masks.ok
-	mkdir -p $(HANDOFF)/dsc_top
-	cp $(ECO_CHECKS)/masks.txt $@
-
 handoff: $(HANDOFF)/dsc_lane/readback.txt $(HANDOFF)/dsc_top/readback.txt $(HANDOFF)/dsc_lane/flat_check.txt \
   $(HANDOFF)/dsc_top/flat_check.txt $(HANDOFF)/dsc_lane/edited_arc.txt $(HANDOFF)/dsc_top/dsc_top_scan_chains.txt \
-  $(HANDOFF)/dsc_lane/dsc_lane_spares.txt $(HANDOFF)/dsc_top/dsc_top_spares.txt \
-  $(if $(TOP_FINAL_MASKS),$(HANDOFF)/dsc_top/dsc_top_masks.txt)
+  $(HANDOFF)/dsc_lane/dsc_lane_spares.txt $(HANDOFF)/dsc_top/dsc_top_spares.txt
 
 # LEF and Liberty of both levels, read back, for CI
 handoff-abstracts: $(HANDOFF)/dsc_lane/abstracts.txt $(HANDOFF)/dsc_top/abstracts.txt
