@@ -47,16 +47,20 @@ set_input_delay {*}$register -min 0 $reg_inputs
 set_output_delay {*}$register -max $budget $reg_outputs
 set_output_delay {*}$register -min 0 $reg_outputs
 
-# clock domain crossing
-# the two clocks stay apart in shift too, so scan chains keep to one clock domain
-# reg_clk to clk: the request enters a dsc_sync synchronizer and the address and data it qualifies are held stable
-set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# clk to reg_clk: the return level enters a dsc_sync synchronizer and the read data it qualifies are held stable
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# reg_clk to clk: no hold check between clocks without a phase relation, the synchronizer takes the metastability
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# clk to reg_clk: no hold check between clocks without a phase relation, the synchronizer takes the metastability
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# clk and reg_clk
+# the tester runs both clocks in phase at the shift period, so paths between them are timed as synchronous; chain 55
+# passes from clk flops to the register port's reg_clk flops and back through its two lockup latches
+# the tester's two clock pins may be up to 1 ns apart
+set_clock_uncertainty 1000 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_clock_uncertainty 1000 -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# the functional crossings end at a synchronizer's first stage, which is on no chain, or at a register that a
+# synchronized level qualifies, which takes its scan input while scan_en is 1, so shift data never cross there
+set crossing_into_clk [get_pins {u_reg_block.u_request_sync.stage1*/D u_reg_block.access_write*/D
+  u_reg_block.access_word*/D u_reg_block.access_data*/D}]
+set crossing_into_reg_clk [get_pins {u_reg_port.u_done_sync.stage1*/D u_reg_port.reg_rdata*/D}]
+set_false_path -hold -from [get_clocks reg_clk] -to $crossing_into_clk
+set_false_path -hold -from [get_clocks clk] -to $crossing_into_reg_clk
 
 # asynchronous resets
 # a delay of 0 from the clock's edge at its source, not from the registers' mean arrival, because the

@@ -26,7 +26,7 @@ clock            port        func period  shift period setup uncert.  hold uncer
 
 The lane has ``clk`` alone. No latency or transition is set on either clock. The layout propagates the clocks once the tree is built, and sign-off times them propagated.
 
-``scan_en`` is held at 0 by case analysis in the functional mode and at 1 in the shift mode. Both clocks run at 100 MHz in shift.
+``scan_en`` is held at 0 by case analysis in the functional mode and at 1 in the shift mode. In function the two clocks have no phase relation. In shift both run at 100 MHz in phase, as the tester drives them (doc/integration.rst, Scan), and the shift files time every path between them as a path within one clock, with 1,000 ps of uncertainty between the clocks for the skew between the tester's two clock pins.
 
 Drivers, loads and derates
 --------------------------
@@ -72,18 +72,20 @@ Every exception is in the top's files. The lane's files have none but the case a
      - reason
    * - ``set_case_analysis 0 [get_ports scan_en]`` (func), ``1`` (shift)
      - The test controller holds the scan enable in each mode.
-   * - ``set_max_delay 714 -ignore_clock_latency`` from ``reg_clk`` to ``clk``
+   * - ``set_max_delay 714 -ignore_clock_latency`` from ``reg_clk`` to ``clk`` (func)
      - ``reg_clk`` and ``clk`` have no phase relation. The request enters a ``dsc_sync`` synchronizer, and the address and data that it qualifies are held stable, so the path needs only a bound of one core period (the limit ``max_delay_ns``).
-   * - ``set_max_delay 714 -ignore_clock_latency`` from ``clk`` to ``reg_clk``
+   * - ``set_max_delay 714 -ignore_clock_latency`` from ``clk`` to ``reg_clk`` (func)
      - The same holds for the return level and the read data.
-   * - ``set_false_path -hold`` from ``reg_clk`` to ``clk`` and from ``clk`` to ``reg_clk``
+   * - ``set_false_path -hold`` from ``reg_clk`` to ``clk`` and from ``clk`` to ``reg_clk`` (func)
      - Hold has no meaning between clocks without a phase relation. The synchronizer resolves the sampling.
+   * - ``set_false_path -hold`` from ``reg_clk`` to the ``D`` pins of ``u_reg_block.u_request_sync.stage1``, ``access_write``, ``access_word`` and ``access_data``, and from ``clk`` to those of ``u_reg_port.u_done_sync.stage1`` and ``reg_rdata`` (shift)
+     - These are the receiving registers of the functional crossings (the synchronizers' first stages and the registers that a synchronized level qualifies). A synchronizer is on no chain, and a qualified register takes its scan input while ``scan_en`` is 1, so no shift data cross on these pins. Their scan inputs keep their hold checks.
    * - ``set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]``
      - The resets assert asynchronously and reach only the ``dsc_reset_sync`` flops, whose release is synchronous to their own clock.
    * - ``set_false_path -hold -from [get_ports {rst_n reg_rst_n}]``
      - An asynchronous assertion has no removal requirement, and the synchronizer retimes the release.
 
-The crossing bounds hold in shift too, because both clocks still come from their own pins. A scan chain must therefore keep to one clock domain, since the hold check of a chain that crossed between ``reg_clk`` and ``clk`` would be cut by these exceptions.
+Chain 55 passes from ``clk`` flops to the 129 ``reg_clk`` flops of the register port and back through two lockup latches (doc/scan.rst). The shift files time these hand-offs for setup and hold like any path within one clock. Each latch holds the data of the launching clock for half a period, which left at least 3.5 ns of setup and 4.0 ns of hold on each hand-off at SS and FF in the final timing of the layout, the 1,000 ps between the clocks included.
 
 Timing views
 ------------

@@ -42,6 +42,7 @@ proc get_clocks {args} { return "\[get_clocks [quoted $args]\]" }
 proc all_inputs {args} { return "\[all_inputs[expr {[llength $args] ? " [join $args]" : ""}]\]" }
 proc all_outputs {args} { return "\[all_outputs\]" }
 proc get_lib_cells {args} { return "INSIDE:[join $args]" }
+proc get_pins {args} { return "INSIDE:[join $args]" }
 
 # the sign-off helper's reference register is replaced by the clock edge at the block's port, so that
 # the chip can apply the budgets without the block's registers
@@ -96,7 +97,15 @@ proc set_timing_derate {args} {
   emit set_timing_derate {*}$args
 }
 
-foreach command {create_clock set_clock_uncertainty set_case_analysis set_load set_max_delay set_false_path} {
+proc set_false_path {args} {
+  if {[string match *INSIDE:* $args]} {
+    lappend ::dropped "set_false_path [string map {INSIDE: {}} $args]"
+    return
+  }
+  emit set_false_path {*}$args
+}
+
+foreach command {create_clock set_clock_uncertainty set_case_analysis set_load set_max_delay} {
   proc $command {args} "emit $command {*}\$args"
 }
 
@@ -118,7 +127,7 @@ dict for {clock time} $latency {
   puts $channel "# $clock budgets moved by the mean register arrival of $time ps from the port ([file tail $latency_file])"
 }
 foreach line $dropped {
-  puts $channel "# left out, as it names cells inside the block: $line"
+  puts $channel "# left out, as it names cells inside the block: [regsub -all {\s+} $line { }]"
 }
 puts $channel [join $lines \n]
 close $channel
