@@ -28,6 +28,9 @@ module dsc_tb;
   // clk cycles over which a stray beat is swept against a W1C
   localparam int     CLEAR_SWEEP_CYCLES = 16;
 
+  // offsets of a core reset swept past the acknowledgement of a register access
+  localparam int     ACK_SWEEP_MARGIN   = 4;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         reg_clk = 1'b0;
@@ -445,9 +448,28 @@ module dsc_tb;
 
   longint      reg_edges = 0;
   longint      ack_rise_edge = -1;
+  real         ack_rise_ns = 0.0;
+  bit          sweep_watch = 1'b0;
+  string       sweep_name = "";
+  int          sweep_offset = 0;
 
   always @(posedge reg_clk) reg_edges++;
-  always @(posedge reg_ack) ack_rise_edge = reg_edges;
+
+  always @(posedge reg_ack) begin
+    ack_rise_edge = reg_edges;
+    ack_rise_ns = now_ns();
+    if (sweep_watch && !rst_n) begin
+      fail($sformatf("%s, core reset at offset %0d: reg_ack rose while rst_n was low", sweep_name, sweep_offset));
+    end
+  end
+
+  real         clk_fall_ns = 0.0;
+  real         clk_period_ns = 0.0;
+
+  always @(negedge clk) begin
+    clk_period_ns = now_ns() - clk_fall_ns;
+    clk_fall_ns = now_ns();
+  end
 
   // register access, four-phase on reg_clk, driven at the falling edge
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
@@ -1371,17 +1393,17 @@ module dsc_tb;
     check_error('0, "ERROR after register reset");
   endtask
 
-  // The done level needs two reg_clk edges to reach reg_ack, so an acknowledgement by the first edge after rst_n
-  // rises comes from a performance before the reset, which the reset undid, and the write must not be seen again.
+  // A write acknowledged before rst_n falls is not performed again, so WIDTH reads its reset value. A write that the
+  // reset meets before its acknowledgement is performed once the core leaves reset, so WIDTH reads the value written.
   task automatic reset_against_write(int offset);
     logic [31:0] value;
+    logic [31:0] expected;
     logic [31:0] data;
     bit done;
-    longint release_edge;
-    longint ack_edge;
+    bit acked_first;
     value = 32'(2 * (offset + 2));
     ack_rise_edge = -1;
-    release_edge = -1;
+    acked_first = 1'b0;
     fork
       begin
         reg_access(1'b1, ADDR_WIDTH, value, data, done);
@@ -1391,21 +1413,126 @@ module dsc_tb;
         while (!reg_req) @(reg_req);
         repeat (offset) @(negedge clk);
         core_reset_assert();
+        acked_first = ack_rise_edge >= 0;
         repeat (CORE_RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
-        release_edge = reg_edges;
       end
     join
-    ack_edge = ack_rise_edge;
+    expected = acked_first ? config_reset(ADDR_WIDTH) : value;
     reg_read(ADDR_WIDTH, data);
-    if (ack_edge <= release_edge + 1) begin
-      if (data != config_reset(ADDR_WIDTH)) begin
-        fail($sformatf("write acknowledged at reg_clk edge %0d, before the core could perform it after the reset released at edge %0d, but WIDTH reads %0d",
-                       ack_edge, release_edge, data));
-      end
-    end else if (data != value && data != config_reset(ADDR_WIDTH)) begin
-      fail($sformatf("WIDTH %0d after a write of %0d with a core reset at edge %0d", data, value, offset));
+    if (data != expected) begin
+      fail($sformatf("WIDTH %0d after a write of %0d with a core reset at edge %0d %s reg_ack, expected %0d", data,
+                     value, offset, acked_first ? "after" : "before", expected));
     end
+  endtask
+
+  // true when an edge of reg_clk falls at the given time
+  function automatic bit reg_clk_edge_at(real time_ns);
+    real half;
+    real phase;
+    half = REG_PERIOD_NS / 2.0;
+    phase = (time_ns - REG_OFFSET_NS) / half;
+    phase -= $floor(phase + 0.5);
+    return phase * half < 0.0005 && phase * half > -0.0005;
+  endfunction
+
+  // An access to WIDTH, with a core reset of CORE_RESET_CYCLES that falls at the (offset + 1)th falling edge of clk
+  // after reg_req rises, or none for a negative offset. At the bench's clocks the two drift by 2 ps a reg_clk cycle,
+  // and now and then a falling edge of clk lands exactly on an edge of reg_clk, where rst_n and the port's flops would
+  // race. The access therefore starts at the first falling edge of reg_clk at which neither the rise of reg_req nor an
+  // edge of rst_n meets such an edge.
+  task automatic access_with_reset(bit write, int offset, logic [31:0] value, output logic [31:0] rdata,
+                                   output bit acked_first, output int ack_offset);
+    real first_fall;
+    bit clash;
+    bit done;
+    do begin
+      @(negedge reg_clk);
+      first_fall = clk_fall_ns + clk_period_ns;
+      clash = (now_ns() - clk_fall_ns < 0.0005) || (first_fall - now_ns() < 0.0005);
+      if (offset >= 0) begin
+        clash |= reg_clk_edge_at(first_fall + offset * clk_period_ns);
+        clash |= reg_clk_edge_at(first_fall + (offset + CORE_RESET_CYCLES) * clk_period_ns);
+      end
+    end while (clash);
+
+    ack_rise_edge = -1;
+    acked_first = 1'b0;
+    sweep_offset = offset;
+    sweep_watch = 1'b1;
+    fork
+      reg_access(write, ADDR_WIDTH, value, rdata, done, 1'b1);
+      if (offset >= 0) begin
+        repeat (offset) @(negedge clk);
+        core_reset_assert();
+        acked_first = ack_rise_edge >= 0;
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    sweep_watch = 1'b0;
+    ack_offset = int'($floor((ack_rise_ns - first_fall) / clk_period_ns));
+    if (!done) fail($sformatf("%s, core reset at offset %0d: access not completed", sweep_name, offset));
+  endtask
+
+  // A core reset swept across a write or a read of WIDTH, one clk cycle a step, from the rise of reg_req to a few
+  // cycles past the rise of reg_ack. The sweep runs on until ACK_SWEEP_MARGIN resets in a row came after reg_ack,
+  // because the clk edges from the rise of reg_req to reg_ack vary with the phase of the two clocks.
+  task automatic core_reset_sweep(bit write);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    logic [31:0] data;
+    bit acked_first;
+    int ack_offset;
+    int last;
+    int offset;
+    int after_ack;
+    int first_after;
+    old_value = 32'd120;
+    new_value = 32'd200;
+    if (write) sweep_name = $sformatf("WIDTH write of %0d over %0d", new_value, old_value);
+    else sweep_name = $sformatf("WIDTH read of %0d", old_value);
+
+    // undisturbed access
+    reg_write(ADDR_WIDTH, old_value);
+    access_with_reset(write, -1, new_value, rdata, acked_first, ack_offset);
+    if (!write && rdata != old_value) fail($sformatf("%s without a core reset gave %0d", sweep_name, rdata));
+    last = ack_offset + ACK_SWEEP_MARGIN;
+
+    offset = 0;
+    after_ack = 0;
+    first_after = -1;
+    while (offset <= last || after_ack < ACK_SWEEP_MARGIN) begin
+      if (offset > 4 * last) begin
+        fail($sformatf("bench: %s, no core reset after reg_ack up to offset %0d", sweep_name, offset));
+        break;
+      end
+      reg_write(ADDR_WIDTH, old_value);
+      access_with_reset(write, offset, new_value, rdata, acked_first, ack_offset);
+      if (write) begin
+        // acknowledged first: not performed again, and the reset returns WIDTH to its reset value
+        expected = acked_first ? config_reset(ADDR_WIDTH) : new_value;
+        reg_read(ADDR_WIDTH, data);
+        if (data != expected) begin
+          fail($sformatf("%s, core reset at offset %0d %s reg_ack: WIDTH reads %0d, expected %0d", sweep_name, offset,
+                         acked_first ? "after" : "before", data, expected));
+        end
+      end else begin
+        expected = acked_first ? old_value : config_reset(ADDR_WIDTH);
+        if (rdata != expected) begin
+          fail($sformatf("%s, core reset at offset %0d %s reg_ack: read gave %0d, expected %0d", sweep_name, offset,
+                         acked_first ? "after" : "before", rdata, expected));
+        end
+      end
+      if (acked_first && first_after < 0) first_after = offset;
+      after_ack = acked_first ? after_ack + 1 : 0;
+      offset++;
+    end
+    $display("core reset sweep, %s: offsets 0 to %0d, reg_ack after offset %0d undisturbed, reset after reg_ack from offset %0d",
+             sweep_name, offset - 1, last - ACK_SWEEP_MARGIN, first_after);
+    if (first_after <= 0) fail($sformatf("bench: %s, no core reset before reg_ack", sweep_name));
   endtask
 
   // lane 5 holds y = shift + 213 to 255 of row 0, and its word of x = 252 to 263 runs on into the next value of y
@@ -1550,6 +1677,10 @@ module dsc_tb;
     // core reset at every edge of a register write
     for (int offset = 0; offset < 42; offset++) reset_against_write(offset);
     clear_error(ERROR_ALL);
+
+    // core reset swept across a write and a read
+    core_reset_sweep(1'b1);
+    core_reset_sweep(1'b0);
 
     lane5_word_cuts();
 
