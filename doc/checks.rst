@@ -17,14 +17,14 @@ spare cells of each level         gates left 0.75% to 1.5% of the       ``check-
 
 ``make checks`` runs all five, and ``make check-cases`` runs the small bad inputs of ``tests/cases`` that each check must reject. Every target reads the level folders as they stand and never rebuilds them, so synthesis and layout must have run first.
 
-The top's final layout is the one that ``TOP_FINAL`` names in the Makefile, the metal-only change of revision 1.2 in ``build/dsc_top_eco`` (doc/plan.rst, section Revision 1.2). Where the five checks read the top's final netlist, DEF, GDS, database, parasitics or sign-off report, they read those of the change, while the top's synthesized and placed files are still those of the frozen top in ``build/dsc_top``. ``make signoff`` builds the lane, the frozen top and the change to GDS and runs the sign-off command on ``signoff/dsc_lane.toml`` and on the change's ``signoff/dsc_top_eco.toml``. It then runs the project's checks (``SIGNOFF_OWN``), the two gate-level register runs of the change among them, flat timing of the change's layout with its comparison across the lanes' pins, and the hand-off, which carries the mask comparison. Every part runs, and any failure fails the target. The frozen top's own configuration, ``signoff/dsc_top.toml``, is not run by ``make signoff`` (``make top-signoff`` runs it). With ``TOP_FINAL`` set to ``build/dsc_top``, every part reads the frozen top again and the checks of the change are left out.
+The top's final layout is ``build/dsc_top``, which ``TOP_FINAL`` names in the Makefile. ``make signoff`` builds both levels to GDS and runs the sign-off command on ``signoff/dsc_lane.toml`` and ``signoff/dsc_top.toml``. It then runs the project's checks (``SIGNOFF_OWN``), flat timing of the top with its comparison across the lanes' pins, and the hand-off. Every part runs, and any failure fails the target.
 
 SLVT share
 ----------
 
 The script counts the instances of a netlist or of the COMPONENTS of a DEF by the LEF class of their cell. Standard cells are those of class ``CORE`` with logic, and an SLVT cell is one whose name ends in ``_ASAP7_75t_SL``. Taps (``CORE WELLTAP``), fill and decap (``CORE SPACER``) have no logic and are counted apart, as are macros (``BLOCK``): the SRAMs in both levels and the six lanes in the top. The share at the top is that of the top's own cells, because each lane is judged at its own level. A cell that no LEF names fails the check.
 
-The inputs are the synthesized, placed and final netlists and DEFs of both levels (``LANE_DESIGNS`` and ``TOP_DESIGNS`` in ``mk/checks.mk``), the top's final files being those of ``TOP_FINAL``. The change's own synthesized netlist, ``build/dsc_top_eco/synth.v``, is not among them.
+The inputs are the synthesized, placed and final netlists and DEFs of both levels (``LANE_DESIGNS`` and ``TOP_DESIGNS`` in ``mk/checks.mk``), the top's final files being those of ``TOP_FINAL``.
 
 Approved cell list
 ------------------
@@ -90,39 +90,6 @@ router's analysis, sign-off's powers, feed and resistances       0.86%        1.
 
 At the top, sign-off would take the same feed (signoff/dsc_top.toml gives no sources) and the same lane power, so from the scripts its figure can be expected to differ from ``ir-estimate-top`` in four ways. The full-load activity of the top's own cells and the router's solver make the estimate the higher figure. The tables, which sign-off takes at their Liberty power plus 2.5 mW, and the lower M8 and M9 resistances make it the lower one. The sign of the difference was not known until sign-off ran there (Results at commit e5b5fcd). Two further points were not examined. The voltage files list each macro and lane at one point, so how each solver spreads a block's current over its pins is not known. The lane's figure is taken with its M6 pins fed along their whole length, while the top joins them only where its M7 straps cross, every 10.8 um, and whether the top's analysis counts the lane's M6 between those crossings was not checked.
 
-Checks of the revision 1.2 change
----------------------------------
-
-Four further targets guard the metal-only change of the top. Two check that the frozen layout is still release 1.1's and that the change touched no layer outside the metal that it may use. The other two check that the change's netlist reads as revision 1.2 and that release 1.1's netlist does not. The targets are in ``mk/eco_checks.mk`` and ``mk/eco.mk``.
-
-=============================== ================================================ ======================================
-check                           fails when                                       make target
-=============================== ================================================ ======================================
-frozen top against release 1.1  a checksum of the final DEF or GDS differs       ``eco-frozen-check``
-masks of the change             a layer outside M1 to M7 and V1 to V6 differs    ``eco-masks``
-registers, the change's netlist the ``registers`` run does not pass              ``eco-netlist-registers``
-registers, release 1.1 netlist  the run does not fail on the ``ID`` read         ``eco-netlist-registers-frozen``
-=============================== ================================================ ======================================
-
-Frozen top
-~~~~~~~~~~
-
-``eco/frozen_top.checksums`` holds checksums of the frozen top's final DEF and GDS, written by ``scripts/frozen_checksums.py write`` from a build of commit 7caecbc (release 1.1), which the file's first line names. The DEF has one checksum for each section and for each kind of statement outside a section (``DIEAREA``, ``ROW`` and so on). Each is taken over the statements regardless of their order and spacing, with comments and ``HISTORY`` left out. The GDS has one for each layer and datatype, taken over every shape (as its polygon, or as a text) together with the cells that hold it and the places of their instances, and one each for the database unit and the names of the top cells. Each line also gives the number of statements or shapes. Dates and tool lines therefore count for nothing, while the same shapes moved into other cells change the checksum.
-
-``make eco-frozen-check`` compares ``build/dsc_top/6_final.def`` and ``6_final.gds`` with the file (``FROZEN_DEF``, ``FROZEN_GDS`` and ``FROZEN_CHECKSUMS``). The script exits with 1 when a checksum differs, is missing or is new, and names the section or layer. It exits with 2 when a file is missing, the DEF is cut short or a section holds another number of statements than it declares, the GDS cannot be read, or the checksum file lacks its DEF or its GDS lines. The first stage of the change depends on the check, so the patch is never made on a rebuild that has drifted from release 1.1. The stamp, ``build/eco_checks/frozen_top.ok``, is renewed only when the content of the layout, the checksums or the script changes, and it is removed before the comparison, so a failed comparison leaves none.
-
-Masks
-~~~~~
-
-``make eco-masks`` compares the change's GDS, ``build/dsc_top_eco/6_final.gds``, with the frozen top's, layer by layer (``scripts/compare_masks.py``). A layer whose checksum is the same on both sides, in the sense above, is equal. On any other layer the instances that both sides place alike cancel, and the rest is flattened and counted as shapes removed and added. The layers are named from the platform's layer properties and its technology file, and every datatype of an allowed layer is allowed, pins included. Only M1 to M7 and V1 to V6 may differ, the layers of the patch's wires, vias and pin access. The table, ``build/eco_checks/masks.txt``, lists each layer that differs with its GDS number, the shapes removed, added and changed, and whether it is allowed, and ends in a ``PASS`` or ``FAIL`` line. A layer that differs only in which cells hold its shapes is named apart and passes. The script exits with 1 when a layer outside the allowed ones differs. It exits with 2 when a GDS or the layer properties are missing or unreadable, an allowed name is not in them, the database units differ, or a GDS has more than one top cell. ``make handoff`` hands the table off as ``dsc_top_masks.txt``.
-
-Gate-level register runs
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both runs take the ``registers`` test of the patched top-level testbench (``build/eco/src/tb/``, seed 1, 0.714 ns period) on a netlist of the top, with the release 1.1 lane netlist ``build/dsc_lane/6_final.v`` in all six lanes, the SRAM models, and the platform's cell models without delays. Registers start at 0, because from an unknown start the table reads of the test leave x on ``reg_rdata`` while ``reg_ack`` is high. A run is stopped after 600 s, and its log is ``build/eco/gates/registers/registers.log`` or ``registers_frozen/registers.log``.
-
-``eco-netlist-registers`` runs the test on ``ECO_NETLIST``, by default ``build/dsc_top_eco/6_final.v``, and passes only when the last verdict of the log is ``BENCH PASS``. ``eco-netlist-registers-frozen`` runs it on release 1.1's ``build/dsc_top/6_final.v`` and passes only when the run ends in ``BENCH FAIL`` with a mismatch of the ``ID`` read at 0x0000 that gave 0x44534301. Either target fails when its netlist is missing or the run gives no verdict, as after a crash or the time-out. Release 1.1's netlist is thus the bad input of the register run, and it is run in every ``make signoff``. Neither target has a script under ``tests/cases``.
-
 Bad inputs
 ----------
 
@@ -149,23 +116,6 @@ script                          cases                                           
 ``spares_check.sh``             a gate with an input moved and its output open, a gate with an      exit 1
                                 open input, five gates of one cluster in use (0.69% left)
 ``spares_check.sh``             a missing DEF                                                       exit 2
-``frozen_check.sh``             the unchanged DEF and GDS, another date and tool line in the DEF,   exit 0
-                                other dates in the GDS, components in another order
-``frozen_check.sh``             one DEF coordinate changed, one GDS shape moved, a GDS layer left   exit 1
-                                out, the same shapes in other cells
-``frozen_check.sh``             a DEF cut short, a section with fewer statements than it declares,  exit 2
-                                a missing DEF or GDS, an unreadable GDS, a GDS cut short, checksums
-                                without the GDS, a missing checksum file
-``frozen_check.sh``             ``make eco-frozen-check`` on one DEF coordinate changed, which      exit 2 from make
-                                leaves no stamp (new dates alone pass without a new comparison)
-``masks_check.sh``              other dates, a wire moved and a via added on M1, V1 and M2, the     exit 0
-                                same shapes in other cells
-``masks_check.sh``              an inverter moved by one site (gate and active listed), an M8 wire  exit 1
-                                changed
-``masks_check.sh``              an unreadable GDS, a missing GDS, a layer name that the layer map   exit 2
-                                lacks, a missing layer map
-``masks_check.sh``              ``make eco-masks`` on the moved inverter, which writes its table    exit 2 from make
-                                and leaves no stamp
 =============================== =================================================================== ====================
 
 Each script prints a line for every case and ends with the counts of passed and failed cases. Rows with exit 0 are inputs that the check must accept.
@@ -173,7 +123,32 @@ Each script prints a line for every case and ends with the counts of passed and 
 Results
 -------
 
-The figures below come from layouts of the frozen top and earlier ones. No figure of the change's layout is given here yet.
+The newest figures come first.
+
+Results of make-signoff-06
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on the design files of commit e6c80de (runs/make-signoff-06.rst), with the top laid out from revision 1.2 and the lane unchanged, gave the figures below.
+
+============================= ================================================================ ==========
+check                         figure                                                           verdict
+============================= ================================================================ ==========
+SLVT share                    lane 8,668 of 56,175 standard cells (15.43%), top 6,825 of       pass
+                              87,234 (7.82%), in each final netlist and DEF
+approved list                 every netlist, DEF and GDS file of both levels, no cell outside  pass
+                              the list
+idle power, lane              1.336 mW idle of 23.262 mW full load (5.7%)                      pass
+idle power, top               3.454 mW idle of 49.856 mW full load (6.9%)                      pass
+drop split                    VDD 0.651% + 1.618% = 2.269%, VSS 0.650% + 1.494% = 2.144%       pass
+top drop estimate             1.874% VDD at ``u_planner.u_elev_table``, 1.859% VSS at the      pass
+                              clock buffer ``clkbuf_0__017846_``
+spare cells, lane             69 clusters, 0.99% of 55,485 logic cells, every cell within      pass
+                              23.0 um
+spare cells, top              132 clusters, 1.23% of 85,914 logic cells, every cell within     pass
+                              18.4 um
+============================= ================================================================ ==========
+
+The estimate reads 0.256 points above sign-off on ``VDD`` and 0.365 on ``VSS``. Its worst ``VSS`` point is the clock buffer ``clkbuf_0__017846_`` at (317.0, 217.6) um, while sign-off's stays at the elevation table.
 
 Results at commit 7caecbc
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -234,18 +234,28 @@ Cases found in a review of the design as it landed at RTL freeze. For each, the 
    * - L4
      - Mutant survivors of the top: 104 (the writer's record queue never filled), 2 (a core reset against the register port's synchronizer) and 107 (a core reset inside a word of lane 5).
      - medium
-     - None in the design. The background run now puts the writer 12 rows behind the planner and catches 104; a sweep of 17 cuts of a lane 5 word in the resets run catches 107. A sweep of core resets over 42 clock edges of a register write leaves 2 alive, because a reset of the stated minimum length outlasts the two register-clock cycles that the mutant shortens (doc/verification.rst).
+     - None in the design. The background run now puts the writer 12 rows behind the planner and catches 104; a sweep of 17 cuts of a lane 5 word in the resets run catches 107. Mutant 2 shortened the register block's wait after a core reset, which the register port's hold-off (L6) has since made unneeded, and the wait is gone.
      - background, resets
    * - L5
      - ``fo_tready`` reaches the output FIFO's pop and the load enables of the output registers through two gates, not only flops.
      - low
      - Kept. A register stage that takes ``fo_tready`` into flops alone puts a mux behind the ``fo_`` output registers, and synthesis then missed the output budget by 143 to 146 ps. The path is timed at sign-off in both modes at every corner.
      - sign-off timing
+   * - L6
+     - A core reset 2.2 to 10.2 ns before ``reg_ack`` rose: the port acknowledged the access inside the reset, after the reset had cleared the write or the read data, so the write was lost and a read returned the value from before the reset.
+     - high
+     - The register port finishes no access while its copy of the core reset, synchronized to ``reg_clk``, is asserted, and that copy releases two ``reg_clk`` edges after ``rst_n``. The request stays pending, and the core performs it once it leaves reset.
+     - resets (a core reset over every clock offset of a write and a read), the fault ``finish_in_core_reset``, ``dsc_reg_tb``
+   * - L7
+     - The shift constraints cut hold and bounded setup between ``clk`` and ``reg_clk``, although chain 55 passes from ``clk`` flops to ``reg_clk`` flops and back.
+     - medium
+     - The shift files time the two clocks in phase, with 1,000 ps between the tester's pins, and cut hold only into the ``D`` pins of the functional crossings' receiving registers.
+     - sign-off timing, shift mode (make-signoff-06)
 
 Review of the revision 1.2 change
 ---------------------------------
 
-Cases worked through the metal-only change of revision 1.2 (``STATUS`` bit 3 ``ERROR_ANY``, ``ID`` 0x4453_4302) before its sign-off configuration and its layout script were written.
+Cases worked through the metal-only change of revision 1.2 (``STATUS`` bit 3 ``ERROR_ANY``, ``ID`` 0x4453_4302) before its sign-off configuration and its layout script were written. The change and the runs named below stand at commit d7132c0 (eco/README.rst). The RTL now carries revision 1.2, and the top is laid out from it.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Bridle-DSC specification
 ========================
 
-Bridle-DSC is the volume scan converter of a matrix-probe 4D ultrasound SoC. It takes log-detected beam data, 64 x 64 lines of up to 1,024 16-bit range samples a volume, and writes a Cartesian volume of up to 256 x 256 x 256 16-bit voxels to the memory fabric. It is built on ASAP7 with the approved cell list, at a core clock of 1.4 GHz (0.714 ns), as a top level ``dsc_top`` that holds six identical hardened lane partitions ``dsc_lane`` (instances ``u_lane0`` to ``u_lane5``). Each lane holds 32 fakeram7_128x64 macros and the top holds two fakeram7_256x32, 194 macros in all. Release 1.2 carries revision 1.2 of the register map, made as a metal-only change of the release 1.1 top (section Revision 1.2).
+Bridle-DSC is the volume scan converter of a matrix-probe 4D ultrasound SoC. It takes log-detected beam data, 64 x 64 lines of up to 1,024 16-bit range samples a volume, and writes a Cartesian volume of up to 256 x 256 x 256 16-bit voxels to the memory fabric. It is built on ASAP7 with the approved cell list, at a core clock of 1.4 GHz (0.714 ns), as a top level ``dsc_top`` that holds six identical hardened lane partitions ``dsc_lane`` (instances ``u_lane0`` to ``u_lane5``). Each lane holds 32 fakeram7_128x64 macros and the top holds two fakeram7_256x32, 194 macros in all.
 
 Each lane resamples one elevation slab in three separable passes (range, beam, elevation), each a 4-tap, 32-phase polyphase interpolator, with a corner-turn buffer between passes. The top splits the input stream over the lanes, plans the slabs, writes the voxels that fall outside the sector, packs the lanes' output into 192-bit writes and decodes the register port.
 
@@ -141,11 +141,11 @@ Registers, clocks and resets
 
 Register port. ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered on ``reg_clk`` before any logic reads them, and the request's fields are captured from these registers when the request starts. The request crosses to ``clk`` as a level through a two-flop synchronizer, with address and data held stable (a qualified crossing). The core performs the access and returns a level through another synchronizer, with the read data held. When the return level arrives, the register side captures the read data in its own domain, raises ``reg_ack`` and drops its request level at once, so an access that has been acknowledged is never seen by the core again, even across a core reset. ``reg_ack`` stays high until ``reg_req`` falls, and a new request is taken only after the return level has dropped. An access takes about five ``reg_clk`` cycles. Configuration, status and counters live in the core domain.
 
-Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously and deasserts through a synchronizer of its own domain (``dsc_reset_sync``). The top passes the core reset to the lanes through two register stages. Functional registers take a synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset, and only control registers are reset. Every clock gate is forced on while its domain's reset is asserted.
+Resets. ``rst_n`` and ``reg_rst_n`` are active low. Each asserts asynchronously and deasserts through a synchronizer of its own domain (``dsc_reset_sync``). A second synchronizer on ``reg_clk`` gives the register port its own copy of the core reset. The top passes the core reset to the lanes through two register stages. Functional registers take a synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset, and only control registers are reset. Every clock gate is forced on while its domain's reset is asserted.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running: two for the synchronizer, two for the reset pipeline, one for the gate latency, two clock edges, with margin. ``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles.
 
-A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. They are the output registers ANDed with the synchronized reset, which asserts asynchronously, so neither port transfers at the first clock edge of a reset. ``reg_ack`` is gated by the register domain's synchronized reset in the same way. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
+A core reset alone clears every core register: volumes in flight are lost, the configuration returns to its reset values, and the tables keep their contents. While it lasts ``bf_tready`` and ``fo_tvalid`` are low. They are the output registers ANDed with the synchronized reset, which asserts asynchronously, so neither port transfers at the first clock edge of a reset. ``reg_ack`` is gated by the register domain's synchronized reset in the same way. A register access that is pending or starts during a core reset is performed once the core leaves reset and acknowledged then. The register port finishes no access while its copy of the core reset is asserted, and that copy releases two ``reg_clk`` edges after ``rst_n``, so a done level that reaches the port from before the reset never acknowledges an access. The request level stays high through the reset, and the core takes the request again as soon as it leaves reset. A register domain reset alone ends any handshake (``reg_ack`` low) and leaves the core running. An access in progress in the core is completed there, and its acknowledgement is not given.
 
 Clock gating. Each lane has a root gate ahead of everything but its port registers and lane control, which stay on a small ungated branch so that the next plan or beat can reopen a closed gate. The root gate is enabled while the lane holds a plan, a beat or a busy pass, and one gate for each pass sits below it. The splitter, planner, background writer and merge units of the top have gates of their own, enabled while they hold work. The credit counters of beats, plans and output words, the valid and pulse registers of the lane ports, and the register block's access sequence stay on the ungated clock, so that no returning credit or pulse is lost while a gate is closed. The data registers behind them have gates near the root of their groups, each opened by the valid or pulse that loads them, so that they take no clock between volumes:
 
@@ -255,14 +255,4 @@ With X = Y = 256 and a full sector, a lane with 43 values of y needs 43 * 128 = 
 Revision 1.2
 ------------
 
-Revision 1.2 of the register map adds ``ERROR_ANY`` as STATUS bit 3, which reads 1 while any bit of ERROR is set, and changes ID to 0x4453_4302 (the interface specification, section Changes from revision 1.1). It is made as a metal-only ECO on the final layout of the release 1.1 top, with the top's spare gates. The lanes are not touched.
-
-Frozen design. The RTL, testbenches, unit tests, constraints and flow of release 1.1 stay as they are, so ``make`` still rebuilds release 1.1, whose top in ``build/dsc_top`` is the frozen top. The change to the RTL and the testbenches is held as patches in ``eco/``, which ``make eco-source`` applies to a copy under ``build/eco/src/`` with the same relative paths, and ``eco/design.json`` describes the patched design. The patched RTL is synthesized with the top's script, and the change's netlist is proven equivalent to it.
-
-Checksum gate. Checksums of the final DEF of release 1.1, section by section, and of its GDS, layer by layer, were taken from a build of commit 7caecbc with dates and tool lines left out, and are kept in ``eco/frozen_top.checksums``. The first stage of the change runs only after the frozen top has matched them (``make eco-frozen-check``), so a rebuild that has drifted from release 1.1 is never patched.
-
-Patch. The first stage reads ``build/dsc_top/6_final.odb`` and builds the change from 18 gates (NAND, NOR, inverter, AND-OR and OR-AND) on nets of the frozen top. STATUS bit 3 enters through an OR-AND gate at the D pin of bit 3 of the read data register. ID bits 1:0 change through the hold inputs of the cells that drive the D pins of bits 0 and 1, which are far from critical, so that the decode paths into the read data keep their slack. Each gate takes a free spare of its kind, one whose every input is still on its cluster's tie nets, and the mapping seeks the least weighted wire. It starts from the free spare nearest the mean position of the frozen drivers and pins that each gate connects to, then moves one gate to another free spare or swaps two gates of a kind while the wire falls. The wire is the half perimeter of each new net plus the Manhattan distance from each gate to the frozen drivers and pins that it connects to, counted ten times for the seven gates on late paths (the decode of the access cycle and the gates into bits 0, 1 and 3).
-
-Routing. The nets whose pins change are the 18 new nets, the frozen nets that the gates read or take pins from, and the tie nets of the clusters used, 44 in all. Their wiring is removed, and the second stage routes them alone on M2 to M7, with their pin access on M1, while every other net is held as special wiring with its own shapes, which the router takes as a fixed obstacle. A route in place would also move neighbouring nets and the clock trunks to make way, and the top has little hold margin on its clock nets. ``scripts/splice_nets.py`` then copies the wiring of the 44 nets into the patched layout, in which every other net keeps the wiring of release 1.1. The final stage checks placement, routing and the router's rule checks, extracts the parasitics, times every mode and corner as for the frozen top, and lists the worst setup and hold path through each spare of the patch at SS and FF.
-
-Sign-off. The change has a sign-off configuration of its own, ``signoff/dsc_top_eco.toml``, with locked limits equal to the top's. Its ``[frozen]`` table compares the final layout with ``build/dsc_top/6_final.def``. It keeps the cells, fill, pins, pin order, outline, ports and clock tree, and every shape on V0, on V7 and above (the supply mesh on M8 and M9 among them) and on the pad layer. The goals hold the cells added, removed, resized and moved at 0 and the nets rerouted at 44 at most. ``make eco-masks`` compares the change's GDS with the frozen top's layer by layer, and only M1 to M7 and V1 to V6 may differ. The table of changed masks is handed off with the layout. ``make signoff`` builds and signs off the lane and the change, whose layout the Makefile names once as ``TOP_FINAL``, and runs the project's checks, flat timing and the hand-off on it. Among these checks, the register test of the patched testbench runs at gate level on the change's netlist, where it must pass, and on that of release 1.1, where it must fail on ID (doc/checks.rst).
+Revision 1.2 of the register map adds ``ERROR_ANY`` as STATUS bit 3, which reads 1 while any bit of ERROR is set, and changes ID to 0x4453_4302 (the interface specification, section Changes from revision 1.1). The RTL carries it, and the top is laid out from that RTL. The metal-only change that first made it on the release 1.1 top, with its patches, scripts and sign-off configuration, stays in ``eco/`` and ``flow/dsc_top_eco/`` outside the build (eco/README.rst).

@@ -10,21 +10,21 @@ Chains
 level            flops      ports                            chains   length         inverting
 ================ ========== ================================ ======== ============== =================
 ``dsc_lane``     10,344     ``scan_in[7:0]``, ``scan_out``   8        1,293          all
-``dsc_top``      16,884     ``scan_in[55:48]``, ``scan_out`` 8        2,110 or 2,111 the 2,111 (48 to 51)
+``dsc_top``      17,211     ``scan_in[55:48]``, ``scan_out`` 8        2,151 or 2,152 the 2,151 (51 to 55)
 ================ ========== ================================ ======== ============== =================
 
 Chains at the top's ports
 -------------------------
 
-A tester sees 56 chains at the top. The lengths below are shift cycles from ``scan_in[c]`` to ``scan_out[c]``, from the chain lists of the build of commit 19bcfd1 and later.
+A tester sees 56 chains at the top. The lengths below are shift cycles from ``scan_in[c]`` to ``scan_out[c]``, from the chain lists of the layout that is handed off.
 
 ============ ============================================ ============== ==========
 ports        content                                      shift cycles   inverting
 ============ ============================================ ============== ==========
 0 to 47      pipeline register, lane chain of 1,293 scan  1,295          yes
              flops, pipeline register
-48 to 51     top chain of 2,111 scan flops                2,111          yes
-52 to 55     top chain of 2,110 scan flops (55 also holds 2,110          no
+48 to 50     top chain of 2,152 scan flops                2,152          no
+51 to 55     top chain of 2,151 scan flops (55 also holds 2,151          yes
              the two lockup latches, which add no cycle)
 ============ ============================================ ============== ==========
 
@@ -37,8 +37,8 @@ The lane has ``clk`` alone. The top's 129 ``reg_clk`` flops of the register port
 ==================== ============== ================= =====================================
 latch                after flop     clock             between
 ==================== ============== ================= =====================================
-``scan_lockup_55_1`` 249            ``clk``           ``clk`` flop 249 and ``reg_clk`` flop 250
-``scan_lockup_55_2`` 330            ``reg_clk``       ``reg_clk`` flop 330 and ``clk`` flop 331
+``scan_lockup_55_1`` 279            ``clk``           ``clk`` flop 279 and ``reg_clk`` flop 280
+``scan_lockup_55_2`` 408            ``reg_clk``       ``reg_clk`` flop 408 and ``clk`` flop 409
 ==================== ============== ================= =====================================
 
 Each latch is a ``DLLx1``, transparent while the launching flop's clock is low, which gives the next flop half a period of hold. A latch adds no shift cycle. Every scan port therefore sees ``clk`` flops only, because the constraints time ``scan_in`` and ``scan_out`` on ``clk``, and a ``reg_clk`` flop next to a port would meet a bound of one core period across the clocks. The synchronizer flops are not scan flops, so no chain starts or ends on one.
@@ -93,7 +93,7 @@ top final netlist, ``scan_in_stage[5]`` renamed              list: scan_in_stage
                                                              wrong; 55 passed, 2 failed
 ============================================================ =================================================================
 
-The shift mode's timing was not checked here. The crossings of chain 55 have no hold check at sign-off, because hold is false between ``clk`` and ``reg_clk``. Sign-off must allow the two latches (``[[allow]]``, ``what = "latch"``, ``scan_lockup_*``).
+The shift test runs without timing. Sign-off times the shift mode with ``clk`` and ``reg_clk`` in phase, so the two hand-offs of chain 55 are checked for setup and hold like any other shift path (doc/constraints.rst, Exceptions). Sign-off must allow the two latches (``[[allow]]``, ``what = "latch"``, ``scan_lockup_*``).
 
 Chain trace
 -----------

@@ -64,7 +64,7 @@ range_w5      128-cube view at range step 8.0 with W = 5 over 1,024 samples, who
 registers     every register: reset values, legal and illegal writes, W1C, unmapped addresses, table rows 0, 1, 2, 4 to 128 and 255 (one for each address bit, so that no two rows alias), a table write and a table read during a volume
 stalls        random ``bf_tvalid`` gaps and random ``fo_tready`` backpressure, including long stops
 malformed     garbage beats before a volume, a spurious ``bf_tuser``, an early and a missing ``bf_tlast``; the volume is still right and ERROR.FRAME is set
-resets        each reset alone in mid-traffic and both together, at the minimum length, from a random state, with an access in the first cycle after each reset ends, the register reset in each cycle of a register transfer, the core reset at each of 42 clock edges of a register write, and 17 core resets one cycle apart across a lane 5 word that runs from one value of y into the next, each followed by a volume whose lane 5 share would continue that word
+resets        each reset alone in mid-traffic and both together, at the minimum length, from a random state, with an access in the first cycle after each reset ends, the register reset in each cycle of a register transfer, the core reset at each of 42 clock edges of a register write, a core reset of 16 clock cycles at each clock offset from ``reg_req`` rising to four offsets after ``reg_ack`` rises, over a write and a read of WIDTH (``reg_ack`` must not rise while ``rst_n`` is low, the write must be in force and the read must return the reset value, unless the acknowledgement came first), and 17 core resets one cycle apart across a lane 5 word that runs from one value of y into the next, each followed by a volume whose lane 5 share would continue that word
 background    back-to-back volumes of a pyramid whose inside count grows from a few values of y to all, so that the background writer carries half of the writes, then a volume of 16 rows with half of y inside, in which the lanes fill the merge chain and the writer falls more than eight rows behind the planner; prints that distance
 limits        the smallest sizes (X = 2, Y = 1) at the widest steps, zero steps, a group with no inside value, and a volume of X = 2, Y = 256 and Z = 36 whose depth groups alternate between every value of y on line 0 (every window base -1) and rows from line 30 outward (no base negative)
 ============= ==========================================================================================
@@ -153,7 +153,7 @@ The draw of the top was run again on the working tree after commit 19bcfd1, with
 
 The whole ``make signoff`` of commit e5b5fcd (run make-signoff-02), with the review runs, the register gates, the port registers and admission by parity, drew again at both levels. The top caught 28 of 30 over all modules and 17 of 20 in control logic, with survivors top 2, 3, 100, 101 and 105; the command set top 92 aside by its own rule (it changes only a memory's idle pins, unused reads, the order of words or scan mode) and redrew it. The lane caught 28 of 30 and 18 of 20, with survivors lane 13, 25, 90 and 98. Mutant numbers belong to each draw, so the same change can carry another number in another run.
 
-Revision 1.2 (``STATUS`` bit 3 ``ERROR_ANY`` and ``ID`` 0x4453_4302) patches the testbenches of the register block: the ``registers`` run checks ``ERROR_ANY`` after each error that the ports can cause, after partial and full clears and against a new error in the cycle of a clear, and the ``resets`` run expects it after a core reset (eco/README.rst). Its draw in make-signoff-05 caught 28 of 30 over all modules and 16 of 20 in control logic, with survivors top 2, 3, 92, 100, 101 and 105. Top 92 counted as a survivor there, where release 1.1's run had set it aside, because that run was made beside a CI run and the command's analysis of what the mutant changes did not finish; its reason stands in the table below. Two mutants of the new bit, ``ERROR_ANY`` stuck at 0 and with ADDRESS left out of it, are faults of the change's configuration, and the ``registers`` run catches both.
+Revision 1.2 of the register map (``STATUS`` bit 3 ``ERROR_ANY`` and ``ID`` 0x4453_4302) is checked by the ``registers`` run after each error that the ports can cause, after partial and full clears and against a new error in the cycle of a clear, and the ``resets`` run expects it after a core reset. Three faults of ``signoff/dsc_top.toml`` must fail their run: ``ERROR_ANY`` stuck at 0 and ``ERROR_ANY`` without ADDRESS fail ``registers``, and a register port that finishes an access during a core reset fails ``resets``. The draw of make-signoff-06, on the top laid out from that RTL with the register port's hold-off, caught 29 of 30 over all modules and 16 of 20 in control logic. Its survivors are 2 (the merge head's ``lead_low`` index, top 3 of the table below) and 92, 100, 101 and 105, and it proved 8, 91 and 99 equivalent. Control mutant 92 was set aside by the command's own rule in release 1.1's run and counted as a survivor in make-signoff-05 and in make-signoff-06, the latter on an otherwise idle machine; its reason stands in the table below. The register block no longer waits after a core reset, so the survivor that shortened that wait is gone.
 
 Each check below was seen to fail on the mutant that it answers.
 
@@ -178,7 +178,6 @@ The survivors that stay are listed with the reason why no run shows them. None w
 ==================================================== ============================================================================================================================================================================================================================
 survivor                                             reason
 ==================================================== ============================================================================================================================================================================================================================
-top 2, register block waits 11 cycles after a reset  The wait after a core reset covers the two reg_clk cycles in which the register port can still act on a done level that the reset cut. The resets run resets the core at each of 42 clk edges of a write, with the minimum reset of 16 clk cycles, and the mutant survived it (build/signoff/tb_mut). A reset of 16 clk cycles already lasts longer than two reg_clk cycles, so the port has acted on such a level before the core leaves reset, and a wait of 11 cycles cannot be told from one of 15 at the stated clocks.
 top 21, lane 0 root gate test enable inverted        The gate is forced on in functional mode. Only power changes.
 top 30, lane 3 range pass write enable not reset     The enable is recomputed every cycle from registers that the reset clears, so it falls within two cycles of a reset of at least 16. A write in those cycles lands in a buffer 1 half that the reset has marked empty.
 top 92, spine data registers load every cycle        Data of a cycle without a valid beat are never used by a lane. Only power changes.

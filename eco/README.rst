@@ -1,7 +1,7 @@
 Revision 1.2
 ============
 
-These patches, scripts and rules run at commit d7132c0, where the RTL is release 1.1's. The RTL now carries revision 1.2 itself, so the patches no longer apply, and neither ``make`` nor CI reads this folder. The make rules of the change stand in ``eco/make/``, and ``flow/dsc_top_eco/``, ``signoff/dsc_top_eco.toml`` and ``tests/faults/error_any_*.patch`` belong to it.
+These patches, scripts and rules run at commit d7132c0, where the RTL is release 1.1's. The RTL now carries revision 1.2 itself, so the patches no longer apply, and neither ``make`` nor CI reads this folder. The make rules of the change stand in ``eco/make/`` and ``tools/eco.mk``, and ``flow/dsc_top_eco/``, ``signoff/dsc_top_eco.toml`` and ``tests/faults/error_any_*.patch`` belong to it.
 
 Revision 1.2 of the register map was made as a metal-only change of the release 1.1 top level, with the spare cells of its final layout. The lanes are not touched. Two fields change:
 
