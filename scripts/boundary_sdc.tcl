@@ -27,6 +27,7 @@ if {![dict size $latency]} {
 set lines {}
 set shifted 0
 set dropped {}
+set inside 0
 
 proc emit {args} {
   lappend ::lines [join $args " "]
@@ -97,12 +98,21 @@ proc set_timing_derate {args} {
   emit set_timing_derate {*}$args
 }
 
+# an exception on pins inside the block holds where the block is timed flat, and the timing model has none
+# of those pins, so it is kept behind a query that matches nothing there
 proc set_false_path {args} {
-  if {[string match *INSIDE:* $args]} {
-    lappend ::dropped "set_false_path [string map {INSIDE: {}} $args]"
+  set inside [lsearch -all -glob $args INSIDE:*]
+  if {[llength $inside] > 1} {
+    error "boundary sdc: set_false_path with more than one list inside the block"
+  }
+  if {![llength $inside]} {
+    emit set_false_path {*}$args
     return
   }
-  emit set_false_path {*}$args
+  set patterns [regsub -all {\s+} [string range [lindex $args $inside] 7 end] { }]
+  emit "set inside_pins \[get_pins -quiet \{$patterns\}\]"
+  emit "if {\[llength \$inside_pins\]} { set_false_path [join [lreplace $args $inside $inside {$inside_pins}] { }] }"
+  incr ::inside
 }
 
 foreach command {create_clock set_clock_uncertainty set_case_analysis set_load set_max_delay} {
@@ -131,4 +141,4 @@ foreach line $dropped {
 }
 puts $channel [join $lines \n]
 close $channel
-puts "boundary sdc: $out_file, $shifted port budgets moved, [llength $dropped] lines left out"
+puts "boundary sdc: $out_file, $shifted port budgets moved, $inside exceptions inside the block, [llength $dropped] lines left out"
