@@ -33,19 +33,19 @@ dsc_top,bench_writer_behind_rows,12
 dsc_top,bench_zoom2_voxels_per_kcycle,11994
 dsc_top,bench_zoom4_voxels_per_kcycle,11987
 dsc_top,bench_zoom_voxels_per_kcycle,11979
-dsc_top,cell_area_um2,12522.4
+dsc_top,cell_area_um2,12729.3
 dsc_top,core_area_um2,251995
 dsc_top,die_area_um2,254169
-dsc_top,excepted_endpoints,356
-dsc_top,exceptions,14
-dsc_top,hold_slack_ns,0.012607
+dsc_top,excepted_endpoints,283
+dsc_top,exceptions,12
+dsc_top,hold_slack_ns,0.013083
 dsc_top,max_delays_ns,0.714
 dsc_top,period_ns,0.714
-dsc_top,power_mw,1242.93
-dsc_top,setup_slack_ns,0.028501
-dsc_top,synth_cells,60016
-dsc_top,timed_endpoints,73824
-dsc_top,wire_length_um,704034
+dsc_top,power_mw,1244.49
+dsc_top,setup_slack_ns,0.020542
+dsc_top,synth_cells,60125
+dsc_top,timed_endpoints,73814
+dsc_top,wire_length_um,726360
 dsc_top_eco,bench_full_end_ns,31984
 dsc_top_eco,bench_full_start_ns,16378
 dsc_top_eco,bench_idle_end_ns,44520
