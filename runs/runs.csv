@@ -67,3 +67,4 @@ ci-50de168,50de168,both,CI,,,,,,,"32 of 32 in 80 min with an empty home folder, 
 top-reset-01,d7f1eb6,dsc_top,final timing,0.0205,,-0.0475,,0,,"first layout of the top from revision 1.2 with the core-reset hold-off (RTL of d7f1eb6), its shift file without the cross-clock bounds and hold cuts: -47.5 ps hold at SS into the D pins of the qualified crossing registers, which take their scan input in shift; hold cut into the crossings' receivers only"
 make-signoff-06,e6c80de,both,sign-off,0.0205,,0.0131,,0,12729,"make signoff --record, new top layout: SIGNOFF PASS dsc_lane and dsc_top (faults 3 of 3), every project check passed; top +20.5/+13.1 ps, chain 55 hand-offs at least 3.5 ns setup and 4.0 ns hold in shift"
 ci-f0357e5,f0357e5,both,CI,,,,,,,"28 of 28 in 50 min with an empty home folder, beside the fresh-clone make signoff of f0357e5"
+release-1.3-a,f0357e5,both,sign-off,0.0205,,0.0131,,0,,"plain make signoff of a fresh clone of f0357e5: SIGNOFF PASS dsc_lane and dsc_top with record, every project check passed, final DEFs equal to make-signoff-06; signoff run --release passed for dsc_top, not run for dsc_lane"
